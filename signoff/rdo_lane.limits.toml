@@ -32,3 +32,7 @@ ir_drop_pct = 0.5
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
 fakeram_256x64 = 2.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 10162
