@@ -3,6 +3,7 @@ module feed_in #(
 ) (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_en,
   input  logic                            feed_valid,
   input  logic                            feed_header,
   input  logic                            feed_last,
@@ -42,7 +43,17 @@ module feed_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the beat registers are clocked only for a valid beat
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (feed_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     header_q <= feed_header;
     last_q <= feed_last;
     data_q <= feed_data;
@@ -70,21 +81,68 @@ module feed_in #(
     end
   end
 
-  // candidate parameters
-  always_ff @(posedge clk) begin
-    if (header0) begin
-      width_code <= data_q[9:8];
-      tag[next_id] <= data_q[7:0];
-      qctx[next_id] <= data_q[13:12];
-      dc_q[next_id] <= data_q[28:14];
-      dc_quant[next_id] <= data_q[44:29];
-      dc_round[next_id] <= 13'(({1'b0, data_q[28:14]} + {data_q[28:14], 1'b0}) >> 3);
+  // candidate parameters, each slot clocked only by its own header beat
+  logic width_clk;
+
+  clock_gate u_width_gate (
+    .clk         (clk),
+    .enable      (header0),
+    .test_enable (scan_en),
+    .gated_clk   (width_clk)
+  );
+
+  always_ff @(posedge width_clk) begin
+    width_code <= data_q[9:8];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : slot
+    logic        dc_clk;
+    logic        ac_clk;
+    logic [7:0]  tag_stored;
+    logic [1:0]  qctx_stored;
+    logic [14:0] dc_q_stored;
+    logic [15:0] dc_quant_stored;
+    logic [12:0] dc_round_stored;
+    logic [14:0] ac_q_stored;
+    logic [15:0] ac_quant_stored;
+    logic [12:0] ac_round_stored;
+
+    clock_gate u_dc_gate (
+      .clk         (clk),
+      .enable      (header0 & (next_id == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (dc_clk)
+    );
+
+    clock_gate u_ac_gate (
+      .clk         (clk),
+      .enable      (header1 & (cand_id == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (ac_clk)
+    );
+
+    always_ff @(posedge dc_clk) begin
+      tag_stored <= data_q[7:0];
+      qctx_stored <= data_q[13:12];
+      dc_q_stored <= data_q[28:14];
+      dc_quant_stored <= data_q[44:29];
+      dc_round_stored <= 13'(({1'b0, data_q[28:14]} + {data_q[28:14], 1'b0}) >> 3);
     end
-    if (header1) begin
-      ac_q[cand_id] <= data_q[14:0];
-      ac_quant[cand_id] <= data_q[30:15];
-      ac_round[cand_id] <= 13'(({1'b0, data_q[14:0]} + {data_q[14:0], 1'b0}) >> 3);
+
+    always_ff @(posedge ac_clk) begin
+      ac_q_stored <= data_q[14:0];
+      ac_quant_stored <= data_q[30:15];
+      ac_round_stored <= 13'(({1'b0, data_q[14:0]} + {data_q[14:0], 1'b0}) >> 3);
     end
+
+    assign tag[i] = tag_stored;
+    assign qctx[i] = qctx_stored;
+    assign dc_q[i] = dc_q_stored;
+    assign dc_quant[i] = dc_quant_stored;
+    assign dc_round[i] = dc_round_stored;
+    assign ac_q[i] = ac_q_stored;
+    assign ac_quant[i] = ac_quant_stored;
+    assign ac_round[i] = ac_round_stored;
   end
 
   // residuals
@@ -96,7 +154,17 @@ module feed_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // residuals are clocked only behind a valid beat
+  logic resid_clk;
+
+  clock_gate u_resid_gate (
+    .clk         (clk),
+    .enable      (valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (resid_clk)
+  );
+
+  always_ff @(posedge resid_clk) begin
     resid_last <= last_q;
     for (int i = 0; i < COEFFS_PER_CYCLE; i++) begin
       resid[11*i +: 11] <= {1'b0, data_q[10*i +: 10]} - {1'b0, data_q[20 + 10*i +: 10]};

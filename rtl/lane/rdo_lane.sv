@@ -76,6 +76,7 @@ module rdo_lane #(
   feed_in #(.COEFFS_PER_CYCLE(C)) u_feed_in (
     .clk         (port_clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .feed_valid  (feed_valid),
     .feed_header (feed_header),
     .feed_last   (feed_last),
@@ -239,6 +240,7 @@ module rdo_lane #(
   record u_record (
     .clk              (port_clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .rate_valid       (rate_valid),
     .rate             (rate),
     .rate_cand_id     (rate_cand_id),
@@ -259,6 +261,7 @@ module rdo_lane #(
     .ring_out_data  (ring_out_data),
     .clk            (port_clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .lane_idle      (lane_idle),
     .write_valid    (table_write),
     .write_address  (table_address),

@@ -1,6 +1,7 @@
 module record (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   input  logic              rate_valid,
   input  logic [21:0]       rate,
   input  logic [1:0]        rate_cand_id,
@@ -25,10 +26,17 @@ module record (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rate_valid) begin
-      rec_data <= {tag[rate_cand_id], rate, distortion};
-    end
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (rate_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    rec_data <= {tag[rate_cand_id], rate, distortion};
   end
 
 endmodule

@@ -7,6 +7,7 @@ module ring_node (
   output logic [7:0]   ring_out_data,
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         lane_idle,
   output logic         write_valid,
   output logic [8:0]   write_address,
@@ -160,11 +161,18 @@ module ring_node (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      write_address <= held_address;
-      write_data <= held_data;
-    end
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= held_address;
+    write_data <= held_data;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module desc_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        descriptor_push,
   output logic        descriptor_ready,
   input  logic [1:0]  descriptor_width,
@@ -32,6 +33,8 @@ module desc_queue #(
 
   localparam int BLOCK_BITS = $clog2(BLOCKS);
   localparam int CANDIDATE_BITS = $clog2(CANDIDATES);
+  localparam int GROUP = 8;
+  localparam int GROUP_BITS = $clog2(GROUP);
 
   // block entries
   logic [52:0]           block_entry [BLOCKS];
@@ -58,11 +61,24 @@ module desc_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (descriptor_push) begin
-      block_entry[block_write] <= {descriptor_base, descriptor_block_id, descriptor_lambda, descriptor_count,
-                                   descriptor_qindex, descriptor_height, descriptor_width};
+  // one clock gate per entry, so an entry is clocked only when it is written
+  for (genvar i = 0; i < BLOCKS; i++) begin : block_slot
+    logic        entry_clk;
+    logic [52:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (descriptor_push & (block_write == BLOCK_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {descriptor_base, descriptor_block_id, descriptor_lambda, descriptor_count, descriptor_qindex,
+                 descriptor_height, descriptor_width};
     end
+
+    assign block_entry[i] = stored;
   end
 
   assign {block_base, block_id, block_lambda, block_count, block_qindex, block_height, block_width} =
@@ -89,9 +105,34 @@ module desc_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (candidate_push) begin
-      candidate_entry[candidate_write] <= candidate_word;
+  // a gate for each group of eight words, and one for each word behind it, so that an idle queue clocks
+  // only the group gates
+  for (genvar g = 0; g < CANDIDATES / GROUP; g++) begin : candidate_group
+    logic group_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (candidate_push & (candidate_write[CANDIDATE_BITS-1:GROUP_BITS] == (CANDIDATE_BITS-GROUP_BITS)'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar w = 0; w < GROUP; w++) begin : word
+      logic        word_clk;
+      logic [17:0] stored;
+
+      clock_gate u_gate (
+        .clk         (group_clk),
+        .enable      (candidate_write[GROUP_BITS-1:0] == GROUP_BITS'(w)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        stored <= candidate_word;
+      end
+
+      assign candidate_entry[GROUP * g + w] = stored;
     end
   end
 

@@ -3,6 +3,7 @@ module dispatch #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        load,
   input  logic        block_valid,
   input  logic [1:0]  block_width,
@@ -43,6 +44,7 @@ module dispatch #(
   output logic [15:0] block_start_lambda,
   input  logic        credit_return,
   input  logic [3:0]  record_valid,
+  output logic [3:0]  record_owed,
   output logic        parked
 );
 
@@ -135,17 +137,24 @@ module dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_pop) begin
-      next_width <= block_width;
-      next_height <= block_height;
-      next_qindex <= block_qindex;
-      next_count <= block_count;
-      next_lambda <= block_lambda;
-      next_id <= block_id;
-      next_base <= block_base[7:0];
-      next_end <= block_base + (12'd8 << ({1'b0, block_width} + {1'b0, block_height}));
-    end
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (block_pop),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_width <= block_width;
+    next_height <= block_height;
+    next_qindex <= block_qindex;
+    next_count <= block_count;
+    next_lambda <= block_lambda;
+    next_id <= block_id;
+    next_base <= block_base[7:0];
+    next_end <= block_base + (12'd8 << ({1'b0, block_width} + {1'b0, block_height}));
   end
 
   // group start
@@ -171,37 +180,56 @@ module dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (candidate_pop) begin
-      prefetch[prefetch_count[1:0]] <= candidate_head;
+  for (genvar i = 0; i < 4; i++) begin : prefetch_slot
+    logic        slot_clk;
+    logic [17:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (candidate_pop & (prefetch_count[1:0] == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= candidate_head;
     end
+
+    assign prefetch[i] = stored;
   end
 
   logic [3:0] group_mask;
   logic       group_final;
 
-  always_ff @(posedge clk) begin
-    if (group_go) begin
-      if (!from_current) begin
-        current_width <= next_width;
-        current_height <= next_height;
-        current_base <= next_base;
-        current_dc_q <= dc_q;
-        current_ac_q <= ac_q;
-        current_dc_quant <= dc_quant;
-        current_ac_quant <= ac_quant;
-        current_qctx <= qctx;
-      end
-      for (int k = 0; k < 4; k++) begin
-        group_mask[k] <= upcoming_size > 3'(k);
-        header_candidates[18*k +: 18] <= prefetch[k];
-      end
-      group_final <= upcoming_last;
-      group_size <= 2'(upcoming_size - 3'd1);
-      group_last <= upcoming_last;
-      block_start_id <= next_id;
-      block_start_lambda <= next_lambda;
+  logic group_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_go),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    if (!from_current) begin
+      current_width <= next_width;
+      current_height <= next_height;
+      current_base <= next_base;
+      current_dc_q <= dc_q;
+      current_ac_q <= ac_q;
+      current_dc_quant <= dc_quant;
+      current_ac_quant <= ac_quant;
+      current_qctx <= qctx;
     end
+    for (int k = 0; k < 4; k++) begin
+      group_mask[k] <= upcoming_size > 3'(k);
+      header_candidates[18*k +: 18] <= prefetch[k];
+    end
+    group_final <= upcoming_last;
+    group_size <= 2'(upcoming_size - 3'd1);
+    group_last <= upcoming_last;
+    block_start_id <= next_id;
+    block_start_lambda <= next_lambda;
   end
 
   assign header_shared = {group_mask, current_ac_quant, current_ac_q, current_dc_quant, current_dc_q,
@@ -254,7 +282,20 @@ module dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the token's counters are clocked from its second header beat to its last data beat
+  logic token_enable;
+  logic token_clk;
+
+  assign token_enable = (token_kind == HEADER1) | (token_kind == DATA);
+
+  clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (token_enable),
+    .test_enable (scan_en),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
     if (token_kind == HEADER1) begin
       remaining <= group_beats - 10'd1;
       token_select <= 3'd0;
@@ -294,6 +335,10 @@ module dispatch #(
     end
   end
 
+  for (genvar k = 0; k < 4; k++) begin : owed_flag
+    assign record_owed[k] = owed[k] != 3'd0;
+  end
+
   always_comb begin
     lanes_idle = 1'b1;
     for (int k = 0; k < 4; k++) begin
@@ -308,5 +353,9 @@ module dispatch #(
       parked <= load & ~from_current & lanes_idle;
     end
   end
+
+  // with no token and no block, the token and prefetch gates stay closed
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (token_kind == IDLE) |-> !token_enable);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (!from_current && !next_valid) |-> !candidate_pop);
 
 endmodule

@@ -1,6 +1,7 @@
 module field_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         descriptor_push,
   input  logic [1:0]   descriptor_width,
   input  logic [1:0]   descriptor_height,
@@ -90,19 +91,41 @@ module field_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (beat && !half) begin
-        slot_data[tail][39:0] <= sample_data;
-      end
-      if (word_done) begin
-        slot_data[tail][79:40] <= sample_data;
-        slot_address[tail] <= next_address;
-      end
-    end
-
     // room in the SRAM for each staged word; the free pointer is a cycle old, which errs on the safe side
     for (genvar s = 0; s < 2; s++) begin : slot
       logic [11:0] address;
+      logic        low_clk;
+      logic        high_clk;
+      logic [39:0] low_data;
+      logic [39:0] high_data;
+      logic [11:0] word_address;
+
+      // staged halves, each clocked only when it is written
+      clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (beat & ~half & (tail == 1'(s))),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+      );
+
+      clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (word_done & (tail == 1'(s))),
+        .test_enable (scan_en),
+        .gated_clk   (high_clk)
+      );
+
+      always_ff @(posedge low_clk) begin
+        low_data <= sample_data;
+      end
+
+      always_ff @(posedge high_clk) begin
+        high_data <= sample_data;
+        word_address <= next_address;
+      end
+
+      assign slot_data[s] = {high_data, low_data};
+      assign slot_address[s] = word_address;
 
       assign address = (word_done && tail == 1'(s)) ? next_address : slot_address[s];
 
@@ -122,12 +145,36 @@ module field_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      access_address[f] <= read_request ? read_address : slot_address[head][7:0];
-      if (drain) begin
-        access_data[f] <= slot_data[head];
-      end
+    // the SRAM reads its address only while enabled, so the address register is clocked only for an access
+    logic        address_clk;
+    logic        data_clk;
+    logic [7:0]  address_stored;
+    logic [79:0] data_stored;
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (read_request | drain),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (drain),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      address_stored <= read_request ? read_address : slot_address[head][7:0];
     end
+
+    always_ff @(posedge data_clk) begin
+      data_stored <= slot_data[head];
+    end
+
+    assign access_address[f] = address_stored;
+    assign access_data[f] = data_stored;
 
     assign read_data[80*f +: 80] = sram_read[f][79:0];
   end

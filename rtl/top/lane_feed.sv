@@ -4,6 +4,7 @@ module lane_feed #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic [1:0]                     bus_kind,
   input  logic                           bus_last,
   input  logic [4:0]                     bus_row,
@@ -50,13 +51,29 @@ module lane_feed #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bus_kind == HEADER0) begin
-      shared <= bus_data[67:0];
-    end
-    if (bus_kind == HEADER1) begin
-      candidate <= bus_data[18*LANE +: 18];
-    end
+  logic shared_clk;
+  logic candidate_clk;
+
+  clock_gate u_shared_gate (
+    .clk         (clk),
+    .enable      (bus_kind == HEADER0),
+    .test_enable (scan_en),
+    .gated_clk   (shared_clk)
+  );
+
+  clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (bus_kind == HEADER1),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge shared_clk) begin
+    shared <= bus_data[67:0];
+  end
+
+  always_ff @(posedge candidate_clk) begin
+    candidate <= bus_data[18*LANE +: 18];
   end
 
   // blend inputs
@@ -100,11 +117,34 @@ module lane_feed #(
     delay_header[0] <= bus_kind != DATA;
     delay_second[0] <= bus_kind == HEADER1;
     delay_last[0] <= bus_last;
-    delay_source[0] <= bus_data[BITS-1:0];
     for (int i = 1; i < DEPTH; i++) begin
       delay_header[i] <= delay_header[i-1];
       delay_second[i] <= delay_second[i-1];
       delay_last[i] <= delay_last[i-1];
+    end
+  end
+
+  // source samples are clocked while a data beat is in the delay stages
+  logic source_enable;
+  logic source_clk;
+
+  always_comb begin
+    source_enable = bus_kind == DATA;
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      source_enable = source_enable | ~delay_header[i];
+    end
+  end
+
+  clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (source_enable),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
+    delay_source[0] <= bus_data[BITS-1:0];
+    for (int i = 1; i < DEPTH; i++) begin
       delay_source[i] <= delay_source[i-1];
     end
   end
@@ -147,12 +187,26 @@ module lane_feed #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the feed data register is clocked only for a beat that the lane takes
+  logic feed_clk;
+
+  clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (delay_valid[DEPTH-1]),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
     if (delay_header[DEPTH-1]) begin
       feed_data <= delay_second[DEPTH-1] ? header_beat1 : header_beat0;
     end else begin
       feed_data <= data_beat;
     end
   end
+
+  // with no data beat in the delay stages, the source gate stays closed
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (bus_kind != DATA) && delay_header[0] && delay_header[1] && delay_header[2] |-> !source_enable);
 
 endmodule

@@ -104,6 +104,7 @@ module orford_rdo #(
   desc_queue u_desc_queue (
     .clk                 (clk),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .descriptor_push     (descriptor_push),
     .descriptor_ready    (descriptor_ready),
     .descriptor_width    (descriptor_width),
@@ -145,6 +146,7 @@ module orford_rdo #(
   field_store u_field_store (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .descriptor_push   (descriptor_push),
     .descriptor_width  (descriptor_width),
     .descriptor_height (descriptor_height),
@@ -173,6 +175,7 @@ module orford_rdo #(
   quant_params u_quant_params (
     .clk      (clk),
     .rst_n    (core_reset_n),
+    .scan_en  (scan_en),
     .start    (quant_start),
     .qindex   (quant_qindex),
     .done     (quant_done),
@@ -196,6 +199,7 @@ module orford_rdo #(
   logic [15:0]  block_start_lambda;
   logic         credit_return;
   logic [3:0]   record_valid;
+  logic [3:0]   record_owed;
   logic [223:0] record_data;
 
   dispatch #(
@@ -203,6 +207,7 @@ module orford_rdo #(
   ) u_dispatch (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .load               (load),
     .block_valid        (block_valid),
     .block_width        (block_width),
@@ -243,6 +248,7 @@ module orford_rdo #(
     .block_start_lambda (block_start_lambda),
     .credit_return      (credit_return),
     .record_valid       (record_valid),
+    .record_owed        (record_owed),
     .parked             (parked)
   );
 
@@ -258,6 +264,7 @@ module orford_rdo #(
   ) u_sample_bus (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .token_kind        (token_kind),
     .token_last        (token_last),
     .token_read        (token_read),
@@ -305,6 +312,7 @@ module orford_rdo #(
   ) u_lane_feed0 (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .bus_kind        (bus_kind[1:0]),
     .bus_last        (bus_last[0]),
     .bus_row         (bus_row[4:0]),
@@ -386,6 +394,7 @@ module orford_rdo #(
   ) u_lane_feed1 (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .bus_kind        (bus_kind[3:2]),
     .bus_last        (bus_last[1]),
     .bus_row         (bus_row[9:5]),
@@ -467,6 +476,7 @@ module orford_rdo #(
   ) u_lane_feed2 (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .bus_kind        (bus_kind[5:4]),
     .bus_last        (bus_last[2]),
     .bus_row         (bus_row[14:10]),
@@ -548,6 +558,7 @@ module orford_rdo #(
   ) u_lane_feed3 (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .bus_kind        (bus_kind[7:6]),
     .bus_last        (bus_last[3]),
     .bus_row         (bus_row[19:15]),
@@ -629,6 +640,8 @@ module orford_rdo #(
   rd_select u_rd_select (
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
+    .record_owed        (record_owed),
     .record_valid       (record_valid),
     .record_data        (record_data),
     .group_push         (group_push),
@@ -644,6 +657,7 @@ module orford_rdo #(
   out_port u_out_port (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .result_valid  (result_valid),
     .result_data   (result_data),
     .out_valid     (out_valid),

@@ -3,6 +3,7 @@ module out_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        result_valid,
   input  logic [63:0] result_data,
   output logic        out_valid,
@@ -45,10 +46,22 @@ module out_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      entry[write_pointer] <= result_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : slot
+    logic        entry_clk;
+    logic [63:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_valid & (write_pointer == BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= result_data;
     end
+
+    assign entry[i] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -63,14 +76,39 @@ module out_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the output register is clocked only while a record waits in the FIFO or the spare
+  logic output_enable;
+  logic output_clk;
+  logic spare_clk;
+
+  assign output_enable = spare_valid | (used != '0);
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (main_free) begin
       out_data <= spare_valid ? spare_data : head;
     end
-    if (pop) begin
-      spare_data <= head;
-    end
   end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= head;
+  end
+
+  // an empty port keeps its output register's clock stopped
+  assert property (@(posedge clk) disable iff (!rst_n) (!spare_valid && used == '0) |-> !output_enable);
 
   assign out_valid = main_valid & rst_n;
 

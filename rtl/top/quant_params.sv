@@ -1,6 +1,7 @@
 module quant_params (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [7:0]  qindex,
   output logic        done,
@@ -88,8 +89,21 @@ module quant_params (
     end
   end
 
+  // the lookup and the division are clocked only while they run
+  logic quant_enable;
+  logic quant_clk;
+
+  assign quant_enable = start | lookup | busy;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (quant_enable),
+    .test_enable (scan_en),
+    .gated_clk   (quant_clk)
+  );
+
   // table lookup
-  always_ff @(posedge clk) begin
+  always_ff @(posedge quant_clk) begin
     if (start) begin
       qindex_held <= qindex;
     end
@@ -116,7 +130,7 @@ module quant_params (
   assign dc_fits = dc_shifted >= dc_divisor;
   assign ac_fits = ac_shifted >= ac_divisor;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge quant_clk) begin
     if (lookup) begin
       dc_remainder <= 13'd1;
       ac_remainder <= 13'd1;
@@ -127,5 +141,7 @@ module quant_params (
       ac_quant <= {ac_quant[14:0], ac_fits};
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (!start && !lookup && !busy) |-> !quant_enable);
 
 endmodule

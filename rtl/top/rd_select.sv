@@ -1,6 +1,8 @@
 module rd_select (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   record_owed,
   input  logic [3:0]   record_valid,
   input  logic [223:0] record_data,
   input  logic         group_push,
@@ -37,6 +39,53 @@ module rd_select (
   logic        take;
   logic        group_end;
   logic        block_end;
+
+  // records are registered at the top's edge; a lane's edge register is clocked only while the lane owes
+  // a record
+  logic        edge_valid [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        edge_valid[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        edge_valid[k] <= record_valid[k];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : column
+    logic        edge_clk;
+    logic        hold_clk;
+    logic [55:0] edge_stored;
+    logic [55:0] hold_stored;
+
+    clock_gate u_edge_gate (
+      .clk         (clk),
+      .enable      (record_owed[k]),
+      .test_enable (scan_en),
+      .gated_clk   (edge_clk)
+    );
+
+    clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (edge_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge edge_clk) begin
+      edge_stored <= record_data[56*k +: 56];
+    end
+
+    always_ff @(posedge hold_clk) begin
+      hold_stored <= edge_stored;
+    end
+
+    assign hold_data[k] = hold_stored;
+  end
 
   assign take = group_valid & hold_valid[lane] & (pause == 2'd0);
   assign group_end = lane == group_lanes;
@@ -78,7 +127,7 @@ module rd_select (
         first <= block_end;
       end
       for (int k = 0; k < 4; k++) begin
-        if (record_valid[k]) begin
+        if (edge_valid[k]) begin
           hold_valid[k] <= 1'b1;
         end else if (take && lane == 2'(k)) begin
           hold_valid[k] <= 1'b0;
@@ -87,21 +136,43 @@ module rd_select (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic group_enable;
+  logic group_clk;
+
+  assign group_enable = group_push | group_load;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (group_push) begin
       group_entry[group_write] <= {group_last, group_size};
     end
     if (group_load) begin
       {group_final, group_lanes} <= group_entry[group_read];
     end
-    if (block_start) begin
-      block_entry[block_write] <= {block_start_id, block_start_lambda};
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : block_slot
+    logic        entry_clk;
+    logic [22:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (block_start & (block_write == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {block_start_id, block_start_lambda};
     end
-    for (int k = 0; k < 4; k++) begin
-      if (record_valid[k]) begin
-        hold_data[k] <= record_data[56*k +: 56];
-      end
-    end
+
+    assign block_entry[i] = stored;
   end
 
   // cost pipeline: J = lambda x rate + distortion x 2^16
@@ -139,11 +210,48 @@ module rd_select (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage's data is clocked only behind a valid
+  logic s1_clk;
+  logic s2_clk;
+  logic s3_clk;
+  logic best_clk;
+
+  clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_first <= first;
     s1_last <= block_end;
     s1_record <= hold_data[lane];
     {s1_id, s1_lambda} <= block_entry[block_read];
+  end
+
+  always_ff @(posedge s2_clk) begin
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_tag <= s1_record[55:48];
@@ -152,6 +260,9 @@ module rd_select (
     s2_product0 <= s1_lambda * s1_record[33:26];
     s2_product1 <= s1_lambda * s1_record[41:34];
     s2_product2 <= s1_lambda * s1_record[47:42];
+  end
+
+  always_ff @(posedge s3_clk) begin
     s3_first <= s2_first;
     s3_last <= s2_last;
     s3_tag <= s2_tag;
@@ -177,8 +288,8 @@ module rd_select (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid && better) begin
+  always_ff @(posedge best_clk) begin
+    if (better) begin
       best_cost <= s3_cost;
       best_tag <= s3_tag;
     end
@@ -189,5 +300,12 @@ module rd_select (
   // after a block's last candidate keeps the next block's records behind the winner
   assign result_valid = s1_valid | winner_due;
   assign result_data = winner_due ? {1'b1, winner_id, best_tag, 5'd0, best_cost} : {1'b0, s1_id, s1_record};
+
+  // with no group, no record owed and the cost pipeline empty, every gate but the edge gates is closed
+  logic quiet;
+
+  assign quiet = !group_valid && (group_used == 5'd0) && !s1_valid && !s2_valid && !s3_valid && (record_owed == 4'd0);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) quiet |-> !group_enable && !take);
 
 endmodule

@@ -3,6 +3,7 @@ module sample_bus #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   token_kind,
   input  logic         token_last,
   input  logic         token_read,
@@ -22,6 +23,7 @@ module sample_bus #(
   localparam int BITS = COEFFS_PER_CYCLE * 10;
   localparam logic [1:0] HEADER0 = 2'd1;
   localparam logic [1:0] HEADER1 = 2'd2;
+  localparam logic [1:0] IDLE = 2'd0;
 
   // token delay to the SRAM output
   logic [1:0] kind [3];
@@ -47,7 +49,20 @@ module sample_bus #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a stage's data is clocked while any beat is in the stages, so each beat keeps its own data
+  logic token_enable;
+  logic token_clk;
+
+  assign token_enable = (token_kind != IDLE) | (kind[0] != IDLE) | (kind[1] != IDLE);
+
+  clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (token_enable),
+    .test_enable (scan_en),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
     last[0] <= token_last;
     select[0] <= token_select;
     row[0] <= token_row;
@@ -63,11 +78,18 @@ module sample_bus #(
   // SRAM words, registered
   logic [79:0] word [4];
 
-  always_ff @(posedge clk) begin
-    if (read[1]) begin
-      for (int f = 0; f < 4; f++) begin
-        word[f] <= read_data[80*f +: 80];
-      end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read[1]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    for (int f = 0; f < 4; f++) begin
+      word[f] <= read_data[80*f +: 80];
     end
   end
 
@@ -107,7 +129,20 @@ module sample_bus #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_enable;
+  logic stage_clk;
+
+  assign stage_enable = (kind[2] != IDLE) | (stage_kind[0] != IDLE) | (stage_kind[1] != IDLE) |
+                        (stage_kind[2] != IDLE);
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     stage_last[0] <= last[2];
     stage_row[0] <= row[2];
     stage_col[0] <= col[2];
@@ -127,5 +162,11 @@ module sample_bus #(
     assign bus_col[5*k +: 5] = stage_col[k];
     assign bus_data[80*k +: 80] = stage_data[k];
   end
+
+  // with no beat in the stages, the stage gates stay closed
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (token_kind == IDLE) && (kind[0] == IDLE) && (kind[1] == IDLE) |-> !token_enable);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (kind[2] == IDLE) && (stage_kind[0] == IDLE) && (stage_kind[1] == IDLE) && (stage_kind[2] == IDLE) |-> !stage_enable);
 
 endmodule
