@@ -565,6 +565,15 @@ module rdo_lane_tb;
     wait_records(3);
     overrun_check();
     wait_records(record_count);
+
+    // idle with the lane parked and both clocks running
+    ring_idle();
+    repeat (40)
+      @(posedge clk);
+    $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+    repeat (330)
+      @(posedge clk);
+    $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
   endtask
 
   task automatic run_gaps();
