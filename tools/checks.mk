@@ -123,19 +123,37 @@ check-ir-sum-bad:
 	$(PYTHON) scripts/ir_sum.py --lane $(BAD_CASES)/ir_sum/rdo_lane.json --top $(BAD_CASES)/ir_sum/orford_rdo_over.json; test $$? -eq 1
 	$(PYTHON) scripts/ir_sum.py --lane $(BAD_CASES)/ir_sum/rdo_lane.json --top $(BAD_CASES)/ir_sum/orford_rdo_not_run.json; test $$? -eq 2
 
-# idle power: from two sign-off runs of the top whose power windows are the workload and the idle stretch,
-# or from the timer on the final netlists with a dump of each window (check-idle-power-timer)
+# idle power of the whole design: the top's own standard cells from two sign-off runs of the top, whose power
+# windows are the workload and the idle stretch, and each lane's from the same two windows of the lane's bench;
+# or from the timer on the flat final netlists with a dump of each window (check-idle-power-timer)
 IDLE_WORKLOAD_REPORT ?= build/signoff/orford_rdo/report.json
 IDLE_IDLE_REPORT ?= build/signoff/orford_rdo-idle/report.json
+IDLE_LANE_WORKLOAD_REPORT ?= build/signoff/rdo_lane/report.json
+IDLE_LANE_IDLE_REPORT ?= build/signoff/rdo_lane-idle/report.json
+idle_cases = $(BAD_CASES)/idle_power
 
 .PHONY: check-idle-power check-idle-power-bad check-idle-power-timer
 check-idle-power:
-	$(PYTHON) scripts/idle_power.py --workload $(IDLE_WORKLOAD_REPORT) --idle $(IDLE_IDLE_REPORT)
+	$(PYTHON) scripts/idle_power.py --workload $(IDLE_WORKLOAD_REPORT) --idle $(IDLE_IDLE_REPORT) \
+	  --lane-workload $(IDLE_LANE_WORKLOAD_REPORT) --lane-idle $(IDLE_LANE_IDLE_REPORT) --lanes 4
 
+# with lane_idle_over_report.json the top's own share passes and the lanes take the whole design over the limit
 check-idle-power-bad:
-	$(PYTHON) scripts/idle_power.py --workload $(BAD_CASES)/idle_power/workload.json --idle $(BAD_CASES)/idle_power/idle_within.json
-	$(PYTHON) scripts/idle_power.py --workload $(BAD_CASES)/idle_power/workload_report.json --idle $(BAD_CASES)/idle_power/idle_report.json
-	$(PYTHON) scripts/idle_power.py --workload $(BAD_CASES)/idle_power/workload.json --idle $(BAD_CASES)/idle_power/idle_over.json; test $$? -eq 1
+	$(PYTHON) scripts/idle_power.py --flat --workload $(idle_cases)/workload.json --idle $(idle_cases)/idle_within.json
+	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json \
+	  --lane-workload $(idle_cases)/lane_workload_report.json --lane-idle $(idle_cases)/lane_idle_within_report.json
+	$(PYTHON) scripts/idle_power.py --flat --workload $(idle_cases)/workload.json --idle $(idle_cases)/idle_over.json; test $$? -eq 1
+	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json \
+	  --lane-workload $(idle_cases)/lane_workload_report.json --lane-idle $(idle_cases)/lane_idle_over_report.json; test $$? -eq 1
+	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json \
+	  --lane-workload $(idle_cases)/lane_workload_report.json --lane-idle $(idle_cases)/lane_idle_not_run.json; test $$? -eq 2
+	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json \
+	  --lane-workload $(idle_cases)/lane_workload_report.json --lane-idle $(idle_cases)/lane_idle_other_layout.json; test $$? -eq 2
+	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json \
+	  --lane-workload $(idle_cases)/lane_workload_report.json --lane-idle $(idle_cases)/lane_idle_no_clock.json; test $$? -eq 2
+	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json \
+	  --lane-workload $(idle_cases)/lane_workload_report.json --lane-idle $(idle_cases)/missing.json; test $$? -eq 2
+	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json; test $$? -eq 2
 
 FINAL_TOP_NETLIST ?= build/orford_rdo/final.v
 FINAL_LANE_NETLIST ?= build/rdo_lane/final.v
@@ -162,7 +180,7 @@ check-idle-power-timer: $(power_dir)/workload.vcd scripts/vcd_window.py scripts/
 	    POWER_JSON=$(power_dir)/$$window.json timeout $(CHECK_TIMEOUT) $(STA) -exit -no_splash -threads 4 scripts/window_power.tcl \
 	    > $(power_dir)/$$window.log 2>&1 || { tail $(power_dir)/$$window.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/idle_power.py --workload $(power_dir)/busy.json --idle $(power_dir)/idle.json
+	$(PYTHON) scripts/idle_power.py --flat --workload $(power_dir)/busy.json --idle $(power_dir)/idle.json
 
 # flat timing of the routed levels under the lane budget set. laypnr times through the always-enabled
 # lane clock gate; openroad and sta 3.1 drop the rising clock through an ICG whose enable is constant and
