@@ -13,10 +13,4 @@ if {$slack < $route_slack_limit} {
 lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::env(BUILD)/route_drc.rpt -verbose 1
 
-# fill every gap in the rows, then the supplies of the new cells
-filler_placement $fill_cells
-global_connect
-check_placement
-
-save_stage_def final
-write_verilog -remove_cells $fill_cells $::env(BUILD)/final.v
+save_stage route
