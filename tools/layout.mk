@@ -59,7 +59,8 @@ build/rdo_lane/place.odb: $(lane_stamps)/place.sha256
 build/rdo_lane/place.def: build/rdo_lane/place.odb
 	@test -f $@
 
-# lane: clock tree with repair, global route with repair, detailed route with fill
+# lane: clock tree with repair, global route with repair, detailed route, then the ECO on the routed
+# wires, which fills the rows and writes the final database whether or not it finds anything to repair
 $(lane_stamps)/cts.sha256: build/rdo_lane/place.odb flow/rdo_lane/cts.tcl $(lane_inputs) FORCE
 	$(layout_stamp)
 build/rdo_lane/cts.odb: $(lane_stamps)/cts.sha256
@@ -72,9 +73,14 @@ build/rdo_lane/grt.odb: $(lane_stamps)/grt.sha256
 
 $(lane_stamps)/route.sha256: build/rdo_lane/grt.odb flow/rdo_lane/route.tcl $(lane_inputs) FORCE
 	$(layout_stamp)
-build/rdo_lane/final.odb: $(lane_stamps)/route.sha256
+build/rdo_lane/route.odb: $(lane_stamps)/route.sha256
 	$(call stage,$(lane_env),route,rdo_lane)
-build/rdo_lane/final.def build/rdo_lane/final.v: build/rdo_lane/final.odb
+
+$(lane_stamps)/eco.sha256: build/rdo_lane/route.odb flow/rdo_lane/eco.tcl flow/eco_common.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(lane_inputs) FORCE
+	$(layout_stamp)
+build/rdo_lane/final.odb: $(lane_stamps)/eco.sha256
+	$(call stage,$(lane_env),eco,rdo_lane)
+build/rdo_lane/final.def build/rdo_lane/final.v build/rdo_lane/reports/eco.rpt: build/rdo_lane/final.odb
 	@test -f $@
 
 # lane views: abstract and netlist, then timing views and parasitics one corner a session
@@ -133,9 +139,14 @@ build/orford_rdo/grt.odb: $(top_stamps)/grt.sha256
 
 $(top_stamps)/route.sha256: build/orford_rdo/grt.odb flow/orford_rdo/route.tcl $(call lane_lib,ss ff) $(top_inputs) FORCE
 	$(layout_stamp)
-build/orford_rdo/final.odb: $(top_stamps)/route.sha256
+build/orford_rdo/route.odb: $(top_stamps)/route.sha256
 	$(call stage,$(top_env),route,orford_rdo)
-build/orford_rdo/final.def build/orford_rdo/final.v: build/orford_rdo/final.odb
+
+$(top_stamps)/eco.sha256: build/orford_rdo/route.odb flow/orford_rdo/eco.tcl flow/eco_common.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(call lane_lib,ss ff) $(top_inputs) FORCE
+	$(layout_stamp)
+build/orford_rdo/final.odb: $(top_stamps)/eco.sha256
+	$(call stage,$(top_env),eco,orford_rdo)
+build/orford_rdo/final.def build/orford_rdo/final.v build/orford_rdo/reports/eco.rpt: build/orford_rdo/final.odb
 	@test -f $@
 
 # top views: abstract and netlist, then timing views and parasitics one corner a session
@@ -235,10 +246,10 @@ build/%/routed.png: build/%/final.def scripts/layout_image.tcl
 place-rdo_lane: build/rdo_lane/place.odb
 abstract-rdo_lane: $(lane_views)
 place-orford_rdo: build/orford_rdo/place.odb
-route-lane: build/rdo_lane/final.odb $(foreach corner,$(report_corners),build/rdo_lane/reports/final_$(corner).log)
+route-lane: build/rdo_lane/final.odb build/rdo_lane/reports/eco.rpt $(foreach corner,$(report_corners),build/rdo_lane/reports/final_$(corner).log)
 gds-lane: build/rdo_lane/final.gds
 views-lane: $(lane_view_files)
-route-top: build/orford_rdo/final.odb $(foreach corner,$(report_corners),build/orford_rdo/reports/final_$(corner).log)
+route-top: build/orford_rdo/final.odb build/orford_rdo/reports/eco.rpt $(foreach corner,$(report_corners),build/orford_rdo/reports/final_$(corner).log)
 gds-top: build/orford_rdo/final.gds
 views-top: $(top_view_files)
 handoff-lane: $(lane_handoff)
