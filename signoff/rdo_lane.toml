@@ -14,38 +14,39 @@ sdc = ["constraints/rdo_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/rdo_lane.shift.sdc"]
 
-# port budgets, first set (constraints/rdo_lane.budget_v1.tcl), as shares of each clock's period
+# port budgets, second set (constraints/rdo_lane.budget_v2.tcl), as shares of each clock's period; a scan
+# end takes the smaller share of its chain's clock, since chain 11 runs on ring_clk
 [[timing.port]]
 name = "feed_*"
-input_pct = [0, 40]
+input_pct = [0, 45]
 
 [[timing.port]]
 name = "rst_n"
-input_pct = [0, 40]
+input_pct = [0, 45]
 
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0, 40]
+input_pct = [0, 25]
 
 [[timing.port]]
 name = "rec_*"
-output_pct = [0, 50]
+output_pct = [0, 58]
 
 [[timing.port]]
 name = "scan_out*"
-output_pct = [0, 50]
+output_pct = [0, 58]
 
 [[timing.port]]
 name = "ring_in_*"
-input_pct = [0, 50]
+input_pct = [0, 25]
 
 [[timing.port]]
 name = "ring_rst_n"
-input_pct = [0, 50]
+input_pct = [0, 25]
 
 [[timing.port]]
 name = "ring_out_*"
-output_pct = [0, 50]
+output_pct = [0, 80]
 
 [[timing.port]]
 name = "*"
