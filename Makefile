@@ -35,8 +35,12 @@ abstract-lane: abstract-rdo_lane
 floorplan-top: build/orford_rdo/floorplan.odb
 place-top: place-orford_rdo
 
-# hand-off views of both levels, gathered under build/handoff
+# hand-off views of both levels, gathered under build/handoff; a missing or empty view fails
 views: handoff-lane handoff-top
+	@for view in $(lane_handoff) $(top_handoff); do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(lane_handoff) $(top_handoff)) files in build/handoff"
 
 ci:
 	.ci/run
@@ -51,6 +55,7 @@ signoff: synth-lane synth-top views build/rdo_lane/final.spef build/orford_rdo/f
 	$(SIGNOFF) run signoff/rdo_lane.toml -j $(SIGNOFF_JOBS) || echo "rdo_lane: exit $$?" >> $(signoff_misses)
 	$(SIGNOFF) run signoff/orford_rdo.toml -j $(SIGNOFF_JOBS) || echo "orford_rdo: exit $$?" >> $(signoff_misses)
 	$(SIGNOFF) run signoff/orford_rdo.idle.toml --only power -j $(SIGNOFF_JOBS) || echo "orford_rdo-idle: exit $$?" >> $(signoff_misses)
+	$(SIGNOFF) run signoff/rdo_lane.idle.toml --only power -j $(SIGNOFF_JOBS) || echo "rdo_lane-idle: exit $$?" >> $(signoff_misses)
 	$(MAKE) --no-print-directory -k checks || echo "checks: exit $$?" >> $(signoff_misses)
 	@for name in rdo_lane orford_rdo; do \
 	  verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$$name/report.json 2>/dev/null || echo "no report"); \
