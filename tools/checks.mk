@@ -186,12 +186,14 @@ check-idle-power-timer: $(power_dir)/workload.vcd scripts/vcd_window.py scripts/
 # lane clock gate; openroad and sta 3.1 drop the rising clock through an ICG whose enable is constant and
 # leave every register behind it unconstrained
 FLAT_TIMER ?= laypnr
-FLAT_BUDGET ?= constraints/rdo_lane.budget_v1.tcl
+FLAT_BUDGET ?= constraints/rdo_lane.budget_v2.tcl
 FLAT_SDC ?= constraints/orford_rdo.func.sdc
 flat_dir = $(CHECKS_BUILD)/flat
 
 .PHONY: check-flat-timing check-flat-timing-bad
-check-flat-timing:
+# the parasitics are copies of the views' typical SPEF, refreshed here so that a new layout is never timed
+# with the last one's wires
+check-flat-timing: $(FINAL_TOP_SPEF) $(FINAL_LANE_SPEF)
 	@mkdir -p $(flat_dir)
 	PLATFORM_DIR=$(KIT_DIR) TOP_NETLIST=$(FINAL_TOP_NETLIST) LANE_NETLIST=$(FINAL_LANE_NETLIST) TOP_SPEF=$(FINAL_TOP_SPEF) \
 	  LANE_SPEF=$(FINAL_LANE_SPEF) SDC=$(FLAT_SDC) BUDGET=$(FLAT_BUDGET) REPORT=$(flat_dir)/ports.txt \

@@ -210,7 +210,9 @@ define handoff_copy
 @mkdir -p $(@D)
 @if cmp -s $< $@; then touch $@; else echo "cp $< $@"; cp $< $@; fi
 endef
-lane_handoff_sdc = $(filter constraints/%,$(call sdc_files,constraints/rdo_lane.func.sdc constraints/rdo_lane.shift.sdc))
+# the lane's first budget set is handed over beside the second, which its constraints source
+lane_handoff_sdc = $(sort $(filter constraints/%,$(call sdc_files,constraints/rdo_lane.func.sdc constraints/rdo_lane.shift.sdc)) \
+  constraints/rdo_lane.budget_v1.tcl)
 top_handoff_sdc = $(filter constraints/%,$(call sdc_files,constraints/orford_rdo.func.sdc constraints/orford_rdo.shift.sdc))
 lane_handoff = build/handoff/rdo_lane/rdo_lane.gds $(patsubst $(LANE_VIEWS)/%,build/handoff/rdo_lane/%,$(lane_view_files)) \
   $(patsubst constraints/%,build/handoff/rdo_lane/%,$(lane_handoff_sdc))
