@@ -294,4 +294,10 @@ module rdo_lane #(
     (!scan_en && !$past(scan_en, 1) && !$past(scan_en, 12) && $past(level_valid && level_cand_end, 12)) |-> (rec_valid || $past(rec_valid, 1) || $past(rec_valid, 2) || $past(rec_valid, 3) || $past(rec_valid, 4) || $past(rec_valid, 5) || $past(rec_valid, 6) || $past(rec_valid, 7) || $past(rec_valid, 8) || $past(rec_valid, 9) || $past(rec_valid, 10) || $past(rec_valid, 11)));
   /* verilator lint_on TICKCOUNT */
 
+  // pipeline clock stopped while parked, unless a table write is taken or being performed. reset is also
+  // in the antecedent because disable iff sees its new value at the edge where it falls, while gate_enable
+  // is sampled from before that edge
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (!reset && lane_idle && !u_ring_node.pending && !table_write) |-> !gate_enable);
+
 endmodule

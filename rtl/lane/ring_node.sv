@@ -72,15 +72,34 @@ module ring_node (
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= byte_out;
-    if (ring_in_valid && (position == 4'd1)) begin
+  end
+
+  // packet bytes and the held write are clocked only when they take a byte
+  logic packet_clk;
+  logic held_clk;
+
+  clock_gate u_packet_gate (
+    .clk         (ring_clk),
+    .enable      (ring_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  clock_gate u_held_gate (
+    .clk         (ring_clk),
+    .enable      (table_write & ~held_full),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    if (position == 4'd1) begin
       address[15:8] <= ring_in_data;
     end
-    if (ring_in_valid && (position == 4'd2)) begin
+    if (position == 4'd2) begin
       address[7:0] <= ring_in_data;
     end
-    if (ring_in_valid) begin
-      data_bytes <= {data_bytes[47:0], ring_in_data};
-    end
+    data_bytes <= {data_bytes[47:0], ring_in_data};
   end
 
   // held write and overrun
@@ -106,11 +125,9 @@ module ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (table_write & ~held_full) begin
-      held_address <= address[8:0];
-      held_data <= {data_bytes, ring_in_data};
-    end
+  always_ff @(posedge held_clk) begin
+    held_address <= address[8:0];
+    held_data <= {data_bytes, ring_in_data};
   end
 
   // clk side of the crossing

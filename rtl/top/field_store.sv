@@ -25,7 +25,17 @@ module field_store (
   assign block_words = 12'd8 << ({1'b0, descriptor_width} + {1'b0, descriptor_height});
   assign allocation = load_end;
 
-  always_ff @(posedge clk) begin
+  // the pointers are clocked in reset and when they move
+  logic pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (~rst_n | descriptor_push | free_word),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
       load_end <= '0;
       free_pointer <= '0;
@@ -72,13 +82,29 @@ module field_store (
       if (!rst_n) begin
         used <= 2'd0;
         head <= 1'b0;
-        half <= 1'b0;
-        next_address <= '0;
       end else begin
         used <= used + {1'b0, word_done} - {1'b0, drain};
         if (drain) begin
           head <= ~head;
         end
+      end
+    end
+
+    // the write position is clocked in reset, for a new block and for a beat
+    logic position_clk;
+
+    clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (~rst_n | descriptor_push | beat),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+      if (!rst_n) begin
+        half <= 1'b0;
+        next_address <= '0;
+      end else begin
         if (descriptor_push) begin
           half <= 1'b0;
           next_address <= load_end;

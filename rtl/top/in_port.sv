@@ -1,6 +1,7 @@
 module in_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [63:0] in_data,
@@ -60,13 +61,33 @@ module in_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_take || !main_valid) begin
-      main_data <= skid_valid ? skid_data : {in_data[63:61], in_data[40:0]};
-    end
-    if (accept) begin
-      skid_data <= {in_data[63:61], in_data[40:0]};
-    end
+  // the data registers are clocked only when a beat moves into them
+  logic main_enable;
+  logic main_clk;
+  logic skid_clk;
+
+  assign main_enable = (main_take | ~main_valid) & (skid_valid | accept);
+
+  clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_enable),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : {in_data[63:61], in_data[40:0]};
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= {in_data[63:61], in_data[40:0]};
   end
 
   // split by kind

@@ -67,6 +67,7 @@ module orford_rdo #(
   in_port u_in_port (
     .clk                 (clk),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .in_valid            (in_valid),
     .in_ready            (in_ready),
     .in_data             (in_data),
