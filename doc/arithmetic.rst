@@ -82,6 +82,12 @@ dequantized  `L * q`
 error        `abs(c) - L * q`
 ============ =====================================================================
 
+The largest coefficient magnitude is 32741, at positions 0, 2, 8 and 10 of a tile whose residuals are all
+1023 in magnitude. With the smallest q of 4 (qindex 0, DC and AC) it gives the largest level, 8185, so every
+legal level fits 13 bits. The lane still carries levels in 18 bits, the width of the product of the 18-bit
+biased magnitude and the 16-bit `quant` after the shift by 16, which is what the header fields allow. Bits
+13 to 17 of a level are never set by a legal candidate, so no test can show a fault in them.
+
 The candidate's distortion is the sum of error squared over every coefficient of the block, shifted right
 by 8 and saturated at 2^26 - 1. Saturation is reached only at high qindex by a large block whose
 coefficients mostly fall just below a quantizer step (the largest error of one coefficient is 8089). qctx, sent in the header, is 0 for qindex up to 20, 1 up to 60, 2 up to

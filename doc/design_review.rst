@@ -6,7 +6,7 @@ through it: area and pin counts against the floorplan, timing budgets across the
 clock and power plans, and the design's own hazards. Cases R1 to R14 were found in that review, and S1 to S5
 later, by working through the revised plan. Each row gives the failing case, its severity, the change made
 to the plan or the reason for none, and the bench run (by its `+test` name) or sign-off check that covers
-it. Runs of the lane bench are marked as such. Rows marked planned have no test yet.
+it. Runs of the lane bench are marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,8 @@ it. Runs of the lane bench are marked as such. Rows marked planned have no test 
      - serious
      - Streaming pricing (R2) makes the latency independent of the setting, and the pricer stays two
        coefficients wide.
-     - latency assertion in the lane RTL on every candidate of every run; a run at setting 1 (planned)
+     - latency assertion in the lane RTL on every candidate of every run; the lane bench's four runs at
+       setting 1 (`make check-lane-c1`, in CI)
    * - R5
      - A parked lane's gate is closed, so the clk side of the table write crossing and the cost SRAMs get no
        clock. The first write waits for ever and later writes are dropped.
@@ -81,7 +82,8 @@ it. Runs of the lane bench are marked as such. Rows marked planned have no test 
      - minor
      - The arithmetic chapter sets the widths, a distortion shift of 8, saturation at each field's maximum
        and the Golomb cost of levels of 15 or more.
-     - `saturation`, at qindex 0 with the largest residuals and at qindex 255
+     - `saturation`, at qindex 0 with the largest residuals and at qindex 255; lane bench `stream`, the
+       largest coefficient at qindex 0 and 255
    * - R10
      - With lanes drawing 1.6 to 2.1 W/mm2 and one feed point per bump at 50 um, the top drops 2.8 to 3.6%,
        over a 2% share, while the lane drops about 0.2%.
@@ -110,7 +112,8 @@ it. Runs of the lane bench are marked as such. Rows marked planned have no test 
        writes are dropped, and firmware cannot tell when all lanes are parked.
      - serious
      - STATUS.parked, which firmware polls before the first write (with R5 and R7).
-     - `load` (with polling); `overrun` (writes without polling set and clear the overrun bit)
+     - `load` (with polling); `overrun` (writes without polling set and clear the overrun bit, and
+       broadcast rewrites at the full ring rate while the lanes price leave the records unchanged)
    * - R14
      - The plan's sign-off ceiling row read as 50,000 and 32,000 cells, while sign-off allows 1.5 times the
        `cells` setting.

@@ -150,8 +150,11 @@ Clock gates. `u_clock_gate` clocks the residual buffers, transform, quantizer, p
 record accumulation. `u_port_gate` is the same cell with its enable tied high, at the same depth, and clocks
 `feed_in`, the record output register, the clk side of the table write crossing, the reset register and the
 gate's enable logic. The enable comes from flip-flops and is high in reset, while the lane holds a candidate
-(from its first registered feed beat to its record), and for the cycles of a table write. Both gates take
-`scan_en` on their test enable.
+(from its first registered feed beat to its record), and for the cycles of a table write. Behind
+`u_port_gate`, the registers that hold data rather than state have gates of their own: the feed beat
+registers open on `feed_valid`, each candidate slot's parameters on its own header beat, the residual
+registers behind a valid beat, the record output register on the record, and the table write register on
+an accepted write. Every gate takes `scan_en` on its test enable.
 
 Throughput
 ----------
@@ -301,8 +304,10 @@ release, and every functional register uses a synchronous reset because the kit'
 asynchronous reset. The ports (`in_ready`, `out_valid`, `ring_out_valid`) and the internal reset are taken
 from that one synchronized output, so nothing falls asynchronously into a running neighbour. The top sends
 each lane a registered copy of each reset, so all lanes leave reset in the same cycle, and each lane
-registers its copies once more at its edge before they fan out. Every clock gate is held open while its
-domain's reset is asserted, so the synchronous reset reaches parked logic.
+registers its copies once more at its edge before they fan out. Every clock gate in front of registers
+with a reset is held open while its domain's reset is asserted, so the synchronous reset reaches parked
+logic. The other gates clock only storage and data stages, which have no reset and are read only under a
+valid bit that does.
 
 A reset must be held for at least 8 cycles of its clock, with the clock running. Reset reaches a gated lane
 register through the two synchronizer stages, the top's copy and the lane's edge register, and the
@@ -360,6 +365,13 @@ their lane, so the four lanes see the same top-side paths. Input arrives on the 
 nearly the die's width away. The sample bus covers one lane pitch of 71 + 12 = 83 um per register stage, so
 one lane budget holds at every position.
 
+Top size. The top synthesizes to 24,425 cells (runs/synthesis-2.rst), against an early estimate of 16,000.
+Storage sets the size: the 12 block descriptors, the 128-word candidate FIFO, the 16-entry record FIFO, the
+field staging and SRAM port registers, the registered SRAM words and the record edge and holding registers
+come to about 7,000 bits, at the queue depths that the throughput derivation needs. Each stored bit is a
+flip-flop behind a clock gate, with no hold multiplexer. The first synthesis, with a multiplexer in front of
+every stored bit and no gates, gave 35,424 cells (runs/synthesis-1.rst).
+
 Port budgets
 ------------
 
@@ -399,10 +411,18 @@ and the pipeline see the same insertion delay, and the port registers stay withi
 the mean clock arrival (5% of the period or 30 ps on ASAP7, 45 ps at 0.909 ns). Ungated port registers would
 sit 38 to 61 ps ahead of the gated pipeline at SS.
 
-The top gates each blend column while its lane is parked. With all lanes parked and both clocks running,
-what toggles is the clock tree up to the gates, the lanes' port branches, the top's ungated control and the
-ring. Idle standard-cell power must stay at or below 15% of the workload's standard-cell power, measured
-over the idle stretch at the end of the workload run.
+The top gates each blend column while its lane is parked, and clocks its storage and data stages only
+when they are written: each descriptor entry, each candidate word (behind a gate for each group of eight
+words, so that an idle queue clocks only the 16 group gates), each staging half and SRAM port register of
+the field store, each record FIFO entry, the spare and output registers of the east port, the record edge
+and holding registers of each lane, the cost stages of `rd_select` behind their valid bits, the sample
+bus stages while a beat is in them, and the header, source and feed registers of each column. The record
+edge register of lane k opens while dispatch owes that lane a record, so `rec_valid` drives one register.
+The clock tree balances the branches behind gates against the free ones. With all lanes parked and both
+clocks running, what toggles is the clock tree up to the gates, the top's control registers, the lanes'
+port control and the ring. Idle standard-cell power must stay at or below 15% of the workload's
+standard-cell power, for the whole design (the top's own cells and four lanes), measured over the idle
+stretch at the end of each level's workload run.
 
 Power grid and IR drop
 ----------------------
@@ -446,13 +466,13 @@ Targets
    * - target
      - where it is checked
    * - 1.1 GHz at SS (0.63 V, 100 C) with 5% OCV, hold also at FF, 30 ps setup and 8 ps hold uncertainty
-     - sign-off checks `slack`, `corners` and `sdc` at both levels; flat timing script (planned)
+     - sign-off checks `slack`, `corners` and `sdc` at both levels; scripts/flat_timing.tcl
    * - `func` and `shift` modes
-     - sign-off `slack` in both modes; scan shift simulation through every chain (planned)
+     - sign-off `slack` in both modes; scan shift simulation through every chain (scripts/scan_shift)
    * - 410 ps input and 365 ps output delay at the west and east ports, 2.5 ns at the ring
      - sign-off `sdc` with the top's port limits
    * - one lane constraint set, revised once from flat timing
-     - lane budget sets v1 and v2; flat timing script (planned)
+     - lane budget sets v1 and v2; scripts/flat_timing.tcl
    * - port registers near the mean clock arrival
      - sign-off `clocks` at both levels
    * - lane twice as tall as wide, 54% utilization, M1 to M6
@@ -462,9 +482,9 @@ Targets
    * - SLVT at most 35% of cells per level
      - scripts/slvt_share.py
    * - idle standard-cell power at most 15% of full load
-     - sign-off `power`; idle share script (planned)
+     - sign-off `power` on each level's workload and idle windows; scripts/idle_power.py
    * - static IR drop within 3% per rail (0.5% lane, 2.5% top)
-     - sign-off `ir` at each level; script adding the two drops (planned)
+     - sign-off `ir` at each level; scripts/ir_sum.py
    * - 7,239 samples per 1,000 cycles
      - sign-off `goals` on the workload run
    * - record within 12 cycles of the last quantized coefficient
@@ -472,7 +492,7 @@ Targets
    * - cells: 50,000 lane and 32,000 top in the limits
      - sign-off `size`
    * - no unknown control output after reset
-     - four-state reset simulation (planned); sign-off `gatesim`
+     - four-state reset simulation of RTL and netlists (scripts/reset_x); sign-off `gatesim`
 
 Measured figures are kept in the run records (runs/) and summarized in the README.
 

@@ -88,10 +88,18 @@ def uniform_fields(rng, width, height):
 # residual tile with a large quantization error at qindex 255, found by a search over sign patterns
 LARGE_ERROR_TILE = ((437, 72, 629, 1023), (1023, -1023, 739, 916), (-83, 398, 750, 1023), (-99, 37, -744, -803))
 
+# residual tiles whose one nonzero coefficient is the largest the transform gives (32741 in magnitude): DC
+# of both signs, position 2 and position 8
+PEAK_TILES = (((1023,) * 4,) * 4, ((-1023,) * 4,) * 4, ((1023, -1023, -1023, 1023),) * 4,
+              ((-1023,) * 4, (1023,) * 4, (1023,) * 4, (-1023,) * 4))
+
 
 def extreme_fields(rng, width, height, pattern):
-    if pattern == "large_error":
-        residual = np.tile(np.array(LARGE_ERROR_TILE, dtype=np.int64), (height // 4, width // 4))
+    if pattern in ("large_error", "peak"):
+        if pattern == "peak":
+            residual = tiled_block([np.array(tile, dtype=np.int64) for tile in PEAK_TILES], width, height)
+        else:
+            residual = np.tile(np.array(LARGE_ERROR_TILE, dtype=np.int64), (height // 4, width // 4))
         src = np.maximum(residual, 0)
         other = np.maximum(-residual, 0)
         return {"src": src, "p0": other, "p1": other.copy(), "intra": other.copy()}
@@ -608,6 +616,13 @@ def case_lane(rng, extra_rng, small_tables):
         plan.append(("tiles", 8, 8, qindex, sparse))
     tags = slot_tags(extra_rng, len(plan))
 
+    # the largest coefficient at both ends of the quantizer. These come after the tags are drawn, so the
+    # candidates above keep their tags, tables and records; with one nonzero level per tile they never
+    # saturate the rate, so they turn down no table draw
+    for qindex, tag in ((0, 0x5A), (255, 0xA5)):
+        plan.append(("peak", 8, 8, qindex))
+        tags.append(tag)
+
     # samples first: the levels do not depend on the tables
     entries = []
     for k, (kind, width, height, qindex, *extra) in enumerate(plan):
@@ -619,7 +634,7 @@ def case_lane(rng, extra_rng, small_tables):
             fields["p0"] = clip10(fields["src"] + rng.integers(-300, 301, (height, width)))
             candidate = dict(PARAMETER_SETS[0])
             fields["p1"] = fields["p0"].copy()
-        elif kind in ("extreme", "large_error"):
+        elif kind in ("extreme", "large_error", "peak"):
             fields = extreme_fields(rng, width, height, "random" if kind == "extreme" else kind)
             candidate = dict(PARAMETER_SETS[0])
         elif kind == "tiles":
@@ -697,6 +712,11 @@ def case_lane(rng, extra_rng, small_tables):
     write_hex(os.path.join(folder, "lane_out.hex"), records, 14)
     write_packets(os.path.join(folder, "lane_tables.hex"), packets)
     write_hex(os.path.join(folder, "lane_out_v1.hex"), records_v1, 14)
+
+    # bad input of check-lane-c1-bad: the last record with distortion bit 0 inverted
+    bad_folder = os.path.join(CASES, "scripts", "lane_c1")
+    os.makedirs(bad_folder, exist_ok=True)
+    write_hex(os.path.join(bad_folder, "lane_out_bad.hex"), records[:-1] + [records[-1] ^ 1], 14)
     write_packets(os.path.join(folder, "lane_tables_v1.hex"), stream.table_packets(cost_tables_v1, broadcast=0, hop=0))
     samples = sum(entry[1] * entry[2] for entry in plan)
     info = [len(feed), len(records), len(packets), 0, len(plan), samples, len(feed), len(feed_single)]

@@ -9,6 +9,7 @@ module orford_rdo_tb;
   localparam int BLOCKS_MAX = 512;
   localparam int RING_NODES = 5;
   localparam int PROGRESS_LIMIT = 40000;
+  localparam int RING_BURST = 96;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_GROUP_END = 2;
@@ -1079,6 +1080,7 @@ module orford_rdo_tb;
 
   task automatic run_overrun();
     logic [63:0] value;
+    int rewrites;
     load_case("backpressure", 1'b0);
     start_up();
     stream(0, block_count - 1);
@@ -1093,6 +1095,21 @@ module orford_rdo_tb;
     check_lanestat(3, 1'b0, "of a lane not written");
     ring_write(2, 16'h0200, 64'd0);
     check_lanestat(1, 1'b0, "after a write to LANESTAT");
+
+    // broadcast rewrites of the loaded tables at the full ring rate while the lanes price, so that a held
+    // write can finish a cycle or two before the next packet ends. A write that lands on a wrong entry
+    // shows in the records
+    rewrites = 0;
+    while (rewrites < RING_BURST && next_record < block_record[block_count - 1]) begin
+      ring_send(tables_mem[(7 * rewrites) % packet_count], 1'b0);
+      rewrites++;
+    end
+    ring_idle();
+    $display("%0d table rewrites at the full ring rate, ended at record %0d of %0d", rewrites, next_record, record_count);
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_write(lane + 1, 16'h0200, 64'd0);
+      check_lanestat(lane, 1'b0, "after the rewrites and a write to LANESTAT");
+    end
     wait_end();
   endtask
 

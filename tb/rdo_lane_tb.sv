@@ -50,6 +50,7 @@ module rdo_lane_tb;
   string test_name;
   int seed;
   bit verbose;
+  int coeffs_per_cycle;
   real clk_period_ns;
   real ring_period_ns;
 
@@ -58,6 +59,9 @@ module rdo_lane_tb;
       test_name = "stream";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // the lane's setting, which only a simulation that sets the parameter may change
+    if (!$value$plusargs("coeffs=%d", coeffs_per_cycle))
+      coeffs_per_cycle = 2;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 0.909;
     ring_period_ns = 5.0;
@@ -127,6 +131,8 @@ module rdo_lane_tb;
     string folder;
     string version;
     string suffix;
+    string feed_file;
+    string out_file;
     if (!$value$plusargs("cases=%s", folder))
       folder = "tests/cases";
     folder = {folder, "/lane/"};
@@ -137,6 +143,13 @@ module rdo_lane_tb;
       suffix = "_v1";
     end
 
+    if (coeffs_per_cycle != 1 && coeffs_per_cycle != 2)
+      bench_fail($sformatf("coeffs=%0d is not a lane setting", coeffs_per_cycle));
+    feed_file = {folder, coeffs_per_cycle == 1 ? "lane_feed_c1.hex" : "lane_feed.hex"};
+    // expected records from another file, for the check's own bad input
+    if (!$value$plusargs("records=%s", out_file))
+      out_file = {folder, "lane_out", suffix, ".hex"};
+
     for (int i = 0; i < BEATS_MAX; i++)
       feed_mem[i] = '1;
     for (int i = 0; i < RECORDS_MAX; i++)
@@ -145,8 +158,8 @@ module rdo_lane_tb;
       tables_mem[i] = '1;
     for (int i = 0; i < 8; i++)
       info_mem[i] = '1;
-    $readmemh({folder, "lane_feed.hex"}, feed_mem);
-    $readmemh({folder, "lane_out", suffix, ".hex"}, out_mem);
+    $readmemh(feed_file, feed_mem);
+    $readmemh(out_file, out_mem);
     $readmemh({folder, "lane_tables", suffix, ".hex"}, tables_mem);
     $readmemh({folder, "info.hex"}, info_mem);
 
@@ -180,11 +193,11 @@ module rdo_lane_tb;
     if (candidate_count != record_count)
       bench_fail($sformatf("lane_feed.hex has %0d candidates, lane_out.hex %0d records",
                            candidate_count, record_count));
-    if (info_mem[0] !== 32'(beat_count) || info_mem[1] !== 32'(record_count)
+    if (info_mem[coeffs_per_cycle == 1 ? 7 : 0] !== 32'(beat_count) || info_mem[1] !== 32'(record_count)
         || info_mem[2] !== 32'(packet_count) || info_mem[4] !== 32'(candidate_count))
       bench_fail({folder, "info.hex does not match the case files"});
-    $display("lane case: %0d beats, %0d candidates, %0d table packets%s", beat_count, candidate_count, packet_count,
-             suffix == "" ? "" : " (second table version)");
+    $display("lane case: %0d beats at %0d coefficients per cycle, %0d candidates, %0d table packets%s", beat_count,
+             coeffs_per_cycle, candidate_count, packet_count, suffix == "" ? "" : " (second table version)");
   endtask
 
   // feed and records
@@ -265,7 +278,7 @@ module rdo_lane_tb;
         // bound of the interface chapter, set by the widest block
         latency = cycle - last_cycle.pop_front();
         void'(last_width.pop_front());
-        bound = 96;
+        bound = coeffs_per_cycle == 1 ? 160 : 96;
         if (verbose)
           $display("record %0d tag %0d latency %0d bound %0d at %0t", next_record, rec_data[55:48], latency, bound, $realtime);
         if (latency > bound) begin
