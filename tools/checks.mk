@@ -57,6 +57,39 @@ check-reset-x-bad: $(cell_copies)
 reset-x-bad-run:
 	$(call four_state,$(CHECKS_BUILD)/reset_x/bad.log,reset_x_lane_tb,$(BAD_CASES)/reset_x/rdo_lane_unreset.sv scripts/reset_x/reset_x_lane_tb.sv)
 
+# the lane bench at one coefficient per cycle. The sign-off bench may not override a parameter, so this
+# simulation sets it with a defparam from a file of its own
+lane_c1_dir = $(CHECKS_BUILD)/lane_c1
+lane_c1_files = $(call check_files,designs/rdo_lane.json) $(lane_models) tb/rdo_lane_tb.sv $(lane_c1_dir)/setting.sv
+
+$(lane_c1_dir)/setting.sv:
+	@mkdir -p $(dir $@)
+	printf 'module lane_setting;\n  defparam rdo_lane_tb.dut.COEFFS_PER_CYCLE = 1;\nendmodule\n' > $@
+
+# one run: log, plusargs; it passes only on a clean exit whose last line is BENCH PASS
+define lane_c1_run
+@timeout $(CHECK_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps -nospecify --top rdo_lane_tb --top lane_setting $(cell_words) \
+  $(lane_c1_files) $(2) +coeffs=1 +period_ns=0.909 > $(1) 2>&1; \
+  status=$$?; tail -n 2 $(1); \
+  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(1))" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then \
+    echo "lane at one coefficient per cycle failed (exit $$status), see $(1)"; exit 1; fi
+endef
+
+.PHONY: check-lane-c1 check-lane-c1-bad lane-c1-bad-run
+check-lane-c1: $(cell_copies) $(lane_c1_dir)/setting.sv
+	$(call lane_c1_run,$(lane_c1_dir)/stream.log,+test=stream)
+	$(call lane_c1_run,$(lane_c1_dir)/gaps.log,+test=gaps +seed=1)
+	$(call lane_c1_run,$(lane_c1_dir)/reset.log,+test=reset +seed=2)
+	$(call lane_c1_run,$(lane_c1_dir)/stream_v1.log,+test=stream +tables=v1)
+
+# must stop at the wrong last record, not before it
+check-lane-c1-bad: $(cell_copies) $(lane_c1_dir)/setting.sv
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-c1-bad-run
+	grep -q '^BENCH FAIL stream: record 31: got a518383c018199' $(lane_c1_dir)/bad.log
+
+lane-c1-bad-run:
+	$(call lane_c1_run,$(lane_c1_dir)/bad.log,+test=stream +records=$(BAD_CASES)/lane_c1/lane_out_bad.hex)
+
 # scan: every chain walked in the layout, then shifted through in simulation
 SCAN_LANE_DEF ?= build/rdo_lane/place.def
 SCAN_TOP_DEF ?= build/orford_rdo/place.def
@@ -210,5 +243,5 @@ check-flat-timing-bad:
 	grep -q '^FIGURE flat_untimed_lane_ports [1-9]' $(flat_dir)/flat_timing.log
 
 .PHONY: checks checks-bad
-checks: check-reset-x check-reset-x-netlist check-scan check-utilization check-ir-sum check-idle-power check-flat-timing
-checks-bad: check-reset-x-bad check-scan-bad check-utilization-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
+checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-ir-sum check-idle-power check-flat-timing
+checks-bad: check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
