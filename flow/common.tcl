@@ -355,23 +355,46 @@ proc synchronizer_pairs {domains} {
 
 # one upright strip per chain, walked down its west half and up its east half, so that both ends lie
 # near the scan pins on the north edge
+# flops behind one clock gate stay together in a chain, since the shift path between two gates' branches
+# needs hold cells for their skew. the groups are taken in strips across the die and each group is walked
+# as a serpentine, and a chain takes the next flops in that order until it has its share
 proc order_chains {names count} {
   set block [ord::get_db_block]
-  set points {}
+  set groups {}
   foreach name $names {
-    set box [[$block findInst $name] getBBox]
-    lappend points [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set point [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $point
   }
-  set points [lsort -integer -index 1 $points]
-  set total [llength $points]
+  set centres {}
+  dict for {net points} $groups {
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 1]
+      incr y [lindex $point 2]
+    }
+    lappend centres [list $net [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+
+  # groups in strips of the die's width, each strip a serpentine of group centres
+  set strips [expr {max(1, $count)}]
+  set centres [lsort -integer -index 1 $centres]
+  set walk {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set part [lrange $centres [expr {$strip * [llength $centres] / $strips}] [expr {($strip + 1) * [llength $centres] / $strips - 1}]]
+    lappend walk {*}[serpentine $part [expr {$strip % 2 ? {up} : {down}}]]
+  }
+  set order {}
+  foreach net $walk {
+    lappend order {*}[serpentine [dict get $groups $net] down]
+  }
+
+  set total [llength $order]
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
-    set strip [lrange $points [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat \
-      [serpentine [lrange $strip 0 [expr {$half - 1}]] down] \
-      [serpentine [lrange $strip $half end] up]]
-    lappend chains $order
+    lappend chains [lrange $order [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
   }
   return $chains
 }

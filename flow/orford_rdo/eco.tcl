@@ -2,6 +2,15 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
 source $::env(FLOW_DIR)/orford_rdo/settings.tcl
 set started [clock seconds]
+
+# the port budgets count from the mean clock arrival at the registers, which here is the top's own, while
+# flat timing counts the lanes' registers too; at FF those sit earlier than the top's, so the west and east
+# inputs are repaired and judged against a minimum input delay lowered by port_hold_margin (flat-6:
+# -0.45 ps at in_data[1], with the top alone at +9 ps)
+proc lower_input_hold_reference {margin} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports {in_valid in_data* out_ready}]
+}
+
 open_stage_corners route $repair_corners
 reread_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -11,6 +20,7 @@ remove_fillers
 # timing and limits on the routed wires
 set spef $::env(BUILD)/eco.spef
 read_extracted_corners $repair_corners $spef
+lower_input_hold_reference $port_hold_margin
 set before [eco_figures $repair_corners]
 report_stage_timing eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -62,6 +72,7 @@ set drc_report $::env(BUILD)/reports/eco_drc.rpt
 set drc [count_route_violations $drc_report]
 
 read_extracted_corners $repair_corners $spef
+lower_input_hold_reference $port_hold_margin
 set after [eco_figures $repair_corners]
 report_stage_timing eco_after
 

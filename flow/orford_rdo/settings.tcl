@@ -85,6 +85,7 @@ set clock_max_skew 20
 set clock_slew_limit 60
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set hold_margin 8
+set port_hold_margin 12
 set port_inputs {in_valid in_data* out_ready ring_in_*}
 set port_outputs {in_ready out_valid out_data* ring_out_*}
 
