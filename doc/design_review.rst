@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the statement of work before any design work, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across the boundary and corners, the
-clock and power plans, and the design's own hazards. Cases R1 to R14 were found in that review, and S1 to S5
-later, by working through the revised plan. Each row gives the failing case, its severity, the change made
+clock and power plans, and the design's own hazards. Cases R1 to R14 were found in that review, S1 to S5
+later, by working through the revised plan, and G1 to G12 in a review of the clock gating of the top's
+storage, before that change was written. Each row gives the failing case, its severity, the change made
 to the plan or the reason for none, and the bench run (by its `+test` name) or sign-off check that covers
 it. Runs of the lane bench are marked as such.
 
@@ -157,3 +158,86 @@ it. Runs of the lane bench are marked as such.
      - The interface chapter states the input order: descriptor, candidate words, samples, then the next
        block.
      - input order check at the west port in every top bench run
+   * - G1
+     - An assertion that every gate is closed while STATUS.parked reads 1 fails on legal traffic: the last
+       records still drain through `rd_select`, a waiting block is fetched and west beats keep arriving
+       while parked. It also checks nothing in the idle window that power is measured over, where `load`
+       is 0.
+     - serious
+     - Each unit asserts that its gates are closed when the unit itself is idle (no beat in the stages, no
+       token, no group, no record owed), not against `parked`.
+     - every bench run; the assertions do not count in sign-off's mutant check, which removes them
+   * - G2
+     - Ungated port registers would sit a gate's delay ahead of a mean clock arrival set by gated
+       registers, outside sign-off's window.
+     - serious
+     - The tree builder balances the branches behind gates against the free ones, counting the gates'
+       delay; the west data slice, the east output register and the feed data registers are gated too.
+     - sign-off `clocks` and `slack` at the top; flop latencies after the tree (runs/gating-1.rst)
+   * - G3
+     - The field SRAMs' clock pins join the tree at the nearest free register, while the registers that
+       address them are gated.
+     - minor
+     - None. With the branches balanced, a free register's leaf has the latency of a gated one.
+     - sign-off `slack` on the SRAM pins
+   * - G4
+     - `rec_valid` straight into four gate enables costs 100 to 200 ps of the top's half of the record
+       budget.
+     - serious
+     - Each lane's record is registered at the top's edge, the edge register gated by dispatch's owed
+       count and the holding register by the registered valid.
+     - flat timing, record margins at all four positions (runs/budget-v2.rst)
+   * - G5
+     - The smallest gate cannot drive the larger groups, so the gated registers end at uneven depths.
+     - minor
+     - The tree builder buffers behind each gate and balances the branches.
+     - sign-off `electrical`, and hold at FF in `slack`
+   * - G6
+     - The 15% idle share is not shown: with 237 gates the gates' own clock pins are a large part of the
+       idle load, and the workload power falls too.
+     - serious
+     - The candidate FIFO takes 16 group gates with the word gates behind them, small stages share a
+       gate, and the output and feed data registers are gated on registered enables. The first build
+       measured 15.8%, and the west data slice, the field store's write positions and the lanes' ring
+       bytes were gated as well.
+     - `make check-idle-power` on both levels' workload and idle windows
+   * - G7
+     - In shift mode `scan_en` holds every gate open, and a timer that drops the clock through a gate with
+       a constant enable leaves the registers behind it untimed; chains stitched by location cross between
+       branches and need hold cells for their skew.
+     - serious
+     - The layout's timer and sign-off time through such gates. Chains keep each gate's flops together,
+       which halved the top's hold cells.
+     - sign-off `slack` in the shift mode; scan shift simulation of every chain
+   * - G8
+     - Gates without a reset term are safe only while no register with a reset sits behind one; a few
+       registers that shifted reset values now stay unknown until their first use.
+     - minor
+     - The plan's reset rule names which gates are held open in reset. Every reader of those registers is
+       qualified by a valid bit with a reset.
+     - four-state reset check of RTL and netlists; `reset_core`, `reset_ring`
+   * - G9
+     - Held values in the sample bus, cost stages and delay stages could be read without their qualifier.
+     - minor
+     - None found: each is read only under its valid bit, and the feed port and `out_data` carry the same
+       values in every valid beat.
+     - every bench run against the model; sign-off `equiv` of both netlists (an equivalence of the old
+       against the new RTL was not run)
+   * - G10
+     - A table load while parked might need a clock on a gated register.
+     - minor
+     - None: `load`, `parked` and the ring path are on free clocks, and a lane's pending write opens its
+       own pipeline gate.
+     - `load`, `load_stall`, `overrun`
+   * - G11
+     - Gates in front of a few registers save less than the gate's own clock pin costs.
+     - minor
+     - The token and column stages of the sample bus and the source stages of each column share one gate
+       each.
+     - `make check-idle-power`
+   * - G12
+     - The lane's assertion that its pipeline gate is closed while parked restates the gate's enable.
+     - minor
+     - Kept: it is the check that fails on the mutant that holds the gate open. Sign-off's mutant check
+       removes assertions, so that mutant still survives there.
+     - every lane bench run; runs/tests-2.rst

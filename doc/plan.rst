@@ -397,9 +397,143 @@ period (364 ps), which leaves more than 200 ps for a longer route at any positio
 registers catch it with the rest of the cycle. A record bit crosses the same band to the top's record
 register, so it must leave the lane by half the period (455 ps), and the top keeps the other half for the
 wire, derate and uncertainty. The lane's resets come from top registers and are budgeted like the feed, and
-the ring ports take half the ring period each way. The set is revised once (v2) from flat timing of the
-assembled design with extracted parasitics, taking the worst of the four positions at each port. Both sets
-are handed over with the slack of every port in all four positions under each.
+the ring ports take half the ring period each way. The set was revised once (v2,
+constraints/rdo_lane.budget_v2.tcl) from flat timing of the assembled design with extracted parasitics.
+
+Second set. The gated lane and top were laid out under v1 and timed flat (flat-4 in runs/budget-v2.rst).
+For each port line the top's need and the lane's need were taken at the worst of the four positions. For an
+input the top's need is the arrival at the lane pin after the mean clock arrival, and the lane's need is the
+time from the pin to its register's setup, uncertainty included. For an output the lane's need is the
+departure after the mean clock arrival, and the top's need is the rest of the path to its register. The
+budget then splits what is left between the two sides.
+
+============== ========== ========= ========= ============= ============= =========== ===========
+ports          clock      v1        top need  lane need     v2            top margin  lane margin
+============== ========== ========= ========= ============= ============= =========== ===========
+`feed_*`       `clk`      in 40%    269 ps    314 ps        in 45%        140 ps      186 ps
+`rst_n`        `clk`      in 40%    316 ps    245 ps        in 45%        93 ps       255 ps
+`rec_*`        `clk`      out 50%   345 ps    194 ps        out 42%       182 ps      188 ps
+`ring_in_*`    `ring_clk` in 50%    287 ps    482 ps        in 25%        963 ps      3,268 ps
+`ring_rst_n`   `ring_clk` in 50%    668 ps    206 ps        in 25%        582 ps      3,544 ps
+`ring_out_*`   `ring_clk` out 50%   514 ps    248 ps        out 20%       986 ps      752 ps
+============== ========== ========= ========= ============= ============= =========== ===========
+
+A share is the arrival (in) or departure (out) as a share of the clock's period, counted from the mean
+clock arrival at the lane's registers, and the scan ends take the share of their chain's clock. The top's
+need for a ring output is its path to the top's `ring_out_*` port, whose own budget is 2.5 ns, and for
+`ring_in_*` at lane 0 its path from the top's ring node. Between two lanes the ring output drives the next
+lane's input with no top cell between them, so the 5% of the ring period between the output's departure
+and the input's arrival is the wire's.
+
+Under v1 the record's top share had missed by 65 to 156 ps at every position (flat-2, on the layouts
+before clock gating), because `rec_valid` reached 60 register enables through about 360 ps of repair
+buffers. The cause was in the top: each lane's record is now registered at the top's edge, so `rec_valid`
+drives one register, and the record's top need fell to 345 ps, which the budget meets without moving time
+from the lane. Lane 3's ring outputs had left the top no share, since the lane's 50% and the top port's
+2.5 ns filled the ring period. The ring outputs come from registers and need 248 ps, so v2 gives them 20%.
+
+The lane and the top were then laid out again under v2 with the same RTL, and flat timing passed with
+every lane port timed (flat-7). Each cell below gives the worst setup and hold slack at the lane's pins of
+that port line in ps, with the top's and the lane's margins against the budget in brackets. Between two
+lanes the top's margin is the gap between the driving lane's departure and the receiving lane's arrival.
+
+.. list-table:: Lane ports under v1, on the gated layouts built under v1 (flat-4)
+   :header-rows: 1
+
+   * - ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - `feed_*`
+     - 353.9 / 86.5 (95, 236)
+     - 391.8 / 86.8 (142, 235)
+     - 403.4 / 93.4 (151, 232)
+     - 404.5 / 89.0 (155, 237)
+   * - `rst_n`
+     - 353.9 / 137.8 (48, 306)
+     - 497.2 / 82.4 (188, 309)
+     - 507.2 / 77.9 (206, 301)
+     - 477.7 / 93.9 (175, 302)
+   * - `rec_*`
+     - 380.7 / 42.4 (110, 266)
+     - 438.6 / 45.4 (148, 266)
+     - 394.4 / 41.1 (113, 265)
+     - 442.6 / 32.9 (166, 260)
+   * - `ring_in_*`
+     - 4259.7 / 111.9 (2213, 2018)
+     - 4288.5 / 94.7 (-22, 2028)
+     - 4324.3 / 84.3 (9, 2033)
+     - 4312.6 / 84.9 (-3, 2033)
+   * - `ring_rst_n`
+     - 4582.8 / 107.9 (2280, 2302)
+     - 4406.3 / 177.5 (2110, 2296)
+     - 4266.7 / 234.8 (1972, 2294)
+     - 4130.9 / 288.7 (1832, 2299)
+   * - `ring_out_*`
+     - 4288.5 / 94.7 (-22, 2252)
+     - 4324.3 / 84.3 (9, 2253)
+     - 4312.6 / 84.9 (-3, 2253)
+     - 1764.6 / 138.8 (-514, 2254)
+   * - `scan_in*`
+     - 103.8 / 25.0
+     - 107.5 / 25.8
+     - 102.5 / 30.6
+     - 105.6 / 31.3
+   * - `scan_out*`
+     - 104.4 / 84.5
+     - 128.7 / 69.7
+     - 129.2 / 77.6
+     - 142.8 / 82.2
+
+.. list-table:: Lane ports under v2, on the layouts built under v2 (flat-7)
+   :header-rows: 1
+
+   * - ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - `feed_*`
+     - 379.2 / 95.7 (180, 191)
+     - 391.9 / 92.8 (196, 191)
+     - 406.5 / 91.6 (200, 190)
+     - 377.0 / 97.9 (180, 193)
+   * - `rst_n`
+     - 468.7 / 97.3 (227, 241)
+     - 478.2 / 93.7 (237, 241)
+     - 480.3 / 97.8 (240, 240)
+     - 410.1 / 132.1 (170, 240)
+   * - `rec_*`
+     - 355.1 / 43.8 (112, 230)
+     - 323.4 / 51.1 (80, 227)
+     - 327.9 / 68.8 (78, 229)
+     - 489.8 / 36.4 (237, 221)
+   * - `ring_in_*`
+     - 4218.8 / 150.9 (885, 3299)
+     - 4421.4 / 61.6 (253, 3297)
+     - 4412.2 / 56.6 (248, 3293)
+     - 4412.4 / 62.4 (242, 3299)
+   * - `ring_rst_n`
+     - 4567.1 / 114.4 (1019, 3548)
+     - 4496.5 / 140.9 (947, 3549)
+     - 4324.5 / 207.0 (782, 3542)
+     - 4180.8 / 270.6 (634, 3546)
+   * - `ring_out_*`
+     - 4421.4 / 61.6 (253, 850)
+     - 4412.2 / 56.6 (248, 850)
+     - 4412.4 / 62.4 (242, 850)
+     - 1904.5 / 107.7 (1042, 845)
+   * - `scan_in*`
+     - 102.9 / 33.0
+     - 108.5 / 31.3
+     - 99.9 / 35.1
+     - 110.1 / 32.4
+   * - `scan_out*`
+     - 130.3 / 94.3
+     - 126.4 / 79.6
+     - 116.5 / 66.9
+     - 121.7 / 72.2
 
 Clocks and gating
 -----------------
