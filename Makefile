@@ -8,8 +8,8 @@ SIGNOFF_JOBS ?= 4
 
 all: synth-lane synth-top
 
-# a stage waits on a stamp that holds the hashes of its inputs and settings, and the stamp is rewritten
-# only when they change, so an edit redoes the stage and a touch does not
+# the stamp is rewritten only when a hash or setting changes, so an edit redoes the stage and a touch
+# does not
 define content_stamp
 @mkdir -p $(@D)
 @sha256sum $(1) > $@.next
@@ -17,8 +17,8 @@ define content_stamp
 @if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-# a constraint file and every file that it sources, beside it or by a plain path; any other form of
-# source stops make, since a file missed here would not redo the stages that read it
+# files sourced by a constraint file, beside it or by a plain path. any other form of source stops make,
+# because a file missed here would not redo the stages that read it
 source_beside = ^[[:space:]]*source \[file join \[file dirname \[info script\]\] \([^]]*\)\]$$
 source_plain = ^[[:space:]]*source \([^[$$][^[:space:]]*\)$$
 sourced_files = $(shell sed -n -e 's|$(source_beside)|$(dir $(1))\1|p' -e 's|$(source_plain)|\1|p' $(1))
@@ -35,7 +35,7 @@ abstract-lane: abstract-rdo_lane
 floorplan-top: build/orford_rdo/floorplan.odb
 place-top: place-orford_rdo
 
-# hand-off views of both levels, gathered under build/handoff; a missing or empty view fails
+# hand-off views
 views: handoff-lane handoff-top
 	@for view in $(lane_handoff) $(top_handoff); do \
 	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
@@ -45,9 +45,8 @@ views: handoff-lane handoff-top
 ci:
 	.ci/run
 
-# every level from synthesis to GDS and views, then each sign-off in turn and the project checks. A
-# failed build stops the run; a sign-off or check that fails is noted and the rest still run, and the
-# run fails at the end unless both levels pass and every check passes
+# full sign-off and checks
+# a failed sign-off or check is only noted, so the rest still run and the target fails at the end
 signoff_misses = build/signoff/misses
 signoff: synth-lane synth-top views build/rdo_lane/final.spef build/orford_rdo/final.spef
 	@mkdir -p build/signoff

@@ -291,7 +291,7 @@ proc driver_through_buffers {net} {
   return {}
 }
 
-# loads of a net and of the buffers and inverters behind it, which placement may have added
+# loads behind buffers that placement may have added
 proc loads_through_buffers {net} {
   set loads {}
   set nets [list $net]
@@ -318,7 +318,8 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
-# first stages of synchronizers: registers fed straight from another clock domain
+# synchronizer pairs
+# a first stage is a register fed straight from another clock domain
 proc synchronizer_pairs {domains} {
   set block [ord::get_db_block]
   set domain_of {}
@@ -355,9 +356,8 @@ proc synchronizer_pairs {domains} {
 
 # one upright strip per chain, walked down its west half and up its east half, so that both ends lie
 # near the scan pins on the north edge
-# flops behind one clock gate stay together in a chain, since the shift path between two gates' branches
-# needs hold cells for their skew. the groups are taken in strips across the die and each group is walked
-# as a serpentine, and a chain takes the next flops in that order until it has its share
+# flops behind one clock gate stay together in a chain, because the shift path between two gates'
+# branches needs hold cells for their skew
 proc order_chains {names count} {
   set block [ord::get_db_block]
   set groups {}
@@ -378,7 +378,7 @@ proc order_chains {names count} {
     lappend centres [list $net [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
   }
 
-  # groups in strips of the die's width, each strip a serpentine of group centres
+  # serpentine of group centres per strip
   set strips [expr {max(1, $count)}]
   set centres [lsort -integer -index 1 $centres]
   set walk {}
@@ -424,8 +424,8 @@ proc serpentine {points direction} {
   return $order
 }
 
-# stretches of an edge where the upright supply straps end, closed to pins of the strap layer; each
-# pair of straps is centred on its offset and the next one after its spacing
+# strap ends closed to pins
+# the first strap of a pair is centred on the offset and the second follows after the spacing
 proc strap_stretches {strap length margin} {
   lassign $strap width spacing pitch offset
   set stretches {}
@@ -446,7 +446,7 @@ proc pin_exclusions {edge stretches} {
   return $options
 }
 
-# scan pins on the north edge above the ends of their chains, clear of the strap ends
+# scan pins above their chain ends
 proc move_scan_pins {chains layer {stretches {}}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -497,7 +497,7 @@ proc move_scan_pins {chains layer {stretches {}}} {
   }
 }
 
-# keep each synchronizer's second stage right behind its first
+# synchronizer stages together
 proc keep_pairs_together {order pairs} {
   set seconds [dict values $pairs]
   set result {}
@@ -605,7 +605,7 @@ proc stitch_chains {plan limit} {
   }
 }
 
-# chains by clock in port order, from a plan of {clock count} pairs
+# chain plan from {clock count} pairs
 proc plan_chains {chains port_offset} {
   set plan {}
   set bit $port_offset
@@ -619,8 +619,8 @@ proc plan_chains {chains port_offset} {
   return $plan
 }
 
-# the driving cell would be counted into every arc of a block's timing view, so set_driving_cell is
-# passed over while the constraints are read, in every file that they source
+# set_driving_cell is skipped in every file the constraints source, because the driving cell would
+# otherwise be counted into every arc of a block's timing view
 proc read_sdc_without_drivers {path} {
   rename ::set_driving_cell ::set_driving_cell_held
   proc ::set_driving_cell {args} {}
@@ -632,7 +632,8 @@ proc read_sdc_without_drivers {path} {
   }
 }
 
-# supply bumps on a checkerboard, each rail's bumps a pitch apart; a bump feeds the top straps under its pad
+# supply bumps on a checkerboard
+# each bump feeds the top straps under its pad
 proc write_bump_sources {path pitch pad} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -679,7 +680,7 @@ proc write_bump_sources {path pitch pad} {
   close $handle
 }
 
-# the flow stops on an unclocked register or an unconstrained endpoint
+# unclocked or unconstrained paths
 proc require_constrained {report} {
   check_setup -verbose -no_clock -unconstrained_endpoints -no_input_delay -no_output_delay > $report
   set handle [open $report]
@@ -693,7 +694,7 @@ proc require_constrained {report} {
 
 # clock tree, routing and hand-off
 
-# several corners in one session serve repair; each corner is judged alone
+# several corners in one session serve repair, but each corner is judged alone
 proc open_stage_corners {stage corners} {
   define_corners {*}$corners
   foreach corner $corners {
@@ -806,8 +807,7 @@ proc clock_arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# spread of the port registers' clock arrival around the mean of all registers of their clock, at the
-# session's one corner
+# port register clock spread
 proc report_port_spread {inputs outputs} {
   set ports {}
   foreach pin [get_fanout -from $inputs -endpoints_only] {
@@ -865,7 +865,8 @@ proc report_port_spread {inputs outputs} {
   }
 }
 
-# slowest edge at a register clock pin, which sign-off bounds at the typical corner
+# clock pin slew
+# sign-off bounds it at the typical corner
 proc report_clock_pin_slew {limit} {
   set worst 0.0
   set worst_pin {}
@@ -883,7 +884,7 @@ proc report_clock_pin_slew {limit} {
   puts [format "clock pin slew: worst %.1f ps at %s, %d pins over %.0f ps" $worst $worst_pin $over $limit]
 }
 
-# a block's clock pin counts with the insertion delay inside it, as its timing view gives it
+# clock report, with each block's internal insertion delay
 proc report_clocks {} {
   report_clock_latency -include_internal_latency
   report_clock_skew -setup -include_internal_latency

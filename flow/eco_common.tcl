@@ -71,7 +71,7 @@ proc unchanged_cell {inst cells} {
   return [expr {[dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
 }
 
-# cells that repair left alone are locked while the new and resized ones are legalized around them
+# lock unchanged cells for legalization
 proc lock_unchanged {cells} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -83,8 +83,7 @@ proc lock_unchanged {cells} {
   return $locked
 }
 
-# cells added, removed, resized and moved since the snapshots, and the signal nets that reach any of
-# them or whose pins changed
+# changes since the snapshots
 proc layout_changes {cells nets} {
   set block [ord::get_db_block]
   set changes [dict create added {} removed {} resized {} moved {} nets {}]
@@ -138,7 +137,7 @@ proc destroy_wires {names} {
   return $count
 }
 
-# signal nets of the pins, ports and nets that the router's messages on pin access name
+# nets named in pin access messages
 proc access_nets {text} {
   set block [ord::get_db_block]
   set found {}
@@ -164,8 +163,8 @@ proc access_nets {text} {
   return [lsort [dict keys $found]]
 }
 
-# detailed routing of a routed block can stop on a pin that it finds no access point for, on a net that
-# the change did not touch, so the wires of the nets named are destroyed too and the route runs again
+# detailed routing of a routed block can stop on a pin with no access point on a net that the change
+# did not touch, so the wires of the nets named are destroyed and the route runs again
 proc route_eco {attempts args} {
   set cleared {}
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
@@ -189,7 +188,7 @@ proc route_eco {attempts args} {
   error "detailed routing still finds pins without an access point after $attempts attempts"
 }
 
-# an empty report counts as clean, one that holds text but no violation in the router's form does not
+# an empty report is clean, but text with no violation in the router's form is a failure
 proc count_route_violations {report} {
   drt::check_drc -output_file $report
   if {![file exists $report]} {

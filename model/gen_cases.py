@@ -604,7 +604,7 @@ def case_lane(rng, extra_rng, small_tables):
              ("correlated", 8, 8, 21), ("correlated", 16, 8, 61), ("noisy", 16, 32, 3)]
 
     # a 32-wide candidate with a nonzero DC level in every tile, still in the transform while three 8x8
-    # candidates follow it; tiles that read every base-range cost; sparse tiles at qctx 2 and 3
+    # candidates follow it, then tiles that read every base-range cost and sparse tiles at qctx 2 and 3
     dc_levels = extra_rng.integers(5, 60, 16) * extra_rng.choice([-1, 1], 16)
     plan += [("tiles", 32, 8, 40, [tile_residual(np.eye(1, 16, 0)[0] * level, quant.params(40)) for level in dc_levels])]
     tiles = range_tiles(extra_rng, 40, small_tables)
@@ -616,9 +616,9 @@ def case_lane(rng, extra_rng, small_tables):
         plan.append(("tiles", 8, 8, qindex, sparse))
     tags = slot_tags(extra_rng, len(plan))
 
-    # the largest coefficient at both ends of the quantizer. These come after the tags are drawn, so the
-    # candidates above keep their tags, tables and records; with one nonzero level per tile they never
-    # saturate the rate, so they turn down no table draw
+    # largest coefficient at both quantizer ends
+    # these come after the tags are drawn, so the candidates above keep their tags, tables and records.
+    # with one nonzero level per tile they never saturate the rate and turn down no table draw
     for qindex, tag in ((0, 0x5A), (255, 0xA5)):
         plan.append(("peak", 8, 8, qindex))
         tags.append(tag)

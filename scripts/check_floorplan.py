@@ -8,7 +8,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# targets of the plan, by level
+# targets by level
 TARGETS = {
     "rdo_lane": {
         "utilization": (0.52, 0.60),

@@ -5,6 +5,7 @@ foreach name {PLATFORM_DIR TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC BUDGE
     error "flat timing: $name is not set"
   }
 }
+
 proc require_files {names} {
   foreach name $names {
     if {![file readable $::env($name)]} {
@@ -246,13 +247,11 @@ proc abutting_port {lane port} {
   return {}
 }
 
-# every lane port at every position, timed at the leaf pins that its paths reach beyond the port: the
-# lane's for an input, the top's for an output, or the next lane's where an output drives it directly.
-# the flat slack is the worst at those pins, and its path splits at the port into the top's and the
-# lane's share of the budget. an input's budget is its arrival after the lane's mean clock arrival, and
-# an output's is its departure, the period less the output delay. between two lanes the top's share is
-# the gap from the driving lane's departure to the receiving lane's arrival, and far_margin is the other
-# lane's share.
+# lane port margins
+# each port is timed at the leaf pins past it (the next lane's where an output drives it directly), and
+# the path splits at the port into the top's and the lane's share of the budget. an input's budget counts
+# from the lane's mean clock arrival. between two lanes the top's share is the gap from one lane's
+# departure to the other's arrival, and far_margin is the other lane's share
 set report [open $::env(REPORT) a]
 puts $report ""
 puts $report "setup at SS, hold at SS and FF, margins in ps against the budget set; - where no path is timed"

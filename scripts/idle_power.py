@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Idle standard-cell power of the whole design, the top's own cells and one lane, as shares of the workload's."""
 
 import argparse
 import json
@@ -104,7 +103,7 @@ def describe(label, run):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="idle standard-cell power as a share of the workload's")
     parser.add_argument("--workload", required=True, help="the top's power over the workload: a sign-off report.json, "
                         "where the lanes count as macros, or with --flat the timer's power report in JSON")
     parser.add_argument("--idle", required=True, help="the top's power over the idle stretch, in the same form")

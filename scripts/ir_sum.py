@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Static IR drop of the lane and the top added per rail, against the specification's 3% of the supply."""
 
 import argparse
 import gzip
@@ -64,7 +63,7 @@ def level_drops(path, volts):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="static IR drop of the lane and the top per rail")
     parser.add_argument("--lane", required=True, help="the lane's sign-off report.json")
     parser.add_argument("--top", required=True, help="the top's sign-off report.json")
     parser.add_argument("--liberty", default=typical_liberty(), help="Liberty of the corner that power is taken at")

@@ -12,7 +12,7 @@ if {$::env(LEVEL) eq {rdo_lane}} {
 }
 read_def $::env(BUILD)/$::env(STAGE).def
 
-# placement: cells alone; routed: signal wires over the cells, supplies hidden
+# hidden layers by stage
 set hidden {Nets/Power Nets/Ground Instances/Physical/Fill\ cell}
 if {$::env(STAGE) eq {place}} {
   lappend hidden Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Per-port slack of the lane ports at the four positions, as a reStructuredText table, from flat timing's
-port report (build/checks/flat/ports.txt)."""
 
 import argparse
 import re
@@ -65,7 +63,7 @@ def cell(entries):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="per-port slack of the lane ports as a table")
     parser.add_argument("ports", help="flat timing's port report")
     parser.add_argument("--title", required=True, help="the caption, naming the run")
     args = parser.parse_args()

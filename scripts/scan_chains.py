@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Scan chains of a placed or routed DEF, walked from each scan_in port to its scan_out port."""
 
 import argparse
 import re
@@ -144,7 +143,7 @@ def walk(design, blocks, bit, limit):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="scan chains of a placed or routed DEF")
     parser.add_argument("def_file")
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=DEF",
                         help="DEF of a hardened block whose chains pass through")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cells and SLVT share per unit of a gate netlist, held to the specification's limit."""
 
 import argparse
 import re
@@ -85,7 +84,7 @@ def count(modules, top, macros, prefix="", units=None):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="cells and SLVT share per unit of a netlist")
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--macro", action="append", default=[], help="a macro or hardened block cell")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Lane utilization, synthesized and placed, and the channels between the lanes at the top."""
 
 import argparse
 import glob
@@ -168,7 +167,7 @@ def verdict(ok):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="lane utilization and the channels between the lanes")
     parser.add_argument("--lane-netlist", required=True, help="synthesized lane netlist")
     parser.add_argument("--lane-def", required=True, help="placed lane DEF")
     parser.add_argument("--top-def", required=True, help="placed top DEF")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cut a time window out of a VCD file, with every value at the window's start, times from zero."""
 
 import argparse
 import re
@@ -76,7 +75,7 @@ def cut(source, target, start_ns, end_ns):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="cut a time window out of a VCD file")
     parser.add_argument("vcd")
     parser.add_argument("window", help="the cut window")
     parser.add_argument("--start-ns", type=float, required=True)

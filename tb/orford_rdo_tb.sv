@@ -1097,7 +1097,7 @@ module orford_rdo_tb;
     check_lanestat(1, 1'b0, "after a write to LANESTAT");
 
     // broadcast rewrites of the loaded tables at the full ring rate while the lanes price, so that a held
-    // write can finish a cycle or two before the next packet ends. A write that lands on a wrong entry
+    // write can finish a cycle or two before the next packet ends. a write that lands on a wrong entry
     // shows in the records
     rewrites = 0;
     while (rewrites < RING_BURST && next_record < block_record[block_count - 1]) begin

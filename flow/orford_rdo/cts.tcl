@@ -6,7 +6,7 @@ set_dont_use $dont_use
 set_wire_rc -clock -layer $clock_wire_layer
 
 # the lanes' clock pins are sinks that bring their own insertion delay from the timing views, so the
-# tree reaches them that much earlier than the top's registers; the field SRAMs join the register tree
+# tree reaches them that much earlier than the top's registers. the field SRAMs join the register tree
 set detached [detach_macro_clocks $kit_macros $macro_clock_pins]
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 attach_macro_clocks $detached

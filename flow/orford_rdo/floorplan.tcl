@@ -54,8 +54,8 @@ foreach place $sram_places {
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# feed, blend and record columns at one offset from every lane, each as tall as its largest copy needs once
-# its registers are scan cells
+# feed, blend and record columns above every lane
+# each column is as tall as its largest copy needs once its registers are scan cells
 set bottom [expr {$lane_height + $column_gap}]
 foreach region $column_regions {
   lassign $region name patterns

@@ -17,7 +17,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/grt_congestion_final.rpt
 check_placement
 
-# no antenna rules in this kit; any violation stops the flow, since there is no diode to repair it with
+# the kit has no antenna rules and no diode, so any violation stops the flow
 set antennas [check_antennas]
 if {$antennas > 0 && $antenna_cell eq {}} {
   error "$antennas antenna violations and no diode cell"

@@ -34,8 +34,8 @@ set sram_places {
   {*u_field_intra* east bottom}
 }
 
-# column regions stacked above each lane from its north edge, sized by their cells; the record's holding
-# register and credit count (names with the netlist's escaped brackets) above the feed and blend
+# column regions above each lane, sized by their cells
+# the record's holding register and credit count match the netlist's escaped brackets
 set column_regions {
   {feed {*u_lane_feed%d[./]*}}
   {blend {*u_blend%d[./]* *u_blend_gate%d[./]*}}
@@ -97,5 +97,5 @@ set route_slack_limit -20
 
 # abstract
 # shapes within this distance of the edge stay as drawn, so the chip reaches the pins past the cells and
-# via pads of the outer rows; the inside is closed
+# via pads of the outer rows. the inside is closed
 set abstract_edge_detail 1.0

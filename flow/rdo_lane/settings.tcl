@@ -5,8 +5,8 @@ set blocks {}
 # floorplan
 set core_utilization 0.54
 set aspect_ratio 2.0
-# outline from the first synthesis (runs/lane-p3.rst): cells and macros at 54%, twice as tall as wide.
-# The height is a multiple of 2.16 um, of the rows and the M4 tracks alike, so the SRAMs flush with the
+# outline from the first synthesis (runs/lane-p3.rst), cells and macros at 54% and twice as tall as wide
+# the height is a multiple of 2.16 um, of the rows and the M4 tracks alike, so the SRAMs flush with the
 # north edge have their pins on tracks (runs/lane-r1.rst)
 set die_width 71.28
 set die_height 142.56
@@ -76,5 +76,5 @@ set route_slack_limit -20
 
 # abstract
 # shapes within this distance of the edge stay as drawn, so the top reaches the pins past the cells
-# and via pads of the outer rows, which stand a little past the die; the inside is closed
+# and via pads of the outer rows, which stand a little past the die. the inside is closed
 set abstract_edge_detail 1.0
