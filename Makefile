@@ -2,6 +2,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record writes the figures of both whole runs into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff views floorplan-lane place-lane abstract-lane floorplan-top place-top FORCE
@@ -51,8 +53,8 @@ signoff_misses = build/signoff/misses
 signoff: synth-lane synth-top views build/rdo_lane/final.spef build/orford_rdo/final.spef
 	@mkdir -p build/signoff
 	@rm -f $(signoff_misses)
-	$(SIGNOFF) run signoff/rdo_lane.toml -j $(SIGNOFF_JOBS) || echo "rdo_lane: exit $$?" >> $(signoff_misses)
-	$(SIGNOFF) run signoff/orford_rdo.toml -j $(SIGNOFF_JOBS) || echo "orford_rdo: exit $$?" >> $(signoff_misses)
+	$(SIGNOFF) run signoff/rdo_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "rdo_lane: exit $$?" >> $(signoff_misses)
+	$(SIGNOFF) run signoff/orford_rdo.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "orford_rdo: exit $$?" >> $(signoff_misses)
 	$(SIGNOFF) run signoff/orford_rdo.idle.toml --only power -j $(SIGNOFF_JOBS) || echo "orford_rdo-idle: exit $$?" >> $(signoff_misses)
 	$(SIGNOFF) run signoff/rdo_lane.idle.toml --only power -j $(SIGNOFF_JOBS) || echo "rdo_lane-idle: exit $$?" >> $(signoff_misses)
 	$(MAKE) --no-print-directory -k checks || echo "checks: exit $$?" >> $(signoff_misses)
