@@ -1,4 +1,3 @@
-# checks beside sign-off; each check-*-bad target passes only when its check refuses a bad input
 POPPY ?= poppy
 OPENROAD ?= openroad
 STA ?= sta
@@ -12,7 +11,7 @@ check_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(o
 lane_models = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v
 top_models = rtl/macros/fakeram_256x128.v $(lane_models)
 
-# the kit's cell models are written for the R cells; the L and SL cells get renamed copies
+# the kit's cell models name only the R cells, so the L and SL cells get renamed copies
 kit_cell_models = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 cell_copies = $(foreach vt,L SL,$(patsubst %.v,$(CHECKS_BUILD)/cells/%_$(vt).v,$(notdir $(kit_cell_models))))
 cell_words = $(addprefix -v ,$(kit_cell_models) $(cell_copies))
@@ -25,7 +24,7 @@ $(CHECKS_BUILD)/cells/%_SL.v: $(KIT_DIR)/verilog/stdcell/%.v
 	@mkdir -p $(dir $@)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# four-state simulation with the kit's cells and the SRAM models, without delays: log, top, files
+# four-state simulation: log, top, files
 define four_state
 @mkdir -p $(dir $(1))
 @timeout $(CHECK_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps -nospecify --top $(2) $(cell_words) $(3) > $(1) 2>&1; \
@@ -33,7 +32,7 @@ define four_state
   if [ $$status -ne 0 ] || ! grep -q '^FIGURE' $(1); then echo "simulation failed (exit $$status), see $(1)"; exit 1; fi
 endef
 
-# reset: no control output unknown after the least reset
+# unknowns after reset
 reset_x_lane_rtl = $(call check_files,designs/rdo_lane.json) $(lane_models) scripts/reset_x/reset_x_lane_tb.sv
 reset_x_top_rtl = $(call check_files,design.json) $(top_models) scripts/reset_x/reset_x_top_tb.sv
 RESET_X_LANE_NETLIST ?= build/rdo_lane/synth/rdo_lane.v
@@ -57,8 +56,8 @@ check-reset-x-bad: $(cell_copies)
 reset-x-bad-run:
 	$(call four_state,$(CHECKS_BUILD)/reset_x/bad.log,reset_x_lane_tb,$(BAD_CASES)/reset_x/rdo_lane_unreset.sv scripts/reset_x/reset_x_lane_tb.sv)
 
-# the lane bench at one coefficient per cycle. The sign-off bench may not override a parameter, so this
-# simulation sets it with a defparam from a file of its own
+# lane at one coefficient per cycle
+# the sign-off bench may not override a parameter, so a defparam in a generated file sets it
 lane_c1_dir = $(CHECKS_BUILD)/lane_c1
 lane_c1_files = $(call check_files,designs/rdo_lane.json) $(lane_models) tb/rdo_lane_tb.sv $(lane_c1_dir)/setting.sv
 
@@ -66,7 +65,7 @@ $(lane_c1_dir)/setting.sv:
 	@mkdir -p $(dir $@)
 	printf 'module lane_setting;\n  defparam rdo_lane_tb.dut.COEFFS_PER_CYCLE = 1;\nendmodule\n' > $@
 
-# one run: log, plusargs; it passes only on a clean exit whose last line is BENCH PASS
+# one run: log, plusargs
 define lane_c1_run
 @timeout $(CHECK_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps -nospecify --top rdo_lane_tb --top lane_setting $(cell_words) \
   $(lane_c1_files) $(2) +coeffs=1 +period_ns=0.909 > $(1) 2>&1; \
@@ -90,7 +89,7 @@ check-lane-c1-bad: $(cell_copies) $(lane_c1_dir)/setting.sv
 lane-c1-bad-run:
 	$(call lane_c1_run,$(lane_c1_dir)/bad.log,+test=stream +records=$(BAD_CASES)/lane_c1/lane_out_bad.hex)
 
-# scan: every chain walked in the layout, then shifted through in simulation
+# scan chains
 SCAN_LANE_DEF ?= build/rdo_lane/place.def
 SCAN_TOP_DEF ?= build/orford_rdo/place.def
 SCAN_LANE_LEF ?= build/rdo_lane/views/rdo_lane.lef
@@ -128,7 +127,7 @@ check-scan-top: $(cell_copies) $(scan_dir)/orford_rdo.v $(scan_dir)/rdo_lane.v
 check-scan-bad:
 	$(PYTHON) scripts/scan_chains.py $(BAD_CASES)/scan_shift/broken_chain.def; test $$? -eq 1
 
-# lane utilization and the channels between the lanes
+# lane utilization
 UTILIZATION_LANE_NETLIST ?= build/rdo_lane/synth/rdo_lane.v
 UTILIZATION_LANE_DEF ?= build/rdo_lane/place.def
 UTILIZATION_TOP_DEF ?= build/orford_rdo/place.def
@@ -143,7 +142,7 @@ check-utilization-bad:
 	$(PYTHON) scripts/utilization.py --lane-netlist $(BAD_CASES)/utilization/rdo_lane.v --lane-def $(BAD_CASES)/utilization/rdo_lane.def \
 	  --top-def $(BAD_CASES)/utilization/orford_rdo.def --lane-lef $(BAD_CASES)/utilization/rdo_lane.lef; test $$? -eq 1
 
-# IR drop of both levels per rail, from each level's sign-off report
+# IR drop per rail
 IR_LANE_REPORT ?= build/signoff/rdo_lane/report.json
 IR_TOP_REPORT ?= build/signoff/orford_rdo/report.json
 
@@ -156,9 +155,8 @@ check-ir-sum-bad:
 	$(PYTHON) scripts/ir_sum.py --lane $(BAD_CASES)/ir_sum/rdo_lane.json --top $(BAD_CASES)/ir_sum/orford_rdo_over.json; test $$? -eq 1
 	$(PYTHON) scripts/ir_sum.py --lane $(BAD_CASES)/ir_sum/rdo_lane.json --top $(BAD_CASES)/ir_sum/orford_rdo_not_run.json; test $$? -eq 2
 
-# idle power of the whole design: the top's own standard cells from two sign-off runs of the top, whose power
-# windows are the workload and the idle stretch, and each lane's from the same two windows of the lane's bench;
-# or from the timer on the flat final netlists with a dump of each window (check-idle-power-timer)
+# idle power
+# the lanes' share comes from the lane bench's own workload and idle windows, not from the top's runs
 IDLE_WORKLOAD_REPORT ?= build/signoff/orford_rdo/report.json
 IDLE_IDLE_REPORT ?= build/signoff/orford_rdo-idle/report.json
 IDLE_LANE_WORKLOAD_REPORT ?= build/signoff/rdo_lane/report.json
@@ -170,7 +168,7 @@ check-idle-power:
 	$(PYTHON) scripts/idle_power.py --workload $(IDLE_WORKLOAD_REPORT) --idle $(IDLE_IDLE_REPORT) \
 	  --lane-workload $(IDLE_LANE_WORKLOAD_REPORT) --lane-idle $(IDLE_LANE_IDLE_REPORT) --lanes 4
 
-# with lane_idle_over_report.json the top's own share passes and the lanes take the whole design over the limit
+# in lane_idle_over_report.json the top's own share passes and only the lanes take the design over the limit
 check-idle-power-bad:
 	$(PYTHON) scripts/idle_power.py --flat --workload $(idle_cases)/workload.json --idle $(idle_cases)/idle_within.json
 	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json \
@@ -188,6 +186,7 @@ check-idle-power-bad:
 	  --lane-workload $(idle_cases)/lane_workload_report.json --lane-idle $(idle_cases)/missing.json; test $$? -eq 2
 	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json; test $$? -eq 2
 
+# idle power by the timer
 FINAL_TOP_NETLIST ?= build/orford_rdo/final.v
 FINAL_LANE_NETLIST ?= build/rdo_lane/final.v
 FINAL_TOP_SPEF ?= build/orford_rdo/final.spef
@@ -215,17 +214,17 @@ check-idle-power-timer: $(power_dir)/workload.vcd scripts/vcd_window.py scripts/
 	done
 	$(PYTHON) scripts/idle_power.py --flat --workload $(power_dir)/busy.json --idle $(power_dir)/idle.json
 
-# flat timing of the routed levels under the lane budget set. laypnr times through the always-enabled
-# lane clock gate; openroad and sta 3.1 drop the rising clock through an ICG whose enable is constant and
-# leave every register behind it unconstrained
+# flat timing
+# laypnr is the timer because openroad and sta 3.1 drop the rising clock through an ICG whose enable is
+# constant, which leaves every register behind the always-enabled lane clock gate unconstrained
 FLAT_TIMER ?= laypnr
 FLAT_BUDGET ?= constraints/rdo_lane.budget_v2.tcl
 FLAT_SDC ?= constraints/orford_rdo.func.sdc
 flat_dir = $(CHECKS_BUILD)/flat
 
 .PHONY: check-flat-timing check-flat-timing-bad
-# the parasitics are copies of the views' typical SPEF, refreshed here so that a new layout is never timed
-# with the last one's wires
+# the parasitics are copies of the views' typical SPEF, refreshed here so that a new layout is never
+# timed with the last one's wires
 check-flat-timing: $(FINAL_TOP_SPEF) $(FINAL_LANE_SPEF)
 	@mkdir -p $(flat_dir)
 	PLATFORM_DIR=$(KIT_DIR) TOP_NETLIST=$(FINAL_TOP_NETLIST) LANE_NETLIST=$(FINAL_LANE_NETLIST) TOP_SPEF=$(FINAL_TOP_SPEF) \
@@ -234,8 +233,8 @@ check-flat-timing: $(FINAL_TOP_SPEF) $(FINAL_LANE_SPEF)
 	  status=$$?; grep -E '^(FIGURE|worst|lane ports|flat_timing|Error)' $(flat_dir)/flat_timing.log; \
 	  test $$status -eq 0 && grep -q '^flat_timing: PASS' $(flat_dir)/flat_timing.log
 
-# a budget that names no clock stops the run before the design is read, and a ring cut between two lanes
-# leaves both of its sides untimed
+# an unclocked budget stops the run before the design is read, and a ring cut between two lanes leaves
+# both sides untimed
 check-flat-timing-bad:
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing FLAT_BUDGET=$(BAD_CASES)/flat_timing/budget_unclocked.tcl
 	grep -q 'budget line not understood' $(flat_dir)/flat_timing.log

@@ -1,4 +1,3 @@
-# layout stages by laypnr; flow/ holds the scripts, build/LEVEL the databases
 .DELETE_ON_ERROR:
 LAYPNR ?= laypnr
 LAYOUT_THREADS ?= 4
@@ -23,8 +22,7 @@ mkdir -p $(dir $@)logs
 $(1) $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(dir $@)logs/$(2).log flow/$(3)/$(2).tcl > /dev/null
 endef
 
-# a stage's stamp holds the hashes of its prerequisites: the scripts it sources, the constraints and
-# all that they source, the netlist or the previous stage's database, and the lane views at the top
+# stage stamps
 LAYPNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
 layout_stamp = $(call content_stamp,$(filter-out FORCE,$^),$(LAYPNR_VERSION) $(PLATFORM_DIR))
@@ -36,7 +34,7 @@ top_inputs = flow/common.tcl flow/orford_rdo/settings.tcl $(top_sdc_files) $(PLA
 lane_stamps = build/rdo_lane/stamps
 top_stamps = build/orford_rdo/stamps
 
-# lane: floorplan, scan, grid, placement
+# lane placement
 $(lane_stamps)/floorplan.sha256: $(LANE_NETLIST) flow/rdo_lane/floorplan.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(lane_inputs) FORCE
 	$(layout_stamp)
 build/rdo_lane/floorplan.odb: $(lane_stamps)/floorplan.sha256
@@ -59,8 +57,8 @@ build/rdo_lane/place.odb: $(lane_stamps)/place.sha256
 build/rdo_lane/place.def: build/rdo_lane/place.odb
 	@test -f $@
 
-# lane: clock tree with repair, global route with repair, detailed route, then the ECO on the routed
-# wires, which fills the rows and writes the final database whether or not it finds anything to repair
+# lane routing
+# the ECO fills the rows and writes the final database even when it has nothing to repair
 $(lane_stamps)/cts.sha256: build/rdo_lane/place.odb flow/rdo_lane/cts.tcl $(lane_inputs) FORCE
 	$(layout_stamp)
 build/rdo_lane/cts.odb: $(lane_stamps)/cts.sha256
@@ -83,7 +81,7 @@ build/rdo_lane/final.odb: $(lane_stamps)/eco.sha256
 build/rdo_lane/final.def build/rdo_lane/final.v build/rdo_lane/reports/eco.rpt: build/rdo_lane/final.odb
 	@test -f $@
 
-# lane views: abstract and netlist, then timing views and parasitics one corner a session
+# lane views, one corner a session
 lane_corners = ss tt ff
 lane_views = $(LANE_VIEWS)/rdo_lane.lef $(foreach corner,$(lane_corners),$(LANE_VIEWS)/rdo_lane_$(corner).lib)
 lane_view_files = $(lane_views) $(LANE_VIEWS)/rdo_lane.v $(foreach corner,$(lane_corners),$(LANE_VIEWS)/rdo_lane_$(corner).spef)
@@ -100,8 +98,7 @@ $(LANE_VIEWS)/rdo_lane_%.lib $(LANE_VIEWS)/rdo_lane_%.spef: $(lane_stamps)/views
 	mkdir -p $(LANE_VIEWS) build/rdo_lane/logs
 	$(lane_env) VIEW_CORNER=$* $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/rdo_lane/logs/view_$*.log flow/rdo_lane/abstract.tcl > /dev/null
 
-# top: the lanes are blocks read from their views, the abstract at the floorplan and the timing views
-# of the corners that each stage loads
+# top placement and routing, with the lanes read from their views
 lane_lef = $(LANE_VIEWS)/rdo_lane.lef
 lane_lib = $(foreach corner,$(1),$(LANE_VIEWS)/rdo_lane_$(corner).lib)
 
@@ -149,7 +146,7 @@ build/orford_rdo/final.odb: $(top_stamps)/eco.sha256
 build/orford_rdo/final.def build/orford_rdo/final.v build/orford_rdo/reports/eco.rpt: build/orford_rdo/final.odb
 	@test -f $@
 
-# top views: abstract and netlist, then timing views and parasitics one corner a session
+# top views, one corner a session
 top_corners = ss tt ff
 top_view_files = $(TOP_VIEWS)/orford_rdo.lef $(TOP_VIEWS)/orford_rdo.v \
   $(foreach corner,$(top_corners),$(TOP_VIEWS)/orford_rdo_$(corner).lib $(TOP_VIEWS)/orford_rdo_$(corner).spef)
@@ -166,14 +163,15 @@ $(TOP_VIEWS)/orford_rdo_%.lib $(TOP_VIEWS)/orford_rdo_%.spef: $(top_stamps)/view
 	mkdir -p $(TOP_VIEWS) build/orford_rdo/logs
 	$(top_env) VIEW_CORNER=$* $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log build/orford_rdo/logs/view_$*.log flow/orford_rdo/abstract.tcl > /dev/null
 
-# the routed levels' parasitics for the project's checks; the kit has one set of RC rules, so the
-# corners' extractions differ only in rounding and the typical one serves
+# parasitics for the checks
+# the kit has one set of RC rules, so the corners' extractions differ only in rounding and the typical
+# one serves
 build/rdo_lane/final.spef: $(LANE_VIEWS)/rdo_lane_tt.spef
 	cp $< $@
 build/orford_rdo/final.spef: $(TOP_VIEWS)/orford_rdo_tt.spef
 	cp $< $@
 
-# timing of the routed levels with extracted parasitics, one corner a session
+# routed timing per corner
 report_corners = ss ff
 build/rdo_lane/reports/final_%.log: build/rdo_lane/final.odb flow/report.tcl
 	mkdir -p $(dir $@)
@@ -182,7 +180,8 @@ build/orford_rdo/reports/final_%.log: build/orford_rdo/final.odb flow/report.tcl
 	mkdir -p $(dir $@)
 	$(top_env) LEVEL=orford_rdo STAGE=final REPORT_CORNER=$* PARASITICS=extracted $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $@ flow/report.tcl > /dev/null
 
-# GDS: the kit's cells drawn in, the SRAMs left empty (the kit draws none), the lane's own GDS in the top's
+# GDS merge
+# the SRAMs stay empty because the kit draws none
 kit_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 kit_gds = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 lane_macro_lefs = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -204,8 +203,7 @@ $(top_stamps)/gds.sha256: build/orford_rdo/final.def build/rdo_lane/final.gds $(
 build/orford_rdo/final.gds: $(top_stamps)/gds.sha256
 	$(call merge_gds,orford_rdo,build/orford_rdo/final.def,$(top_macro_lefs),-rd blocks=rdo_lane=build/rdo_lane/final.gds)
 
-# hand-off: GDS, LEF, Liberty and SPEF per corner, netlist and the constraints of both modes, with all
-# that they source but the sign-off's helpers
+# hand-off
 define handoff_copy
 @mkdir -p $(@D)
 @if cmp -s $< $@; then touch $@; else echo "cp $< $@"; cp $< $@; fi
@@ -233,9 +231,11 @@ $(filter-out %.gds %.sdc %.tcl,$(top_handoff)): build/handoff/orford_rdo/%: $(TO
 $(filter %.sdc %.tcl,$(top_handoff)): build/handoff/orford_rdo/%: constraints/%
 	$(handoff_copy)
 
+# layout images
 build/%/place.png: build/%/place.odb scripts/layout_image.tcl
 	LEVEL=$* STAGE=place BUILD=$(CURDIR)/build/$* PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) IMAGE=$(realpath $(dir $@))/$(notdir $@) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/layout_image.tcl > build/$*/logs/image.log
+
 # um a pixel, so that each routed picture stays under 500 kB
 routed_resolution_rdo_lane = 0.25
 routed_resolution_orford_rdo = 0.45

@@ -1,4 +1,3 @@
-# synthesis by gatesyn and equivalence by eqcheck
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 LAYPNR ?= laypnr
@@ -11,10 +10,12 @@ SS_LIBERTY = $(foreach vt,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_2
 MACRO_LIBERTY = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(KIT_LIB)/$(macro).lib)
 SYNTH_LIBERTY = $(SS_LIBERTY) $(MACRO_LIBERTY)
 
-# the price of leakage steers the SLVT share; the default of 0.04 gives about 5% on the lane
+# a leak price of 0.04 gives about 5% SLVT on the lane
 SYNTH_FIGURES ?= leak_price 0.04
+
 # high effort took the top from 77 ps short to 5 ps short of the clock by the estimate, in 16 s
 SYNTH_EFFORT ?= high
+
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | tail -1)
 
@@ -27,8 +28,8 @@ units = $(foreach file,$(filter $(1)/%,$(2)),$(if $(filter $(3),$(basename $(not
 synth_env = SYNTH_LIBERTY='$(SYNTH_LIBERTY)' SYNTH_FIGURES='$(SYNTH_FIGURES)' SYNTH_EFFORT=$(SYNTH_EFFORT)
 synth_settings = $(GATESYN_VERSION) $(SYNTH_FIGURES) $(SYNTH_EFFORT) $(SYNTH_LIBERTY)
 
-# a netlist is replaced only when its text changes, so the layout is not redone for a rerun that gives
-# the same netlist
+# the netlist is replaced only when its text changes, so a rerun giving the same netlist does not redo
+# the layout
 define synthesize
 @echo "synthesis of $(1) in $(dir $@)"
 @rm -rf $(dir $@)work
@@ -77,9 +78,9 @@ build/orford_rdo/synth/units.txt: build/orford_rdo/synth/orford_rdo.v scripts/sl
 	mv $@.next $@
 	tail -1 $@
 
-# equivalence of a lane netlist with the RTL: the synthesized one, or EQ_NETLIST (the placed one in CI).
+# lane equivalence, of EQ_NETLIST (the placed netlist in CI)
 # eqcheck refuses inputs in its own folder and paths through links, so it runs in the real folder with
-# its inputs one level below.
+# its inputs one level below
 EQ_NETLIST ?= build/rdo_lane/synth/rdo_lane.v
 EQ_DIR = build/rdo_lane/eq
 eq_inputs = $(EQ_NETLIST) $(LANE_RTL) tools/eqcheck/rdo_lane.yaml tools/eqcheck/drop_ports.py
@@ -106,7 +107,7 @@ build/rdo_lane/eq/verdict: build/rdo_lane/eq/inputs.sha256 build/rdo_lane/synth/
 	  status=$$?; tail -3 eqcheck.out; echo "eqcheck exit $$status" > verdict.next; \
 	  test $$status -eq 0 && mv verdict.next verdict
 
-# the placed lane's netlist, for the equivalence run in CI
+# placed lane netlist
 build/rdo_lane/eq/place.v: build/rdo_lane/place.odb tools/eqcheck/netlist.tcl
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ $(LAYPNR) -exit -no_splash -threads 4 tools/eqcheck/netlist.tcl > build/rdo_lane/eq/netlist.log 2>&1 || { tail build/rdo_lane/eq/netlist.log; exit 1; }
@@ -118,8 +119,7 @@ eq-lane: build/rdo_lane/eq/verdict
 eq-lane-placed: build/rdo_lane/eq/place.v
 	$(MAKE) eq-lane EQ_NETLIST=build/rdo_lane/eq/place.v
 
-# the placed lane in each mode: no constraint that matches nothing, no unconstrained endpoint, no macro
-# off the die or on another, no supply pin off its net
+# placed lane check per mode
 lane_macro_liberty = $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeregfile_128x64.lib
 
 .PHONY: check-place-lane

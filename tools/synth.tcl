@@ -21,12 +21,11 @@ foreach file $env(SYNTH_LIBERTY) {
   read_liberty $file
 }
 
-# cells
-# DFFHQx4, DFFLQx4 and the flop with asynchronous controls have no scan twin, and scan cells go in after the
-# floorplan. the narrow cells are barred as in the layout flow.
+# barred cells
+# DFFHQx4, DFFLQx4 and DFFASRHQN have no scan twin, and the scan cells go in after the floorplan
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* SDF*}
 
-# the price of leakage keeps the SLVT share of the cells within the specification's limit
+# leak price bounds the SLVT share
 set_layout_estimate -figures $env(SYNTH_FIGURES)
 
 # registers as written
@@ -37,6 +36,7 @@ set_keep_registers
 # units keep their borders, so the flat netlist names each cell by its unit
 set_keep_hierarchy {*}$units
 
+# design and constraints
 set options {}
 foreach box $boxes {
   lappend options -blackbox $box
@@ -47,6 +47,7 @@ foreach instance $untouched {
   set_dont_touch [get_cells $instance]
 }
 
+# synthesis and reports
 synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells_by_unit.txt
