@@ -35,11 +35,11 @@ set sram_places {
 }
 
 # column regions above each lane, sized by their cells
-# the record's holding register and credit count match the netlist's escaped brackets
+# the record's edge and holding registers and credit count match the netlist's escaped brackets
 set column_regions {
   {feed {*u_lane_feed%d[./]*}}
   {blend {*u_blend%d[./]* *u_blend_gate%d[./]*}}
-  {record {{*u_rd_select.hold_data\\\[%d\\\]*} {*u_rd_select.hold_valid\\\[%d\\\]*} {*u_dispatch.owed\\\[%d\\\]*}}}
+  {record {{*u_rd_select.column\\\[%d\\\].*} {*u_rd_select.hold_valid\\\[%d\\\]*} {*u_dispatch.owed\\\[%d\\\]*}}}
 }
 set column_gap 0.54
 set column_density 0.45
