@@ -400,7 +400,7 @@ wire, derate and uncertainty. The lane's resets come from top registers and are 
 the ring ports take half the ring period each way. The set was revised once (v2,
 constraints/rdo_lane.budget_v2.tcl) from flat timing of the assembled design with extracted parasitics.
 
-Second set. The gated lane and top were laid out under v1 and timed flat (flat-4 in runs/budget-v2.rst).
+Second set. The gated lane and top were laid out under v1 and timed flat (flat-5 in runs/budget-v2.rst).
 For each port line the top's need and the lane's need were taken at the worst of the four positions. For an
 input the top's need is the arrival at the lane pin after the mean clock arrival, and the lane's need is the
 time from the pin to its register's setup, uncertainty included. For an output the lane's need is the
@@ -433,11 +433,11 @@ from the lane. Lane 3's ring outputs had left the top no share, since the lane's
 2.5 ns filled the ring period. The ring outputs come from registers and need 248 ps, so v2 gives them 20%.
 
 The lane and the top were then laid out again under v2 with the same RTL, and flat timing passed with
-every lane port timed (flat-7). Each cell below gives the worst setup and hold slack at the lane's pins of
+every lane port timed (flat-8). Each cell below gives the worst setup and hold slack at the lane's pins of
 that port line in ps, with the top's and the lane's margins against the budget in brackets. Between two
 lanes the top's margin is the gap between the driving lane's departure and the receiving lane's arrival.
 
-.. list-table:: Lane ports under v1, on the gated layouts built under v1 (flat-4)
+.. list-table:: Lane ports under v1, on the gated layouts built under v1 (flat-5)
    :header-rows: 1
 
    * - ports
@@ -486,7 +486,7 @@ lanes the top's margin is the gap between the driving lane's departure and the r
      - 129.2 / 77.6
      - 142.8 / 82.2
 
-.. list-table:: Lane ports under v2, on the layouts built under v2 (flat-7)
+.. list-table:: Lane ports under v2, on the layouts built under v2 (flat-8)
    :header-rows: 1
 
    * - ports

@@ -37,10 +37,15 @@ flat-3   both       flat       +17.6     0        +6.7      n/a      n/a     n/a
 so-2-l   rdo_lane   sign-off   +23.9     0        +8.1      0        0       4,075 (59.9%)    
 so-2-t   orford_rdo sign-off   +29.4     0        +8.7      0        0       7,159 (71.1%)    
 flat-4   both       flat       +17.6     0        +4.7      n/a      n/a     n/a
+flat-5   both       flat       +23.0     0        +8.6      n/a      n/a     n/a
+flat-6   both       flat       +14.8     0        -1.2      n/a      n/a     n/a
+flat-7   both       flat       +12.5     0        -0.5      n/a      n/a     n/a
+flat-8   both       flat       +12.5     0        +3.5      n/a      n/a     n/a
 ======== ========== ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
 lane-r1.rst (lane-r1 to lane-r4), top-r1.rst (top-r1 to top-r5), top-r6.rst (top-r6 to top-r9, flat-1 to
 flat-3), signoff-1.rst (the sign-off runs so-1 and so-2 and flat-4 on the build of commit 2c8dbaa). top-r6 is
 timed on its global routes; flat runs time both levels in one; sign-off rows give the command's own
-figures, standard-cell area in um2 and utilization over the core.
+figures, standard-cell area in um2 and utilization over the core. budget-v2.rst holds flat-5 to flat-8, on
+the gated RTL: flat-5 under v1, the others under v2.

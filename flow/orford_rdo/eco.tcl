@@ -5,7 +5,7 @@ set started [clock seconds]
 
 # the port budgets count from the mean clock arrival of the top's own registers, but flat timing also
 # counts the lanes' registers, which sit earlier at FF. the west and east inputs are therefore repaired
-# and judged against a minimum input delay lowered by port_hold_margin (flat-6: -0.45 ps at in_data[1],
+# and judged against a minimum input delay lowered by port_hold_margin (flat-7: -0.45 ps at in_data[1],
 # with the top alone at +9 ps)
 proc lower_input_hold_reference {margin} {
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports {in_valid in_data* out_ready}]
