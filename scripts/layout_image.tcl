@@ -14,7 +14,8 @@ read_def $::env(BUILD)/$::env(STAGE).def
 
 # hidden layers by stage
 set hidden {Nets/Power Nets/Ground Instances/Physical/Fill\ cell}
-if {$::env(STAGE) eq {place}} {
+# cells only: the placed stage, or an overview of the routed one
+if {$::env(STAGE) eq {place} || [info exists ::env(IMAGE_CELLS_ONLY)]} {
   lappend hidden Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9
 } else {
   lappend hidden Layers/M1 Layers/M8 Layers/M9
