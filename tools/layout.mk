@@ -244,7 +244,7 @@ build/%/routed.png: build/%/final.def scripts/layout_image.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/layout_image.tcl > build/$*/logs/image_routed.log
 
 .PHONY: place-rdo_lane abstract-rdo_lane place-orford_rdo check-floorplan check-floorplan-bad layout-images
-.PHONY: route-lane gds-lane views-lane route-top gds-top views-top handoff-lane handoff-top routed-images
+.PHONY: route-lane gds-lane views-lane route-top gds-top views-top handoff-lane handoff-top routed-images overview-image
 place-rdo_lane: build/rdo_lane/place.odb
 abstract-rdo_lane: $(lane_views)
 place-orford_rdo: build/orford_rdo/place.odb
@@ -269,6 +269,14 @@ check-floorplan-bad:
 layout-images: build/rdo_lane/place.png build/orford_rdo/place.png
 	cp build/rdo_lane/place.png doc/img/rdo_lane_placed.png
 	cp build/orford_rdo/place.png doc/img/orford_rdo_placed.png
+
+# the README's picture of the assembled design: cells and macros of the routed top, without wires
+build/orford_rdo/overview.png: build/orford_rdo/final.def scripts/layout_image.tcl
+	LEVEL=orford_rdo STAGE=final IMAGE_CELLS_ONLY=1 IMAGE_RESOLUTION=0.2 BUILD=$(CURDIR)/build/orford_rdo PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) IMAGE=$(realpath $(dir $@))/$(notdir $@) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/layout_image.tcl > build/orford_rdo/logs/image_overview.log
+
+overview-image: build/orford_rdo/overview.png
+	cp build/orford_rdo/overview.png doc/img/orford_rdo_overview.png
 
 routed-images: build/rdo_lane/routed.png build/orford_rdo/routed.png
 	cp build/rdo_lane/routed.png doc/img/rdo_lane_routed.png
