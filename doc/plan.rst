@@ -636,3 +636,9 @@ Status
 RTL freeze is declared at commit 2b34ef1. The RTL of both levels passes every bench run, reaches the
 sign-off bars for coverage and mutants, and has been taken to GDS at both levels. A later RTL change needs
 a reason from a report, a review finding or a failing test, and is listed in the commit that makes it.
+
+The RTL changed after the freeze for one reason, the idle power share of 72.8% at the top and 38.3% in the
+lane against 15% (runs/idle-1.rst). Commits 40bcb59 and 6cf0fef gate the clocks of the top's storage and
+data stages and of the lane's port-side data registers, and register each lane's record at the top's edge
+(runs/gating-1.rst); the lane's gate assertion came with the tests of runs/tests-2.rst. The RTL of commit
+6cf0fef is frozen again.
