@@ -282,22 +282,41 @@ module rdo_lane #(
 
   assign scan_out = 12'd0;
 
+  // a random start leaves every register and the feed arbitrary, so the assertions judge only from 16 cycles
+  // after the last cycle of a reset, when the top's reset has reached every register of both levels
+  logic [4:0] since_reset;
+  logic       judged;
+
+  initial begin
+    since_reset = 5'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      since_reset <= 5'd1;
+    end else if ((since_reset != 5'd0) && (since_reset != 5'd16)) begin
+      since_reset <= since_reset + 5'd1;
+    end
+  end
+
+  assign judged = since_reset == 5'd16;
+
   // the beats of a candidate come back to back, unless a core reset cuts the candidate short
   // both hold in functional mode only: the chains load every register with arbitrary values
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !judged)
     (!scan_en && !$past(scan_en, 1) && !$past(scan_en, 2) && $past(feed_valid && !feed_last, 2) && !$past(feed_valid, 1))
     |-> (!rst_n || !$past(rst_n, 1)));
 
   // record at most 12 cycles after the last level of a candidate
   /* verilator lint_off TICKCOUNT */
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !judged)
     (!scan_en && !$past(scan_en, 1) && !$past(scan_en, 12) && $past(level_valid && level_cand_end, 12)) |-> (rec_valid || $past(rec_valid, 1) || $past(rec_valid, 2) || $past(rec_valid, 3) || $past(rec_valid, 4) || $past(rec_valid, 5) || $past(rec_valid, 6) || $past(rec_valid, 7) || $past(rec_valid, 8) || $past(rec_valid, 9) || $past(rec_valid, 10) || $past(rec_valid, 11)));
   /* verilator lint_on TICKCOUNT */
 
   // pipeline clock stopped while parked, unless a table write is taken or being performed. reset is also
   // in the antecedent because disable iff sees its new value at the edge where it falls, while gate_enable
   // is sampled from before that edge
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !judged)
     (!reset && lane_idle && !u_ring_node.pending && !table_write) |-> !gate_enable);
 
 endmodule

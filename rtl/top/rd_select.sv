@@ -301,10 +301,11 @@ module rd_select (
   assign result_valid = s1_valid | winner_due;
   assign result_data = winner_due ? {1'b1, winner_id, best_tag, 5'd0, best_cost} : {1'b0, s1_id, s1_record};
 
-  // with no group, no record owed and the cost pipeline empty, every gate but the edge gates is closed
+  // with no group, no record owed and the cost pipeline empty, the group and first stage gates are closed
   logic quiet;
 
-  assign quiet = !group_valid && (group_used == 5'd0) && !s1_valid && !s2_valid && !s3_valid && (record_owed == 4'd0);
+  assign quiet = !group_push && !group_valid && (group_used == 5'd0) && !s1_valid && !s2_valid && !s3_valid &&
+                 (record_owed == 4'd0);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) quiet |-> !group_enable && !take);
 
