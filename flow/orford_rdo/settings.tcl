@@ -83,7 +83,8 @@ set clock_wire_layer M5
 set clock_max_skew 20
 # sign-off bounds the edge at register clock pins at the typical corner
 set clock_slew_limit 60
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# no BUFx12f: in the idle window its 341 tree cells drew 1.14 of the tree's 1.89 mW (so-4)
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set hold_margin 8
 set port_hold_margin 12
 set port_inputs {in_valid in_data* out_ready ring_in_*}
