@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -598,13 +599,27 @@ class Checker:
                         todo.append(output)
         return reached
 
+    # a register taken only under a synchronized qualifier is no synchronizer, where the sign-off
+    # configuration lists its source as a qualified crossing
+    def qualified_sources(self):
+        path = os.path.join(ROOT, "signoff", "%s.toml" % self.level)
+        with open(path, "rb") as handle:
+            configuration = tomllib.load(handle)
+        patterns = []
+        for crossing in configuration.get("crossing", []):
+            if crossing.get("scheme") == "qualified":
+                patterns.extend(crossing.get("from", []))
+        return patterns
+
     def first_stage(self, inst, domain):
         net = self.design.net_of.get((inst, "D"))
         source = self.through_buffers(net) if net else None
         if source is None or source[0] == "PIN":
             return False
         other = domain.get(source[0]) or self.clock_root(source[0])
-        return other is not None and other != domain.get(inst)
+        if other is None or other == domain.get(inst):
+            return False
+        return not any(fnmatch(pattern, source[0]) for pattern in self.qualified_sources())
 
     def run(self):
         for check in (self.check_outline, self.check_layers, self.check_pins, self.check_macros,
