@@ -3,146 +3,555 @@ Integration
 
 orford-rdo is delivered as one hard block, `orford_rdo`, which holds four copies of the hardened lane
 `rdo_lane`. The chip places one block beside each encoder pipe, with motion compensation and intra
-prediction to its west, mode decision to its east and the register ring along its north edge. This chapter
-lists what the integrator receives and the rules for clocks, resets, table loading, timing, supplies and
-scan. Ports, formats and registers are specified in the interface chapter.
+prediction to its west, mode decision to its east and the register ring along its north edge. The block is
+built in ASAP7 for 1.1 GHz (`clk`, 0.909 ns) at SS (0.63 V, 100 C). Ports, formats, registers and the reset
+rules are specified in the interface chapter, and the sizes and budgets are derived in the plan.
+
+Every layout figure in this chapter comes from the routed layout built from a clean checkout of commit
+e314bd9 (sign-off run so-5), in build/LEVEL/final.def and final.odb, unless a table names another source. Its
+floorplan differs from that of commit fa1bb7c, the layout of flat-8 in runs/budget-v2.rst, in the top's
+record region, and its clock tree is built without BUFx12f cells.
+Figures that rest on the SRAMs' typical-only models are marked as estimates. The kit's SRAMs
+(`fakeram_256x128`, `fakeram_256x64`, `fakeregfile_128x64`) have one typical Liberty view that serves every
+corner, with twice the cells' derate (0.90 early, 1.10 late), and abstract LEF views without layout.
 
 Hand-off views
 --------------
 
-`make views` builds both levels to GDS and collects their hand-off views in build/handoff/LEVEL/, where
-LEVEL is `orford_rdo` or `rdo_lane`. Every view comes from the routed database; the Liberty and SPEF of
-each corner are written in a session of their own, from constraints without the driving cell.
+`make views` builds both levels to GDS and collects their hand-off views in build/handoff/LEVEL/, where LEVEL
+is `rdo_lane` or `orford_rdo`. It fails when any view is missing or empty. Every view is written from the
+routed database after the ECO stage. The Liberty and SPEF of each corner are written in a session of their
+own from the functional constraints without the driving cells, and the top's Liberty and SPEF count each lane
+with the lane's Liberty view of the same corner.
 
-=================== ===================================================
-view                file in build/handoff/LEVEL/
-=================== ===================================================
-GDS                 LEVEL.gds
-LEF                 LEVEL.lef
-Liberty             LEVEL_ss.lib, LEVEL_tt.lib, LEVEL_ff.lib
-netlist             LEVEL.v
-SPEF                LEVEL_ss.spef, LEVEL_tt.spef, LEVEL_ff.spef
-SDC                 LEVEL.func.sdc and LEVEL.shift.sdc, which source LEVEL.sdc
-lane budgets        rdo_lane.budget_v1.tcl (first set; the revised set is not yet delivered)
-=================== ===================================================
+===================================== ============ ================= =================================================
+file in build/handoff/rdo_lane/       view         corner or mode    notes
+===================================== ============ ================= =================================================
+rdo_lane.gds                          GDS                            the four SRAM instances' cells are empty
+rdo_lane.lef                          LEF                            the lane abstract, one for all four positions
+rdo_lane_ss.lib                       Liberty      SS, 0.63 V, 100 C timing model of the routed lane (estimate)
+rdo_lane_tt.lib                       Liberty      TT, 0.70 V, 25 C  timing model of the routed lane (estimate)
+rdo_lane_ff.lib                       Liberty      FF, 0.77 V, 0 C   timing model of the routed lane (estimate)
+rdo_lane.v                            netlist                        final netlist, without fill cells
+rdo_lane_ss.spef                      SPEF         SS                extracted parasitics
+rdo_lane_tt.spef                      SPEF         TT                extracted parasitics
+rdo_lane_ff.spef                      SPEF         FF                extracted parasitics
+rdo_lane.func.sdc                     SDC          `func`            sources rdo_lane.sdc
+rdo_lane.shift.sdc                    SDC          `shift`           sources rdo_lane.sdc
+rdo_lane.sdc                          SDC          both modes        sources rdo_lane.budget_v2.tcl
+rdo_lane.budget_v2.tcl                SDC          both modes        second budget set, the one the lane is built and
+                                                                     signed off with
+rdo_lane.budget_v1.tcl                SDC          both modes        first budget set, handed over beside v2 and
+                                                                     sourced by no file
+===================================== ============ ================= =================================================
 
-The SDC files source the port-budget helper of the sign-off installation (/opt/signoff/sdc.tcl), which
-the integrator needs beside them. Figures that rest on the SRAMs' typical-only Liberty are estimates,
-and the top's Liberty leaves out the path exceptions that name inner pins.
+===================================== ============ ================= =================================================
+file in build/handoff/orford_rdo/     view         corner or mode    notes
+===================================== ============ ================= =================================================
+orford_rdo.gds                        GDS                            with the lanes' layout merged in, and every SRAM
+                                                                     cell of both levels empty
+orford_rdo.lef                        LEF                            the top's abstract
+orford_rdo_ss.lib                     Liberty      SS, 0.63 V, 100 C timing model of the block (estimate)
+orford_rdo_tt.lib                     Liberty      TT, 0.70 V, 25 C  timing model of the block (estimate)
+orford_rdo_ff.lib                     Liberty      FF, 0.77 V, 0 C   timing model of the block (estimate)
+orford_rdo.v                          netlist                        final netlist, lanes as instances of `rdo_lane`
+orford_rdo_ss.spef                    SPEF         SS                top-level parasitics, lanes as blocks
+orford_rdo_tt.spef                    SPEF         TT                top-level parasitics, lanes as blocks
+orford_rdo_ff.spef                    SPEF         FF                top-level parasitics, lanes as blocks
+orford_rdo.func.sdc                   SDC          `func`            sources orford_rdo.sdc
+orford_rdo.shift.sdc                  SDC          `shift`           sources orford_rdo.sdc
+orford_rdo.sdc                        SDC          both modes        clocks, derates, port budgets and exceptions
+===================================== ============ ================= =================================================
 
-Clocks
-------
+The mode files set the clock periods and the case value of `scan_en` and then source the common file. Both
+common files also source the port-budget helper of the sign-off installation (/opt/signoff/sdc.tcl), which is
+not copied into the hand-off because it belongs to that installation. Its `at_mean_arrival` makes every port
+budget count from the mean clock arrival at the level's registers. A tool without the helper can apply the
+same budgets by adding the mean arrivals under Clocks below to each input and output delay.
 
-=========== =========== ====================================================================
-clock       period      source and rules
-=========== =========== ====================================================================
-`clk`       0.909 ns    the pipe's core clock, at the north edge; balanced inside the block to
-                        the lanes, the top's registers and the field SRAMs
-`ring_clk`  5.0 ns      the register ring's clock, at the north edge; needs no phase or
-                        frequency relation to `clk`
-=========== =========== ====================================================================
+The kit has one set of extraction rules, so the three SPEF files of a level differ only in rounding. The
+Liberty views are estimates because every path through an SRAM uses its typical model with the doubled
+derate. The GDS holds the kit's SRAMs as empty cells of the right name, which the real macros must replace
+before the chip's DRC and LVS.
 
-In `shift` mode both clocks run at 10 ns with `scan_en` at 1. Both clocks must run while either reset is
-asserted, because every reset in the block is synchronous.
+Outline and placement
+---------------------
 
-Resets
-------
+====================== ======================= ======================= =============================================
+item                   `rdo_lane`              `orford_rdo`            notes
+====================== ======================= ======================= =============================================
+die                    71.28 x 142.56 um       396.144 x 190.62 um     DIEAREA of each routed DEF
+signal layers          M1 to M6                M1 to M7                the top's LEF obstructs M1 to M9
+supply pins            M6                      M9                      VDD and VSS
+SRAMs                  four, below             four, below
+====================== ======================= ======================= =============================================
 
-`rst_n` and `ring_rst_n` are active low and may be driven asynchronously, since the block synchronizes
-both. Each must be held for at least 8 cycles of its own clock. At power-up both are asserted together, with
-both clocks running, and may be released in either order.
+The four lanes stand in a row along the south edge, all in the same orientation (N, never mirrored), with
+origins on a pitch of 82.944 um, a multiple of the site and track pitches, so every lane meets the tracks
+alike. That leaves 11.664 um between lanes. The four field SRAMs form a 2 x 2 block at the west end, and a band
+48.06 um tall above the lanes carries the sample bus, the blend and feed registers of each lane column, the
+record path and the port slices.
 
-A core reset sets CONTROL.load, so the block prices nothing until firmware clears it. After every core
-reset firmware loads the tables if they are not yet loaded and then clears `load`, as in the procedure
-below. Cost tables and ring registers keep their values over a core reset. A ring reset alone leaves the
-core pricing and keeps `load`. In the window that the interface chapter states around each reset,
-`in_ready`, `out_valid` and `ring_out_valid` are low, so the neighbours lose no transfer.
+========================================== ========================= ==================== ===========
+instance                                   master                    origin (um)          orientation
+========================================== ========================= ==================== ===========
+`u_lane0`                                  `rdo_lane`                (63.936, 0)          N
+`u_lane1`                                  `rdo_lane`                (146.880, 0)         N
+`u_lane2`                                  `rdo_lane`                (229.824, 0)         N
+`u_lane3`                                  `rdo_lane`                (312.768, 0)         N
+`u_field_store.u_field_src.u_macro`        `fakeram_256x128`         (14.000, 95.280)     N
+`u_field_store.u_field_p0.u_macro`         `fakeram_256x128`         (30.720, 95.280)     FN
+`u_field_store.u_field_p1.u_macro`         `fakeram_256x128`         (14.000, 10.800)     N
+`u_field_store.u_field_intra.u_macro`      `fakeram_256x128`         (30.720, 10.800)     FN
+========================================== ========================= ==================== ===========
 
-Table loading
--------------
+The SRAM block spans 14.0 to 47.44 um in x and 10.8 to 179.28 um in y. Lane 0 starts 16.5 um east of it, and
+lane 3 ends 12.1 um short of the east edge. The west column's pins face the input channel and the east
+column's (FN) face the sample bus.
 
-The ring reaches the top's node at hop 0 and lanes 0 to 3 at hops 1 to 4. A packet is 11 bytes on
-consecutive `ring_clk` cycles, followed by at least one idle cycle. Firmware loads the cost tables as
-follows:
+Inside the lane the SRAMs sit flush with the edges, with their pins facing the centre:
 
-1. Write 1 to CONTROL (address 0x0000, hop 0). After a core reset it is already 1.
-2. Read STATUS (address 0x0001, hop 0) until bit 0, parked, reads 1.
-3. Send the table writes as broadcast writes: COST at 0x0000 to 0x00FF, RANGE at 0x0100 to 0x012F, EOB at
-   0x0130 to 0x013F, SKIP at 0x0140 and 0x0141 and DCSIGN at 0x0142 and 0x0143, 324 packets in all.
-4. Read LANESTAT (address 0x0200) at hops 1 to 4. If the overrun bit of any lane is set, write LANESTAT of
-   that lane to clear it and repeat step 3.
-5. Write 0 to CONTROL.
-
-At 12 ring cycles a packet, step 3 takes about 19.4 us. Every block whose first group had started when
-`load` was set is finished with the old tables, and every later block is priced with the new ones.
-
-Port budgets
-------------
-
-The block's port budgets count from the mean clock arrival at its registers.
-
-=============================================== ========== ============== ===============
-ports                                           clock      input delay    output delay
-=============================================== ========== ============== ===============
-`in_valid`, `in_data`, `in_ready` (west)        `clk`      410 ps         365 ps
-`out_valid`, `out_data`, `out_ready` (east)     `clk`      410 ps         365 ps
-ring inputs and outputs                         `ring_clk` 2.5 ns         2.5 ns
-`scan_in`, `scan_out` in `shift` mode           `clk`      410 ps         365 ps
-=============================================== ========== ============== ===============
-
-The input delay applies to the inputs of each group and the output delay to its outputs. The SDC sets the
-drivers and loads assumed at the edges.
-
-The lane's port budgets are internal to the block and are handed over with it. The first set (v1) is in
-constraints/rdo_lane.budget_v1.tcl. It is revised once, as v2, from flat timing of the assembled block with
-extracted parasitics, and both sets come with the slack of every lane port in all four positions. The v2
-set and the slack tables are not yet delivered.
+========================================== ========================= ==================== ===========
+instance in `rdo_lane`                     master                    origin (um)          orientation
+========================================== ========================= ==================== ===========
+`u_resid_buf.u_resid_buf0.u_macro`         `fakeregfile_128x64`      (0, 108.960)         FN
+`u_resid_buf.u_resid_buf1.u_macro`         `fakeregfile_128x64`      (62.920, 108.960)    N
+`u_cost_tables.u_cost_copy0.u_macro`       `fakeram_256x64`          (0, 0)               FN
+`u_cost_tables.u_cost_copy1.u_macro`       `fakeram_256x64`          (54.560, 0)          N
+========================================== ========================= ==================== ===========
 
 Pins
 ----
 
-======== ========================================================================================
-edge     pins
-======== ========================================================================================
-west     `in_valid`, `in_ready`, `in_data[63:0]`
-east     `out_valid`, `out_ready`, `out_data[63:0]`
-north    `clk`, `ring_clk`, `rst_n`, `ring_rst_n`, `ring_in_valid`, `ring_in_data[7:0]`,
-         `ring_out_valid`, `ring_out_data[7:0]`, `scan_en`, `scan_in[67:0]`, `scan_out[67:0]`
-======== ========================================================================================
+Signal pins are on M4 on the west and east edges and on M5 on the north edge. Positions are the pin centres in
+the routed DEFs, in um from the level's origin.
 
-The block is about 390 x 190 um, with signals on M1 to M7.
+=========== ====== =================================================== ==============================================
+edge        layer  top pins                                            position
+=========== ====== =================================================== ==============================================
+west        M4     `in_valid`, `in_ready`, `in_data[63:0]`             y 160.2 to 170.7, except `in_data[60:41]`
+east        M4     `out_valid`, `out_ready`, `out_data[63:0]`          y 157.5 to 173.0
+north       M5     `ring_in_valid`, `ring_in_data[7:0]`                x 86.2 to 88.1
+north       M5     `ring_rst_n`, `scan_en`, `ring_clk`                 x 91.3 to 100.0
+north       M5     `clk`                                               x 157.3
+north       M5     `rst_n`                                             x 229.0
+north       M5     `ring_out_valid`                                    x 222.2
+north       M5     `ring_out_data[7:0]`                                x 383.4 to 384.5
+north       M5     `scan_in[67:0]`, `scan_out[67:0]`                   x 4.4 to 379.8, above the ends of each chain
+=========== ====== =================================================== ==============================================
 
-Supplies
---------
+The block has 291 signal pins (66 west, 66 east, 159 north). `in_data[60:41]` carry no field in any beat
+format and are not connected inside the block. The pin placer put them at the ends of the west edge (y 0.7 to
+1.9 and 186.3 to 189.9), and they may be tied low.
 
-The supplies are VDD and VSS. The block's grid uses M1 to M9, with an M8 and M9 mesh on top, and expects
-bumps of each rail 50 um apart over the whole block. The static IR drop inside the block is held to 3% of
-the supply per rail, fed at the M9 straps under each bump pad. The drop outside the block, from the bumps
-to the supply, is the chip's.
+=========== ====== =================================================== ==============================================
+edge        layer  lane pins                                           position
+=========== ====== =================================================== ==============================================
+north       M5     `feed_valid`, `feed_header`, `feed_last`,           x 26.8 to 45.1
+                   `feed_data[44:0]`
+north       M5     `rec_valid`, `rec_data[55:0]`                       x 12.0 to 38.6
+north       M5     `clk`, `ring_clk`, `rst_n`, `ring_rst_n`, `scan_en` x 30.9 to 41.1
+north       M5     `scan_in[11:0]`, `scan_out[11:0]`                   x 4.6 to 54.9
+west        M4     `ring_in_valid`, `ring_in_data[7:0]`                y 44.0 to 45.9
+east        M4     `ring_out_valid`, `ring_out_data[7:0]`              y 44.4 to 46.3
+=========== ====== =================================================== ==============================================
+
+The lane has 152 signal pins (134 north, 9 west, 9 east). Its ring pins face each other across the channel
+between two lanes, so a lane's ring output drives the next lane's input with no top-level cell between them.
+
+The ring runs west to east through the block:
+
+===== ========================= ========================================= =========================================
+hop   node                      enters from                               leaves to
+===== ========================= ========================================= =========================================
+0     top `u_ring_node`         `ring_in_*` pins (north, x 86 to 88)      `u_lane0` west edge
+1     `u_lane0`                 top ring node                             `u_lane1` west edge
+2     `u_lane1`                 `u_lane0` east edge                       `u_lane2` west edge
+3     `u_lane2`                 `u_lane1` east edge                       `u_lane3` west edge
+4     `u_lane3`                 `u_lane2` east edge                       `ring_out_*` pins (north, x 222 to 385)
+===== ========================= ========================================= =========================================
+
+The top's ring node is placed in the band above lane 0, near its input pins. Lane 3's ring outputs
+reach the top's `ring_out_*` pins through buffers and the gating by the synchronized ring reset, with no
+register of the top in between.
+
+Clocks
+------
+
+=========== ============== ============== ===========================================================
+clock       `func`         `shift`        source
+=========== ============== ============== ===========================================================
+`clk`       0.909 ns       10 ns          the pipe's core clock, north pin at x 157.3 um
+`ring_clk`  5.0 ns         10 ns          the register ring's clock, north pin at x 99.4 um
+=========== ============== ============== ===========================================================
+
+The two clocks need no phase or frequency relation. Setup is timed with 30 ps and hold with 8 ps of
+uncertainty, and every cell and wire with a 5% derate (0.95 early, 1.05 late). `clk` is balanced from its pin
+to the four lane clock pins and the top's registers, and the top's tree absorbs each lane's own insertion
+delay from the lane's timing views. The field SRAMs' clock pins join the tree at their nearest register.
+
+The insertion delays below were measured on the routed databases of the e314bd9 build with extracted
+parasitics, one corner a session, with the timing commands of flow/report.tcl. An arrival is taken midway
+between its early and late values, which is how the port budgets count it. At the top the lanes are their
+Liberty views, so the top's registers do not include the lanes' registers.
+
+=============================================================== ============================ ============================
+from the top's clock pins (ps)                                  SS                           FF
+=============================================================== ============================ ============================
+`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`           246.0 to 269.8               126.8 to 142.9
+`ring_clk` at the lane pins                                     223.2 to 224.9               117.3 to 122.3
+`clk` at the top's 9,532 registers                              582.0 to 659.3, mean 601.5   298.9 to 336.9, mean 309.8
+`clk` at the 157 registers of the west and east ports           586.5 to 612.1               305.5 to 314.9
+same, from the mean of the top's registers                      -14.9 to +10.6               -4.3 to +5.1
+`clk` at the field SRAM pins                                    644.9 to 659.3               330.3 to 336.9
+`ring_clk` at the top's 41 registers                            431.6 to 433.0, mean 432.6   226.9 to 227.7, mean 227.4
+`ring_clk` at the 34 ring port registers, from their mean       -1.0 to +0.3                 -0.5 to +0.3
+=============================================================== ============================ ============================
+
+=============================================================== ============================ ============================
+from the lane's clock pins (ps)                                 SS                           FF
+=============================================================== ============================ ============================
+`clk` at the lane's 5,425 registers                             324.8 to 359.2, mean 331.0   167.2 to 191.1, mean 172.9
+`clk` at the 106 feed, reset and record port registers, from    +7.0 to +13.8                +2.2 to +5.4
+the mean
+`clk` at the lane's SRAM pins                                   335.8 to 359.2               174.6 to 191.1
+`ring_clk` at the lane's 166 registers                          221.1 to 224.8, mean 223.3   115.8 to 120.9, mean 117.5
+`ring_clk` at the 50 ring port registers, from the mean         -1.5 to +1.5                 -0.6 to +3.4
+=============================================================== ============================ ============================
+
+A lane's registers are therefore reached 577 to 601 ps after the top's `clk` pin at SS and 300 to 316 ps at
+FF. Lane 1 is the earliest, about 25 ps ahead of the mean of the top's own registers at SS and 10 ps at FF,
+and lane 3 the latest, 1 ps ahead of it at SS and 6 ps behind it at FF. Sign-off's clock check holds port
+registers within 5% of the period (45 ps) of the mean arrival. At SS the top's port registers lie from 14.9 ps
+before the mean (`u_reset_sync.u_sync.q`, the output stage of the core reset synchronizer, which holds
+`in_ready` and `out_valid` low) to 10.6 ps after it (`u_in_port.skid_valid`, the skid register of the west
+input slice).
+
+A tool that reads the Liberty views sees these insertion delays as clock tree paths. The values below are
+for an input transition of 0 ps, from the minimum to the maximum path, and are estimates because the views
+are.
+
+================= ======================= ======================= =======================
+Liberty view      SS (ps)                 TT (ps)                 FF (ps)
+================= ======================= ======================= =======================
+`rdo_lane` clk    292.9 to 350.8          205.2 to 245.4          153.6 to 187.6
+`rdo_lane`        189.1 to 205.4          134.4 to 145.2          102.7 to 112.2
+ring_clk
+`orford_rdo` clk  535.8 to 658.2          373.2 to 453.2          278.8 to 336.4
+`orford_rdo`      409.7 to 432.0          290.1 to 305.1          219.7 to 234.7
+ring_clk
+================= ======================= ======================= =======================
+
+Clock gating is described in the plan (Clocks and gating). In short, each lane gates its pipeline at the root
+through `u_clock_gate`, and its port registers run on `u_port_gate`, the same cell with its enable tied high
+at the same depth, so both see the same insertion delay. The top gates each blend column while its lane is
+parked and clocks its storage and data stages only when they are written. The tree builder balances the
+branches behind gates against the free ones. Every gate takes `scan_en` on its test enable, and every gate in
+front of registers with a reset is held open while its domain's reset is asserted.
+
+Resets
+------
+
+`rst_n` and `ring_rst_n` are active low and may be driven asynchronously, since the block synchronizes each
+with two flip-flops for assertion and release. Each must be held for at least 8 cycles of its own clock with
+that clock running. At power-up both are asserted together, with both clocks running, and they may be
+released in either order. The top sends each lane a registered copy of each reset, so the lanes leave reset
+in the same cycle.
+
+============== =========== ====================================================== =========================
+reset          clock       port outputs held low                                  from the pin
+============== =========== ====================================================== =========================
+`rst_n`        `clk`       `in_ready`, `out_valid`, from the second rising edge   one `clk` period to the
+                           at which `rst_n` is sampled low to the second at which synchronizer, no hold
+                           it is sampled high                                     check
+`ring_rst_n`   `ring_clk`  `ring_out_valid`, over the same window of `ring_clk`   one `ring_clk` period, no
+                           edges, and ring bytes that arrive in it are lost       hold check
+============== =========== ====================================================== =========================
+
+A core reset alone empties the input port, the queues, the field store, the lanes and the record FIFO, loses
+the records of blocks in progress and sets CONTROL.load. Cost tables and ring registers keep their values,
+and a table write or CONTROL write in flight completes after the release. A ring reset alone empties every
+ring node's packet state and write register and clears the overrun bits. Pricing goes on, and `load` keeps
+its value. The interface chapter gives the exact rules.
+
+Table loading
+-------------
+
+A packet is 11 bytes on consecutive `ring_clk` cycles, followed by at least one idle cycle. Each node delays
+every byte by one cycle. After every core reset, and whenever the tables change, firmware loads them as
+follows:
+
+1. Write 1 to CONTROL (address 0x0000, hop 0). After a core reset it is already 1.
+2. Read STATUS (address 0x0001, hop 0) until bit 0, parked, reads 1.
+3. Send the table writes as broadcast writes with hop count 1: COST at 0x0000 to 0x00FF, RANGE at 0x0100
+   to 0x012F, EOB at 0x0130 to 0x013F, SKIP at 0x0140 and 0x0141 and DCSIGN at 0x0142 and 0x0143, 324
+   packets in all.
+4. Read LANESTAT (address 0x0200) at hops 1 to 4. If the overrun bit of any lane is set, write LANESTAT of
+   that lane to clear it and repeat step 3.
+5. Write 0 to CONTROL.
+
+At 12 ring cycles a packet, step 3 takes about 19.4 us. Every block whose first group had started when `load`
+was set is finished with the old tables, and every later block is priced with the new ones.
+
+Port budgets of the block
+-------------------------
+
+Every budget counts from the mean clock arrival at the top's registers (see Clocks), and every minimum
+delay is 0.
+
+============================================================ ========== ================ =================
+ports                                                        clock      input delay      output delay
+============================================================ ========== ================ =================
+`in_valid`, `in_data`, `out_ready`                           `clk`      410 ps
+`in_ready`, `out_valid`, `out_data`                          `clk`                       365 ps
+`ring_in_valid`, `ring_in_data`                              `ring_clk` 2.5 ns
+`ring_out_valid`, `ring_out_data`                            `ring_clk`                  2.5 ns
+`scan_in`, `scan_out` of the `clk` chains                    `clk`      410 ps           365 ps
+`scan_in`, `scan_out` of the `ring_clk` chains               `ring_clk` 2.5 ns           2.5 ns
+============================================================ ========== ================ =================
+
+The same budgets apply in `shift` mode at the 10 ns periods. `rst_n` and `ring_rst_n` are timed from the pin
+to their synchronizer within one period of their clock, with no hold check. Each input is taken as driven by a
+`BUFx2_ASAP7_75t_R`, and each output drives 10 fF, about 50 um of wire and one input pin. The only other
+exceptions are the crossings between `clk` and `ring_clk` inside the block, which are bounded by one `clk`
+period and have no hold check.
+
+Lane port budgets
+-----------------
+
+The lane's budgets are internal to the block and are handed over with it. One constraint set serves all four
+lane positions. The first set (v1) was derived from the floorplan, and the second (v2) from flat timing of
+the assembled design with extracted parasitics (flat-5 in runs/budget-v2.rst). The lane was built and is
+signed off with v2. A share is the arrival (in) or the departure (out) as a share of the clock's period,
+counted from the mean clock arrival at the lane's registers. The minimum delay of every port is 0, and the
+scan ends take the shares of their chain's clock.
+
+============================== ========== ======================= =======================
+ports                          clock      v1                      v2
+============================== ========== ======================= =======================
+`feed_*`, `rst_n`              `clk`      in 40% (363.6 ps)       in 45% (409.1 ps)
+`rec_*`                        `clk`      out 50% (454.5 ps)      out 42% (381.8 ps)
+`ring_in_*`, `ring_rst_n`      `ring_clk` in 50% (2,500 ps)       in 25% (1,250 ps)
+`ring_out_*`                   `ring_clk` out 50% (2,500 ps)      out 20% (1,000 ps)
+============================== ========== ======================= =======================
+
+The per-port slack below comes from flat timing of both levels (`make check-flat-timing`, setup at SS, hold
+at SS and FF, extracted parasitics of both levels), as tabled by scripts/port_table.py. flat-5 timed the
+gated layouts built under v1 (commit 40bcb59) and flat-9 the layouts of this chapter (commit e314bd9,
+sign-off run so-5). flat-9 passed with a worst setup slack of +12.5 ps and a worst hold slack of +8.1 ps, and
+every one of the 596 lane ports was timed. Each cell gives the worst setup and hold slack at the lane's pins of that port line in ps,
+with the top's and the lane's margins against the budget in brackets. Between two lanes the top's margin is
+the gap between the driving lane's departure and the receiving lane's arrival. Under v1 the ring ports had
+left the top no share, which shows as the negative top margins of `ring_in_*` and `ring_out_*` in flat-5.
+
+.. list-table:: Lane ports under v1, on the gated layouts built under v1 (flat-5)
+   :header-rows: 1
+
+   * - ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - `feed_*`
+     - 353.9 / 86.5 (95, 236)
+     - 391.8 / 86.8 (142, 235)
+     - 403.4 / 93.4 (151, 232)
+     - 404.5 / 89.0 (155, 237)
+   * - `rst_n`
+     - 353.9 / 137.8 (48, 306)
+     - 497.2 / 82.4 (188, 309)
+     - 507.2 / 77.9 (206, 301)
+     - 477.7 / 93.9 (175, 302)
+   * - `rec_*`
+     - 380.7 / 42.4 (110, 266)
+     - 438.6 / 45.4 (148, 266)
+     - 394.4 / 41.1 (113, 265)
+     - 442.6 / 32.9 (166, 260)
+   * - `ring_in_*`
+     - 4259.7 / 111.9 (2213, 2018)
+     - 4288.5 / 94.7 (-22, 2028)
+     - 4324.3 / 84.3 (9, 2033)
+     - 4312.6 / 84.9 (-3, 2033)
+   * - `ring_rst_n`
+     - 4582.8 / 107.9 (2280, 2302)
+     - 4406.3 / 177.5 (2110, 2296)
+     - 4266.7 / 234.8 (1972, 2294)
+     - 4130.9 / 288.7 (1832, 2299)
+   * - `ring_out_*`
+     - 4288.5 / 94.7 (-22, 2252)
+     - 4324.3 / 84.3 (9, 2253)
+     - 4312.6 / 84.9 (-3, 2253)
+     - 1764.6 / 138.8 (-514, 2254)
+   * - `scan_in*`
+     - 103.8 / 25.0
+     - 107.5 / 25.8
+     - 102.5 / 30.6
+     - 105.6 / 31.3
+   * - `scan_out*`
+     - 104.4 / 84.5
+     - 128.7 / 69.7
+     - 129.2 / 77.6
+     - 142.8 / 82.2
+
+.. list-table:: Lane ports under v2, on the layouts of the sign-off run so-5 (flat-9)
+   :header-rows: 1
+
+   * - ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - `feed_*`
+     - 389.9 / 93.2 (179, 192)
+     - 375.1 / 98.8 (172, 193)
+     - 381.1 / 84.2 (189, 190)
+     - 392.5 / 86.5 (191, 190)
+   * - `rst_n`
+     - 491.7 / 88.2 (250, 242)
+     - 467.6 / 89.4 (237, 231)
+     - 509.2 / 76.1 (267, 242)
+     - 527.7 / 72.2 (286, 242)
+   * - `rec_*`
+     - 306.1 / 78.4 (46, 225)
+     - 390.2 / 41.5 (148, 220)
+     - 341.0 / 37.7 (84, 227)
+     - 350.0 / 34.3 (96, 229)
+   * - `ring_in_*`
+     - 4221.6 / 140.4 (877, 3299)
+     - 4423.8 / 61.6 (251, 3301)
+     - 4417.8 / 61.3 (252, 3294)
+     - 4420.1 / 58.6 (247, 3302)
+   * - `ring_rst_n`
+     - 4597.9 / 94.0 (1044, 3553)
+     - 4339.8 / 206.4 (788, 3552)
+     - 4184.1 / 274.8 (639, 3545)
+     - 4044.8 / 333.6 (500, 3545)
+   * - `ring_out_*`
+     - 4423.8 / 61.6 (251, 850)
+     - 4417.8 / 61.3 (252, 850)
+     - 4420.1 / 58.6 (247, 850)
+     - 1789.0 / 104.7 (922, 848)
+   * - `scan_in*`
+     - 89.0 / 28.8
+     - 91.9 / 37.0
+     - 122.4 / 19.3
+     - 112.9 / 20.4
+   * - `scan_out*`
+     - 137.8 / 85.6
+     - 118.0 / 55.2
+     - 100.8 / 70.4
+     - 102.4 / 71.0
+
+Power grid and IR drop
+----------------------
+
+The supplies are VDD and VSS. The chip feeds the block through bumps on its M9 supply pins, and the drop
+from the bumps to the supply outside the block is the chip's.
+
+=============================== ========================= ========================= =========================
+item                            `rdo_lane`                `orford_rdo`              both levels
+=============================== ========================= ========================= =========================
+rails                           M1 and M2, 0.018 um       M1 and M2, 0.018 um
+straps                          M5 (0.12 um on a 5.4 um   M5 and M6 as in the
+                                pitch), M6 (0.288 um on   lane, M7 (0.544 um,
+                                a 5.4 um pitch)           10.8 um), M8 (1.6 um,
+                                                          21.6 um), M9 (1.6 um,
+                                                          10.8 um)
+supply pins                     M6                        M9
+SRAM power assumed              2 x 2.5 mW + 2 x 2 mW     4 x 4 mW = 16 mW
+                                = 9 mW
+static IR drop limit per rail   0.5% (3.5 mV)             2.5% (17.5 mV)            3% (21 mV)
+static IR drop, from sign-off   0.33% (2.3 mV)            1.71% (12.0 mV)           2.05% (14.3 mV), worst rail
+run so-5 (estimate)
+=============================== ========================= ========================= =========================
+
+The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 0.5% for
+the lane and 2.5% for the top. The sum is taken by `make check-ir-sum` (scripts/ir_sum.py) from the two
+sign-off reports. The IR figures are estimates because the SRAMs' power is assumed rather than taken from
+their models. At the top, M7 straps run over the lanes and meet the lanes' M6 supply pins, and the field
+SRAMs' M4 supply pins meet the M5 straps.
+
+The top's drop assumes bumps for each rail 50 um apart, VDD at (12.5 + 50i, 12.5 + 50j) um and VSS at (37.5 +
+50i, 37.5 + 50j) um, 32 of each, with 16 um pads. Each bump is modelled as the points on the M9 straps under
+its pad, at its centre and 8 um north and south of it, rather than as one point, because a single point per
+bump concentrates the current (an estimate with single points gave 2.8 to 3.6% at the top). The power grid
+stage (flow/orford_rdo/pdn.tcl) writes these points, 144 for VDD and 132 for VSS, to
+build/orford_rdo/power_sources.toml, and signoff/orford_rdo.bumps.toml is a copy of that file. The top row of
+VSS bumps overhangs the north edge and feeds the straps only below it. A chip bump plan that is sparser than
+this grid invalidates the top's IR figure.
 
 Scan
 ----
 
-`scan_en` at 1 selects shift for every chain and opens every clock gate. The chains are stitched by
-placement within one clock domain and hold about 600 flip-flops at most. The reset synchronizers are not
-on any chain.
+Scan flip-flops replace every functional register except the reset synchronizers. In `shift` mode `scan_en`
+is 1, both clocks run at 10 ns, every clock gate is open and both resets are held inactive. Chains are
+stitched by placement within one clock domain, each chain keeps the flip-flops behind one clock gate
+together, and a synchronizer's first stage is followed directly by its second. Each flip-flop's inverted
+output drives the next one's scan input, so a chain of an odd length inverts. The lane chains are wired
+straight from the top's pins to the lane.
 
-=============================================== ===============================================================
-pins                                            chains
-=============================================== ===============================================================
-`scan_in[18:0]`, `scan_out[18:0]`               the top's own chains on `clk`
-`scan_in[19]`, `scan_out[19]`                   the top's own chain on `ring_clk`
-`scan_in[20+12k +: 12]`, `scan_out[...]`        the 12 chains of lane k (k = 0 to 3), 11 on `clk` and the last
-                                                on `ring_clk`, wired straight to the lane
-=============================================== ===============================================================
+============================== ================== ========== ============== ====================
+top pins                       chains             clock      flops          polarity
+============================== ================== ========== ============== ====================
+`scan_in[18:0]`,               top 0 to 18        `clk`      501, and 502   inverting, and
+`scan_out[18:0]`                                             in 6, 12, 18   straight in 6, 12, 18
+`scan_in[19]`, `scan_out[19]`  top 19             `ring_clk` 39             inverting
+`scan_in[20+12k+c]`,           lane k chain c,    `clk`      492 (c = 0, 2, straight, and
+`scan_out[20+12k+c]`           k = 0 to 3,                   5, 8), 493     inverting at 493
+                               c = 0 to 10
+`scan_in[31+12k]`,             lane k chain 11    `ring_clk` 166            straight
+`scan_out[31+12k]`
+============================== ================== ========== ============== ====================
 
-The chain list, with each chain's clock, length and polarity, comes with the routed views and is not yet
-delivered.
+The block holds 68 chains and 31,901 scan flip-flops, 9,561 in the top and 5,585 in each lane. The longest
+chain of 502 shifts in 5.02 us at 100 MHz. The five `ring_clk` chains follow the ring from west to east, bit
+19 in the top's node and then bits 31, 43, 55 and 67 in lanes 0 to 3. Chain lengths are the "scan chain" lines
+of build/LEVEL/logs/place.log of the e314bd9 build, and the polarities come from walking the routed DEFs from
+each `scan_in` to its `scan_out`.
 
-Not yet delivered
------------------
+Known restrictions
+------------------
 
-- routed views of both levels: GDS, final netlists, SPEF, and the final LEF and Liberty of the top
-- the lane's Liberty from its routed layout
-- the lane's second budget set (v2) and the per-port slack of all four positions under each set
-- the scan chain list
+Feed beats. The lane takes the beats of one candidate only on consecutive cycles, since its transform reads a
+strip on a fixed schedule from the start of the strip's last row. An idle cycle inside a candidate gives a
+wrong record, which the lane asserts. The top's `lane_feed` always feeds that way, so this binds only a reuse
+of the lane on its own.
+
+Candidate counts. A block of n candidates takes ceil(n / 4) groups, so counts that are not a multiple of four
+leave lanes parked in the last group. The pricing rate then falls to n / (4 x ceil(n / 4)) of the full rate.
+Blocks of eight or fewer candidates are limited by the input rather than by the lanes. At 16x16 the plan
+(Throughput, Candidate counts) gives:
+
+======= ======= ======= =====================
+count   groups  fill    samples per cycle
+======= ======= ======= =====================
+4       1       100%    3.923
+8       2       100%    7.728
+13      4       81%     6.400
+14      4       88%     6.892
+16      4       100%    7.877
+17      5       85%     6.695
+======= ======= ======= =====================
+
+Minimum input delay at FF. The top's minimum input delay of 0 ps counts from the mean clock arrival at the
+top's own registers, as the top's timing views see it. Flat timing counts the lanes' registers in that mean
+too. In the layouts of runs/budget-v2.rst they sat earlier than the top's at FF, so the same path had about
+9 ps less hold slack when the block was timed flat. In the layout of this chapter the lanes' registers at FF
+lie from 10 ps ahead of the top's mean (lane 1) to 6 ps behind it (lane 3), about 1 ps ahead on average. The
+top's ECO stage repairs hold at the west and east inputs (`in_valid`, `in_data`, `out_ready`) against a
+minimum input delay 12 ps below the constraint's (`port_hold_margin` in flow/orford_rdo/settings.tcl). A chip
+that times the block from its Liberty views therefore finds about 12 ps more hold slack at these inputs than
+the constraint asks for, and flat timing finds them met (flat-9).
+
+SRAM models. The SRAMs are the kit's abstract macros, with typical timing only, assumed power and no layout.
+Timing through them, the Liberty views and the IR drop are estimates, and the GDS needs the real macros
+before DRC and LVS.
+
+Coefficient setting. The block is delivered with `COEFFS_PER_CYCLE` = 2. Setting 1 has been simulated only at
+the lane (`make check-lane-c1`) and has no layout.
+
+Open items
+----------
+
+- Flat timing has not been run in `shift` mode, where the scan ends are timed only by each level's sign-off.
+- `COEFFS_PER_CYCLE` = 1 has no layout, and runs only in the lane's own simulation.

@@ -433,9 +433,10 @@ from the lane. Lane 3's ring outputs had left the top no share, since the lane's
 2.5 ns filled the ring period. The ring outputs come from registers and need 248 ps, so v2 gives them 20%.
 
 The lane and the top were then laid out again under v2 with the same RTL, and flat timing passed with
-every lane port timed (flat-8). Each cell below gives the worst setup and hold slack at the lane's pins of
-that port line in ps, with the top's and the lane's margins against the budget in brackets. Between two
-lanes the top's margin is the gap between the driving lane's departure and the receiving lane's arrival.
+every lane port timed (flat-8, and flat-9 on the layouts of the sign-off run so-5). Each cell below gives
+the worst setup and hold slack at the lane's pins of that port line in ps, with the top's and the lane's
+margins against the budget in brackets. Between two lanes the top's margin is the gap between the driving
+lane's departure and the receiving lane's arrival.
 
 .. list-table:: Lane ports under v1, on the gated layouts built under v1 (flat-5)
    :header-rows: 1
@@ -486,7 +487,7 @@ lanes the top's margin is the gap between the driving lane's departure and the r
      - 129.2 / 77.6
      - 142.8 / 82.2
 
-.. list-table:: Lane ports under v2, on the layouts built under v2 (flat-8)
+.. list-table:: Lane ports under v2, on the layouts of the sign-off run so-5 (flat-9)
    :header-rows: 1
 
    * - ports
@@ -495,45 +496,45 @@ lanes the top's margin is the gap between the driving lane's departure and the r
      - lane 2
      - lane 3
    * - `feed_*`
-     - 379.2 / 95.7 (180, 191)
-     - 391.9 / 92.8 (196, 191)
-     - 406.5 / 91.6 (200, 190)
-     - 377.0 / 97.9 (180, 193)
+     - 389.9 / 93.2 (179, 192)
+     - 375.1 / 98.8 (172, 193)
+     - 381.1 / 84.2 (189, 190)
+     - 392.5 / 86.5 (191, 190)
    * - `rst_n`
-     - 468.7 / 97.3 (227, 241)
-     - 478.2 / 93.7 (237, 241)
-     - 480.3 / 97.8 (240, 240)
-     - 410.1 / 132.1 (170, 240)
+     - 491.7 / 88.2 (250, 242)
+     - 467.6 / 89.4 (237, 231)
+     - 509.2 / 76.1 (267, 242)
+     - 527.7 / 72.2 (286, 242)
    * - `rec_*`
-     - 355.1 / 43.8 (112, 230)
-     - 323.4 / 51.1 (80, 227)
-     - 327.9 / 68.8 (78, 229)
-     - 489.8 / 36.4 (237, 221)
+     - 306.1 / 78.4 (46, 225)
+     - 390.2 / 41.5 (148, 220)
+     - 341.0 / 37.7 (84, 227)
+     - 350.0 / 34.3 (96, 229)
    * - `ring_in_*`
-     - 4218.8 / 150.9 (885, 3299)
-     - 4421.4 / 61.6 (253, 3297)
-     - 4412.2 / 56.6 (248, 3293)
-     - 4412.4 / 62.4 (242, 3299)
+     - 4221.6 / 140.4 (877, 3299)
+     - 4423.8 / 61.6 (251, 3301)
+     - 4417.8 / 61.3 (252, 3294)
+     - 4420.1 / 58.6 (247, 3302)
    * - `ring_rst_n`
-     - 4567.1 / 114.4 (1019, 3548)
-     - 4496.5 / 140.9 (947, 3549)
-     - 4324.5 / 207.0 (782, 3542)
-     - 4180.8 / 270.6 (634, 3546)
+     - 4597.9 / 94.0 (1044, 3553)
+     - 4339.8 / 206.4 (788, 3552)
+     - 4184.1 / 274.8 (639, 3545)
+     - 4044.8 / 333.6 (500, 3545)
    * - `ring_out_*`
-     - 4421.4 / 61.6 (253, 850)
-     - 4412.2 / 56.6 (248, 850)
-     - 4412.4 / 62.4 (242, 850)
-     - 1904.5 / 107.7 (1042, 845)
+     - 4423.8 / 61.6 (251, 850)
+     - 4417.8 / 61.3 (252, 850)
+     - 4420.1 / 58.6 (247, 850)
+     - 1789.0 / 104.7 (922, 848)
    * - `scan_in*`
-     - 102.9 / 33.0
-     - 108.5 / 31.3
-     - 99.9 / 35.1
-     - 110.1 / 32.4
+     - 89.0 / 28.8
+     - 91.9 / 37.0
+     - 122.4 / 19.3
+     - 112.9 / 20.4
    * - `scan_out*`
-     - 130.3 / 94.3
-     - 126.4 / 79.6
-     - 116.5 / 66.9
-     - 121.7 / 72.2
+     - 137.8 / 85.6
+     - 118.0 / 55.2
+     - 100.8 / 70.4
+     - 102.4 / 71.0
 
 Clocks and gating
 -----------------
@@ -640,5 +641,6 @@ a reason from a report, a review finding or a failing test, and is listed in the
 The RTL changed after the freeze for one reason, the idle power share of 72.8% at the top and 38.3% in the
 lane against 15% (runs/idle-1.rst). Commits 40bcb59 and 6cf0fef gate the clocks of the top's storage and
 data stages and of the lane's port-side data registers, and register each lane's record at the top's edge
-(runs/gating-1.rst); the lane's gate assertion came with the tests of runs/tests-2.rst. The RTL of commit
-6cf0fef is frozen again.
+(runs/gating-1.rst); the lane's gate assertion came with the tests of runs/tests-2.rst. Commit 9a56632
+changed assertions only, so that the lane's judge nothing before a reset has acted (runs/signoff-2.rst),
+and left both netlists unchanged. The RTL of commit 9a56632 is frozen again.

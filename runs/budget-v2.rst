@@ -15,6 +15,8 @@ flat-6  gated RTL, both levels under v2                v2           +14.8 ps   -
 flat-7  flat-6 with chains kept by clock gate          v2           +12.5 ps   -0.5 ps  0 of 596
 flat-8  flat-7 with the top's inputs repaired against  v2           +12.5 ps   +3.5 ps  0 of 596
         the flat reference (fa1bb7c)
+flat-9  the layouts of so-5 (e314bd9): record region   v2           +12.5 ps   +8.1 ps  0 of 596
+        fixed, the top's tree without BUFx12f
 ======= ============================================== ============ ========== ======== =============
 
 flat-5 gave the needs from which v2 was derived. The record's top margin was 110 to 337 ps at every
@@ -41,5 +43,9 @@ rec_*      112              80               78               237
 ring_in_*  885 (top)        253 (lane 0)     248 (lane 1)     242 (lane 2)
 ring_out_* 253 (lane 1)     248 (lane 2)     242 (lane 3)     1,042 (top)
 ========== ================ ================ ================ ================
+
+flat-9 is make signoff's own check on the build of so-5, whose per-port table doc/plan.rst gives. Its
+lowest top margins are 171.5 ps for the feed, 45.5 ps for the record (lane 0), 236.9 ps for the resets and
+247.2 ps between lanes.
 
 Not run: flat timing in the shift mode, where the scan ends are timed only by each level's sign-off.

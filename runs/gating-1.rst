@@ -23,17 +23,17 @@ The power runs are sign-off's power check (`--only power`) on each level's workl
 idle stretch at the end of the same run, and the share comes from `make check-idle-power`.
 
 ========================================= =========== =========== =========== ===========
-figure                                    so-2        pw-1        pw-2        so-3
+figure                                    so-2        pw-1        pw-2        so-5
 ========================================= =========== =========== =========== ===========
-RTL                                       2b34ef1     40bcb59     6cf0fef     6cf0fef
+RTL                                       2b34ef1     40bcb59     6cf0fef     9a56632
 lane budget set of the layouts            v1          v1          v2          v2
-top's own cells, workload (mW)            22.44       11.289      11.479      (so-3)
-top's own cells, idle (mW)                16.35       2.211       2.128       (so-3)
-lane's cells, workload (mW)               3.519       2.490       2.495       (so-3)
-lane's cells, idle (mW)                   1.347       0.286       0.235       (so-3)
-top's own share                           72.8%       19.6%       18.5%       (so-3)
-lane's share                              38.3%       11.5%       9.4%        (so-3)
-whole design share (limit 15%)            59.5%       15.8%       14.3%       (so-3)
+top's own cells, workload (mW)            22.44       11.289      11.479      11.352
+top's own cells, idle (mW)                16.35       2.211       2.128       1.738
+lane's cells, workload (mW)               3.519       2.490       2.495       2.516
+lane's cells, idle (mW)                   1.347       0.286       0.235       0.254
+top's own share                           72.8%       19.6%       18.5%       15.3%
+lane's share                              38.3%       11.5%       9.4%        10.1%
+whole design share (limit 15%)            59.5%       15.8%       14.3%       12.9%
 ========================================= =========== =========== =========== ===========
 
 In pw-2 the top's idle power was 1.72 mW of clock, of which the root tree's 190 buffers drew 1.44 mW: the
@@ -41,6 +41,10 @@ tree reaches about 240 gates and the top's free registers, and balances them aga
 insertion delay. The free registers that remain (pointers, counters, valid bits and state, about 450) drew
 0.38 mW. In the lane, 0.18 of 0.235 mW idle is clock, most of it in the buffers of the `u_port_gate` branch,
 which the tree builder keeps at the pipeline's depth.
+
+The layout of so-4 (same RTL) measured 15.7%: its tree, moved by the record region and the chains kept
+by gate, drew 2.0 mW idle, 1.14 mW of it in 341 BUFx12f cells. so-5 builds the top's tree of BUFx4 and
+BUFx8 only (e314bd9), which brought the top's idle clock power to 1.33 mW (runs/signoff-2.rst).
 
 Size. The top synthesizes to 24,425 cells against 35,424 (runs/synthesis-2.rst). After layout it holds
 about 4,300 hold cells, half as many as before scan chains kept each gate's flops together

@@ -41,6 +41,9 @@ flat-5   both       flat       +23.0     0        +8.6      n/a      n/a     n/a
 flat-6   both       flat       +14.8     0        -1.2      n/a      n/a     n/a
 flat-7   both       flat       +12.5     0        -0.5      n/a      n/a     n/a
 flat-8   both       flat       +12.5     0        +3.5      n/a      n/a     n/a
+so-5-l   rdo_lane   sign-off   +18.1     0        +9.0      0        0       4,024 (59.4%)
+so-5-t   orford_rdo sign-off   +46.2     0        +7.9      0        0       6,395 (70.1%)
+flat-9   both       flat       +12.5     0        +8.1      n/a      n/a     n/a
 ======== ========== ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
@@ -48,4 +51,5 @@ lane-r1.rst (lane-r1 to lane-r4), top-r1.rst (top-r1 to top-r5), top-r6.rst (top
 flat-3), signoff-1.rst (the sign-off runs so-1 and so-2 and flat-4 on the build of commit 2c8dbaa). top-r6 is
 timed on its global routes; flat runs time both levels in one; sign-off rows give the command's own
 figures, standard-cell area in um2 and utilization over the core. budget-v2.rst holds flat-5 to flat-8, on
-the gated RTL: flat-5 under v1, the others under v2.
+the gated RTL: flat-5 under v1, the others under v2. signoff-2.rst holds the sign-off runs so-3 to so-5
+and flat-9.
