@@ -87,3 +87,9 @@ top    106: ring_node.sv, acknowledge term stuck at 1                  requests 
 ====== =============================================================== =====================================
 
 The report lines of both whole runs are in runs/signoff/, and their figures in runs/signoff.csv.
+
+Release runs. On the build of so-5, `signoff run signoff/rdo_lane.toml --release -j 4` gave SIGNOFF PASS
+with 29 checks passed, and `signoff run signoff/orford_rdo.toml --release -j 8` SIGNOFF PASS with 30, record
+included. A first release run of the top, started while so-5's lane run was still going, failed levels (no
+lane run had judged that GDS yet) and record (runs/signoff.csv still held the so-2 figures); it was run
+again once make signoff had finished.
