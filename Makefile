@@ -5,6 +5,23 @@ SIGNOFF_JOBS ?= 4
 # --record writes the figures of both whole runs into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# speed grade: none for 1.1 GHz (0.909 ns), g1250 for 1.25 GHz (0.800 ns). each grade has its own levels,
+# constraints, sign-off configurations and build folder, all from one RTL
+GRADE ?=
+grade_periods = g1250:0.800
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE):%,$(grade_periods)),)
+$(error GRADE=$(GRADE) is not a grade; the grades are $(foreach g,$(grade_periods),$(firstword $(subst :, ,$(g)))), or none for 1.1 GHz)
+endif
+endif
+CLK_PERIOD_NS := $(if $(GRADE),$(patsubst $(GRADE):%,%,$(filter $(GRADE):%,$(grade_periods))),0.909)
+grade_suffix := $(if $(GRADE),_$(GRADE))
+B := build$(if $(GRADE),/$(GRADE))
+LANE_LEVEL := rdo_lane$(grade_suffix)
+TOP_LEVEL := orford_rdo$(grade_suffix)
+LANE_B := $(B)/rdo_lane
+TOP_B := $(B)/orford_rdo
+
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff views floorplan-lane place-lane abstract-lane floorplan-top place-top FORCE
 
@@ -31,10 +48,10 @@ sdc_files = $(sort $(foreach file,$(1),$(if $(call unfollowed,$(file)),$(error $
 include $(sort $(wildcard tools/*.mk))
 
 # layout stages by level
-floorplan-lane: build/rdo_lane/floorplan.odb
+floorplan-lane: $(LANE_B)/floorplan.odb
 place-lane: place-rdo_lane
 abstract-lane: abstract-rdo_lane
-floorplan-top: build/orford_rdo/floorplan.odb
+floorplan-top: $(TOP_B)/floorplan.odb
 place-top: place-orford_rdo
 
 # hand-off views
@@ -42,28 +59,29 @@ views: handoff-lane handoff-top
 	@for view in $(lane_handoff) $(top_handoff); do \
 	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
 	done
-	@echo "views: $(words $(lane_handoff) $(top_handoff)) files in build/handoff"
+	@echo "views: $(words $(lane_handoff) $(top_handoff)) files in $(B)/handoff"
 
 ci:
 	.ci/run
 
 # full sign-off and checks
 # a failed sign-off or check is only noted, so the rest still run and the target fails at the end
-signoff_misses = build/signoff/misses
-signoff: synth-lane synth-top views build/rdo_lane/final.spef build/orford_rdo/final.spef
+signoff_misses = build/signoff/misses$(grade_suffix)
+signoff: synth-lane synth-top views $(LANE_B)/final.spef $(TOP_B)/final.spef
 	@mkdir -p build/signoff
 	@rm -f $(signoff_misses)
-	$(SIGNOFF) run signoff/rdo_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "rdo_lane: exit $$?" >> $(signoff_misses)
-	$(SIGNOFF) run signoff/orford_rdo.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "orford_rdo: exit $$?" >> $(signoff_misses)
-	$(SIGNOFF) run signoff/orford_rdo.idle.toml --only power -j $(SIGNOFF_JOBS) || echo "orford_rdo-idle: exit $$?" >> $(signoff_misses)
-	$(SIGNOFF) run signoff/rdo_lane.idle.toml --only power -j $(SIGNOFF_JOBS) || echo "rdo_lane-idle: exit $$?" >> $(signoff_misses)
+	$(if $(GRADE),$(PYTHON) scripts/grade_designs.py $(GRADE) $(CLK_PERIOD_NS) --check || echo "designs: exit $$?" >> $(signoff_misses))
+	$(SIGNOFF) run signoff/$(LANE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(LANE_LEVEL): exit $$?" >> $(signoff_misses)
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "$(TOP_LEVEL): exit $$?" >> $(signoff_misses)
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).idle.toml --only power -j $(SIGNOFF_JOBS) || echo "$(TOP_LEVEL)-idle: exit $$?" >> $(signoff_misses)
+	$(SIGNOFF) run signoff/$(LANE_LEVEL).idle.toml --only power -j $(SIGNOFF_JOBS) || echo "$(LANE_LEVEL)-idle: exit $$?" >> $(signoff_misses)
 	$(MAKE) --no-print-directory -k checks || echo "checks: exit $$?" >> $(signoff_misses)
-	@for name in rdo_lane orford_rdo; do \
+	@for name in $(LANE_LEVEL) $(TOP_LEVEL); do \
 	  verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$$name/report.json 2>/dev/null || echo "no report"); \
 	  echo "$$name: SIGNOFF $$verdict"; \
 	  test "$$verdict" = PASS || echo "$$name: SIGNOFF $$verdict" >> $(signoff_misses); \
 	done
 	@if test -s $(signoff_misses); then echo "not signed off:"; sort -u $(signoff_misses); exit 1; fi
-	@echo "signed off: both levels pass and every check passes"
+	@echo "signed off$(if $(GRADE), at $(GRADE)): both levels pass and every check passes"
 
 FORCE:

@@ -1,17 +1,4 @@
-design = "design.json"
-
-[files]
-synth = "build/orford_rdo/synth/orford_rdo.v"
-def = "build/orford_rdo/final.def"
-gds = "build/orford_rdo/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/orford_rdo.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/orford_rdo.shift.sdc"]
+# the top's settings that both speed grades share
 
 # the functional budgets hold in shift mode too, and the scan ports share them
 [[timing.port]]
@@ -60,12 +47,6 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "rdo_lane"
-lef = "build/rdo_lane/views/rdo_lane.lef"
-gds = "build/rdo_lane/final.gds"
-lib = { slow = "build/rdo_lane/views/rdo_lane_ss.lib", typical = "build/rdo_lane/views/rdo_lane_tt.lib", fast = "build/rdo_lane/views/rdo_lane_ff.lib" }
 
 [[allow]]
 what = "unread_input"

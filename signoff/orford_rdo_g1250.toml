@@ -1,0 +1,7 @@
+include = ["signoff/orford_rdo.limits.toml", "signoff/orford_rdo.bumps.toml", "signoff/orford_rdo.common.toml", "signoff/orford_rdo.files.toml"]
+
+# full load: the workload's stream of blocks, after the table load and before the idle stretch
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

@@ -1,0 +1,8 @@
+# the idle stretch of the workload run, lane parked and both clocks running, for the idle power share
+include = "signoff/rdo_lane_g1250.toml"
+name = "rdo_lane_g1250-idle"
+
+[power]
+workload = "test=stream"
+from_ns = "idle_start_ns"
+to_ns = "idle_end_ns"
