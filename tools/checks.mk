@@ -2,7 +2,7 @@ POPPY ?= poppy
 OPENROAD ?= openroad
 STA ?= sta
 PYTHON ?= python3
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= $(B)/checks
 CHECK_TIMEOUT ?= 1800
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 BAD_CASES = tests/cases/scripts
@@ -35,8 +35,8 @@ endef
 # unknowns after reset
 reset_x_lane_rtl = $(call check_files,designs/rdo_lane.json) $(lane_models) scripts/reset_x/reset_x_lane_tb.sv
 reset_x_top_rtl = $(call check_files,design.json) $(top_models) scripts/reset_x/reset_x_top_tb.sv
-RESET_X_LANE_NETLIST ?= build/rdo_lane/synth/rdo_lane.v
-RESET_X_TOP_NETLIST ?= build/orford_rdo/synth/orford_rdo.v
+RESET_X_LANE_NETLIST ?= $(LANE_B)/synth/rdo_lane.v
+RESET_X_TOP_NETLIST ?= $(TOP_B)/synth/orford_rdo.v
 
 .PHONY: check-reset-x check-reset-x-netlist check-reset-x-bad
 check-reset-x: $(cell_copies)
@@ -68,7 +68,7 @@ $(lane_c1_dir)/setting.sv:
 # one run: log, plusargs
 define lane_c1_run
 @timeout $(CHECK_TIMEOUT) $(POPPY) sim --timescale 1ns/1ps -nospecify --top rdo_lane_tb --top lane_setting $(cell_words) \
-  $(lane_c1_files) $(2) +coeffs=1 +period_ns=0.909 > $(1) 2>&1; \
+  $(lane_c1_files) $(2) +coeffs=1 +period_ns=$(CLK_PERIOD_NS) > $(1) 2>&1; \
   status=$$?; tail -n 2 $(1); \
   if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(1))" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(1); then \
     echo "lane at one coefficient per cycle failed (exit $$status), see $(1)"; exit 1; fi
@@ -90,9 +90,9 @@ lane-c1-bad-run:
 	$(call lane_c1_run,$(lane_c1_dir)/bad.log,+test=stream +records=$(BAD_CASES)/lane_c1/lane_out_bad.hex)
 
 # scan chains
-SCAN_LANE_DEF ?= build/rdo_lane/place.def
-SCAN_TOP_DEF ?= build/orford_rdo/place.def
-SCAN_LANE_LEF ?= build/rdo_lane/views/rdo_lane.lef
+SCAN_LANE_DEF ?= $(LANE_B)/place.def
+SCAN_TOP_DEF ?= $(TOP_B)/place.def
+SCAN_LANE_LEF ?= $(LANE_B)/views/rdo_lane.lef
 SCAN_LANE_CHAINS ?= 12
 SCAN_TOP_CHAINS ?= 68
 scan_dir = $(CHECKS_BUILD)/scan
@@ -128,10 +128,10 @@ check-scan-bad:
 	$(PYTHON) scripts/scan_chains.py $(BAD_CASES)/scan_shift/broken_chain.def; test $$? -eq 1
 
 # lane utilization
-UTILIZATION_LANE_NETLIST ?= build/rdo_lane/synth/rdo_lane.v
-UTILIZATION_LANE_DEF ?= build/rdo_lane/place.def
-UTILIZATION_TOP_DEF ?= build/orford_rdo/place.def
-UTILIZATION_LANE_LEF ?= build/rdo_lane/views/rdo_lane.lef
+UTILIZATION_LANE_NETLIST ?= $(LANE_B)/synth/rdo_lane.v
+UTILIZATION_LANE_DEF ?= $(LANE_B)/place.def
+UTILIZATION_TOP_DEF ?= $(TOP_B)/place.def
+UTILIZATION_LANE_LEF ?= $(LANE_B)/views/rdo_lane.lef
 
 .PHONY: check-utilization check-utilization-bad
 check-utilization:
@@ -143,8 +143,8 @@ check-utilization-bad:
 	  --top-def $(BAD_CASES)/utilization/orford_rdo.def --lane-lef $(BAD_CASES)/utilization/rdo_lane.lef; test $$? -eq 1
 
 # IR drop per rail
-IR_LANE_REPORT ?= build/signoff/rdo_lane/report.json
-IR_TOP_REPORT ?= build/signoff/orford_rdo/report.json
+IR_LANE_REPORT ?= build/signoff/$(LANE_LEVEL)/report.json
+IR_TOP_REPORT ?= build/signoff/$(TOP_LEVEL)/report.json
 
 .PHONY: check-ir-sum check-ir-sum-bad
 check-ir-sum:
@@ -157,10 +157,10 @@ check-ir-sum-bad:
 
 # idle power
 # the lanes' share comes from the lane bench's own workload and idle windows, not from the top's runs
-IDLE_WORKLOAD_REPORT ?= build/signoff/orford_rdo/report.json
-IDLE_IDLE_REPORT ?= build/signoff/orford_rdo-idle/report.json
-IDLE_LANE_WORKLOAD_REPORT ?= build/signoff/rdo_lane/report.json
-IDLE_LANE_IDLE_REPORT ?= build/signoff/rdo_lane-idle/report.json
+IDLE_WORKLOAD_REPORT ?= build/signoff/$(TOP_LEVEL)/report.json
+IDLE_IDLE_REPORT ?= build/signoff/$(TOP_LEVEL)-idle/report.json
+IDLE_LANE_WORKLOAD_REPORT ?= build/signoff/$(LANE_LEVEL)/report.json
+IDLE_LANE_IDLE_REPORT ?= build/signoff/$(LANE_LEVEL)-idle/report.json
 idle_cases = $(BAD_CASES)/idle_power
 
 .PHONY: check-idle-power check-idle-power-bad check-idle-power-timer
@@ -187,10 +187,10 @@ check-idle-power-bad:
 	$(PYTHON) scripts/idle_power.py --workload $(idle_cases)/workload_report.json --idle $(idle_cases)/idle_report.json; test $$? -eq 2
 
 # idle power by the timer
-FINAL_TOP_NETLIST ?= build/orford_rdo/final.v
-FINAL_LANE_NETLIST ?= build/rdo_lane/final.v
-FINAL_TOP_SPEF ?= build/orford_rdo/final.spef
-FINAL_LANE_SPEF ?= build/rdo_lane/final.spef
+FINAL_TOP_NETLIST ?= $(TOP_B)/final.v
+FINAL_LANE_NETLIST ?= $(LANE_B)/final.v
+FINAL_TOP_SPEF ?= $(TOP_B)/final.spef
+FINAL_LANE_SPEF ?= $(LANE_B)/final.spef
 power_dir = $(CHECKS_BUILD)/power
 lane_spefs = $(foreach lane,0 1 2 3,u_lane$(lane) $(FINAL_LANE_SPEF))
 window_figure = $$(sed -n 's/^FIGURE $(1) //p' $(power_dir)/workload.log)
@@ -198,7 +198,7 @@ window_figure = $$(sed -n 's/^FIGURE $(1) //p' $(power_dir)/workload.log)
 $(power_dir)/workload.vcd: $(cell_copies) $(FINAL_TOP_NETLIST) $(FINAL_LANE_NETLIST)
 	@mkdir -p $(dir $@)
 	timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify --top orford_rdo_tb -vcd $@ $(cell_words) $(FINAL_TOP_NETLIST) $(FINAL_LANE_NETLIST) \
-	  $(top_models) tb/orford_rdo_tb.sv +test=workload +period_ns=0.909 > $(power_dir)/workload.log 2>&1 \
+	  $(top_models) tb/orford_rdo_tb.sv +test=workload +period_ns=$(CLK_PERIOD_NS) > $(power_dir)/workload.log 2>&1 \
 	  || { tail $(power_dir)/workload.log; rm -f $@; exit 1; }
 	grep -q '^FIGURE idle_end_ns' $(power_dir)/workload.log
 
@@ -208,7 +208,7 @@ check-idle-power-timer: $(power_dir)/workload.vcd scripts/vcd_window.py scripts/
 	$(PYTHON) scripts/vcd_window.py $< $(power_dir)/idle.vcd --start-ns $(call window_figure,idle_start_ns) --end-ns $(call window_figure,idle_end_ns)
 	for window in busy idle; do \
 	  PLATFORM_DIR=$(KIT_DIR) TOP=orford_rdo NETLISTS='$(FINAL_LANE_NETLIST) $(FINAL_TOP_NETLIST)' SPEF=$(FINAL_TOP_SPEF) \
-	    BLOCK_SPEFS='$(lane_spefs)' SDC=constraints/orford_rdo.func.sdc VCD=$(power_dir)/$$window.vcd SCOPE=orford_rdo_tb/dut \
+	    BLOCK_SPEFS='$(lane_spefs)' SDC=constraints/$(TOP_LEVEL).func.sdc VCD=$(power_dir)/$$window.vcd SCOPE=orford_rdo_tb/dut \
 	    POWER_JSON=$(power_dir)/$$window.json timeout $(CHECK_TIMEOUT) $(STA) -exit -no_splash -threads 4 scripts/window_power.tcl \
 	    > $(power_dir)/$$window.log 2>&1 || { tail $(power_dir)/$$window.log; exit 1; }; \
 	done
@@ -219,7 +219,7 @@ check-idle-power-timer: $(power_dir)/workload.vcd scripts/vcd_window.py scripts/
 # constant, which leaves every register behind the always-enabled lane clock gate unconstrained
 FLAT_TIMER ?= laypnr
 FLAT_BUDGET ?= constraints/rdo_lane.budget_v2.tcl
-FLAT_SDC ?= constraints/orford_rdo.func.sdc
+FLAT_SDC ?= constraints/$(TOP_LEVEL).func.sdc
 flat_dir = $(CHECKS_BUILD)/flat
 
 .PHONY: check-flat-timing check-flat-timing-bad

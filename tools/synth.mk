@@ -43,37 +43,37 @@ define synthesize
 endef
 
 # lane
-lane_synth_inputs = $(LANE_RTL) $(call sdc_files,constraints/rdo_lane.func.sdc) tools/synth.tcl
+lane_synth_inputs = $(LANE_RTL) $(call sdc_files,constraints/$(LANE_LEVEL).func.sdc) tools/synth.tcl
 lane_synth_words = -dont_touch u_port_gate $(call units,rtl/lane,$(LANE_RTL),rdo_lane) $(LANE_RTL)
 
-build/rdo_lane/synth/inputs.sha256: FORCE
+$(LANE_B)/synth/inputs.sha256: FORCE
 	$(call content_stamp,$(lane_synth_inputs),$(synth_settings) $(lane_synth_words))
 
-build/rdo_lane/synth/done: build/rdo_lane/synth/inputs.sha256
-	$(call synthesize,rdo_lane,constraints/rdo_lane.func.sdc,$(lane_synth_words))
+$(LANE_B)/synth/done: $(LANE_B)/synth/inputs.sha256
+	$(call synthesize,rdo_lane,constraints/$(LANE_LEVEL).func.sdc,$(lane_synth_words))
 
-build/rdo_lane/synth/rdo_lane.v: build/rdo_lane/synth/done
+$(LANE_B)/synth/rdo_lane.v: $(LANE_B)/synth/done
 	@test -f $@
 
-build/rdo_lane/synth/units.txt: build/rdo_lane/synth/rdo_lane.v scripts/slvt_share.py
+$(LANE_B)/synth/units.txt: $(LANE_B)/synth/rdo_lane.v scripts/slvt_share.py
 	$(PYTHON) scripts/slvt_share.py $< --top rdo_lane --macro fakeram_256x64 --macro fakeregfile_128x64 > $@.next || { cat $@.next; exit 1; }
 	mv $@.next $@
 	tail -1 $@
 
 # top, with the lane as a black box
-top_synth_inputs = $(TOP_RTL) $(call sdc_files,constraints/orford_rdo.func.sdc) tools/synth.tcl
+top_synth_inputs = $(TOP_RTL) $(call sdc_files,constraints/$(TOP_LEVEL).func.sdc) tools/synth.tcl
 top_synth_words = -blackbox rdo_lane $(call units,rtl/top,$(TOP_RTL),orford_rdo) $(TOP_RTL)
 
-build/orford_rdo/synth/inputs.sha256: FORCE
+$(TOP_B)/synth/inputs.sha256: FORCE
 	$(call content_stamp,$(top_synth_inputs),$(synth_settings) $(top_synth_words))
 
-build/orford_rdo/synth/done: build/orford_rdo/synth/inputs.sha256
-	$(call synthesize,orford_rdo,constraints/orford_rdo.func.sdc,$(top_synth_words))
+$(TOP_B)/synth/done: $(TOP_B)/synth/inputs.sha256
+	$(call synthesize,orford_rdo,constraints/$(TOP_LEVEL).func.sdc,$(top_synth_words))
 
-build/orford_rdo/synth/orford_rdo.v: build/orford_rdo/synth/done
+$(TOP_B)/synth/orford_rdo.v: $(TOP_B)/synth/done
 	@test -f $@
 
-build/orford_rdo/synth/units.txt: build/orford_rdo/synth/orford_rdo.v scripts/slvt_share.py
+$(TOP_B)/synth/units.txt: $(TOP_B)/synth/orford_rdo.v scripts/slvt_share.py
 	$(PYTHON) scripts/slvt_share.py $< --top orford_rdo --macro fakeram_256x128 --macro rdo_lane > $@.next || { cat $@.next; exit 1; }
 	mv $@.next $@
 	tail -1 $@
@@ -81,21 +81,21 @@ build/orford_rdo/synth/units.txt: build/orford_rdo/synth/orford_rdo.v scripts/sl
 # lane equivalence, of EQ_NETLIST (the placed netlist in CI)
 # eqcheck refuses inputs in its own folder and paths through links, so it runs in the real folder with
 # its inputs one level below
-EQ_NETLIST ?= build/rdo_lane/synth/rdo_lane.v
-EQ_DIR = build/rdo_lane/eq
+EQ_NETLIST ?= $(LANE_B)/synth/rdo_lane.v
+EQ_DIR = $(LANE_B)/eq
 eq_inputs = $(EQ_NETLIST) $(LANE_RTL) tools/eqcheck/rdo_lane.yaml tools/eqcheck/drop_ports.py
 
-build/rdo_lane/eq/inputs.sha256: FORCE
+$(LANE_B)/eq/inputs.sha256: FORCE
 	$(call content_stamp,$(eq_inputs),$(GATESYN_VERSION) $(EQCHECK_VERSION) $(SYNTH_LIBERTY))
 
-build/rdo_lane/eq/verdict: build/rdo_lane/eq/inputs.sha256 build/rdo_lane/synth/done
+$(LANE_B)/eq/verdict: $(LANE_B)/eq/inputs.sha256 $(LANE_B)/synth/done
 	@echo "equivalence of $(EQ_NETLIST) with the RTL"
 	@rm -rf $(EQ_DIR)/in $(EQ_DIR)/verdict
 	@mkdir -p $(EQ_DIR)/in
 	@$(GATESYN) ref --top rdo_lane $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(LANE_RTL) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
 	@$(PYTHON) tools/eqcheck/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v rdo_lane scan_out
-	@cp -r build/rdo_lane/synth/stages $(EQ_DIR)/in/stages
+	@cp -r $(LANE_B)/synth/stages $(EQ_DIR)/in/stages
 	@golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
 	  golden_x=dont_care; echo "the RTL leaves values open, so an x of the reference may take any value:"; \
@@ -108,28 +108,28 @@ build/rdo_lane/eq/verdict: build/rdo_lane/eq/inputs.sha256 build/rdo_lane/synth/
 	  test $$status -eq 0 && mv verdict.next verdict
 
 # placed lane netlist
-build/rdo_lane/eq/place.v: build/rdo_lane/place.odb tools/eqcheck/netlist.tcl
+$(LANE_B)/eq/place.v: $(LANE_B)/place.odb tools/eqcheck/netlist.tcl
 	mkdir -p $(dir $@)
-	ODB=$< NETLIST=$@ $(LAYPNR) -exit -no_splash -threads 4 tools/eqcheck/netlist.tcl > build/rdo_lane/eq/netlist.log 2>&1 || { tail build/rdo_lane/eq/netlist.log; exit 1; }
+	ODB=$< NETLIST=$@ $(LAYPNR) -exit -no_splash -threads 4 tools/eqcheck/netlist.tcl > $(LANE_B)/eq/netlist.log 2>&1 || { tail $(LANE_B)/eq/netlist.log; exit 1; }
 
 .PHONY: synth-lane synth-top eq-lane eq-lane-placed
-synth-lane: build/rdo_lane/synth/rdo_lane.v build/rdo_lane/synth/units.txt
-synth-top: build/orford_rdo/synth/orford_rdo.v build/orford_rdo/synth/units.txt
-eq-lane: build/rdo_lane/eq/verdict
-eq-lane-placed: build/rdo_lane/eq/place.v
-	$(MAKE) eq-lane EQ_NETLIST=build/rdo_lane/eq/place.v
+synth-lane: $(LANE_B)/synth/rdo_lane.v $(LANE_B)/synth/units.txt
+synth-top: $(TOP_B)/synth/orford_rdo.v $(TOP_B)/synth/units.txt
+eq-lane: $(LANE_B)/eq/verdict
+eq-lane-placed: $(LANE_B)/eq/place.v
+	$(MAKE) eq-lane EQ_NETLIST=$(LANE_B)/eq/place.v
 
 # placed lane check per mode
 lane_macro_liberty = $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeregfile_128x64.lib
 
 .PHONY: check-place-lane
-check-place-lane: build/rdo_lane/place.odb tools/place_check.tcl
-	@mkdir -p build/rdo_lane/check
+check-place-lane: $(LANE_B)/place.odb tools/place_check.tcl
+	@mkdir -p $(LANE_B)/check
 	@for mode in func shift; do \
-	  mkdir -p build/rdo_lane/check/$$mode; \
-	  ODB=build/rdo_lane/place.odb SDC=constraints/rdo_lane.$$mode.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    REPORT_DIR=build/rdo_lane/check/$$mode LIBERTY='$(SS_LIBERTY) $(lane_macro_liberty)' \
-	    $(LAYPNR) -exit -no_splash -threads 4 tools/place_check.tcl > build/rdo_lane/check/$$mode/place_check.log 2>&1; \
-	  status=$$?; echo "$$mode:"; grep -E '^fault|^place check|^Error' build/rdo_lane/check/$$mode/place_check.log; \
+	  mkdir -p $(LANE_B)/check/$$mode; \
+	  ODB=$(LANE_B)/place.odb SDC=constraints/$(LANE_LEVEL).$$mode.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    REPORT_DIR=$(LANE_B)/check/$$mode LIBERTY='$(SS_LIBERTY) $(lane_macro_liberty)' \
+	    $(LAYPNR) -exit -no_splash -threads 4 tools/place_check.tcl > $(LANE_B)/check/$$mode/place_check.log 2>&1; \
+	  status=$$?; echo "$$mode:"; grep -E '^fault|^place check|^Error' $(LANE_B)/check/$$mode/place_check.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
