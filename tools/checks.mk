@@ -218,29 +218,56 @@ check-idle-power-timer: $(power_dir)/workload.vcd scripts/vcd_window.py scripts/
 # laypnr is the timer because openroad and sta 3.1 drop the rising clock through an ICG whose enable is
 # constant, which leaves every register behind the always-enabled lane clock gate unconstrained
 FLAT_TIMER ?= laypnr
-FLAT_BUDGET ?= constraints/rdo_lane.budget_v2.tcl
+# the grade's lane budget set, as the lane's own constraints source it
+FLAT_BUDGET ?= $(filter constraints/rdo_lane.budget_%,$(call sdc_files,constraints/$(LANE_LEVEL).func.sdc))
+FLAT_SCAN_BUDGET ?= constraints/rdo_lane.scan_ports.tcl
 FLAT_SDC ?= constraints/$(TOP_LEVEL).func.sdc
+FLAT_SHIFT_SDC ?= constraints/$(TOP_LEVEL).shift.sdc
 flat_dir = $(CHECKS_BUILD)/flat
 
-.PHONY: check-flat-timing check-flat-timing-bad
+# one run: mode, constraints, budget files, suffix of the report and log
+define flat_run
+@mkdir -p $(flat_dir)
+@test $(words $(FLAT_BUDGET)) -eq 1 || { echo "flat timing: no single lane budget set in '$(FLAT_BUDGET)'"; exit 1; }
+PLATFORM_DIR=$(KIT_DIR) TOP_NETLIST=$(FINAL_TOP_NETLIST) LANE_NETLIST=$(FINAL_LANE_NETLIST) TOP_SPEF=$(FINAL_TOP_SPEF) \
+  LANE_SPEF=$(FINAL_LANE_SPEF) MODE=$(1) SDC=$(2) BUDGET='$(3)' REPORT=$(flat_dir)/ports$(4).txt \
+  timeout $(CHECK_TIMEOUT) $(FLAT_TIMER) -exit -no_splash -threads 4 scripts/flat_timing.tcl > $(flat_dir)/flat_timing$(4).log 2>&1; \
+  status=$$?; grep -E '^(FIGURE|worst|lane port|flat_timing|Error)' $(flat_dir)/flat_timing$(4).log; \
+  test $$status -eq 0 && grep -q '^flat_timing: PASS' $(flat_dir)/flat_timing$(4).log
+endef
+
+.PHONY: check-flat-timing check-flat-timing-shift check-flat-timing-bad
 # the parasitics are copies of the views' typical SPEF, refreshed here so that a new layout is never
 # timed with the last one's wires
 check-flat-timing: $(FINAL_TOP_SPEF) $(FINAL_LANE_SPEF)
-	@mkdir -p $(flat_dir)
-	PLATFORM_DIR=$(KIT_DIR) TOP_NETLIST=$(FINAL_TOP_NETLIST) LANE_NETLIST=$(FINAL_LANE_NETLIST) TOP_SPEF=$(FINAL_TOP_SPEF) \
-	  LANE_SPEF=$(FINAL_LANE_SPEF) SDC=$(FLAT_SDC) BUDGET=$(FLAT_BUDGET) REPORT=$(flat_dir)/ports.txt \
-	  timeout $(CHECK_TIMEOUT) $(FLAT_TIMER) -exit -no_splash -threads 4 scripts/flat_timing.tcl > $(flat_dir)/flat_timing.log 2>&1; \
-	  status=$$?; grep -E '^(FIGURE|worst|lane ports|flat_timing|Error)' $(flat_dir)/flat_timing.log; \
-	  test $$status -eq 0 && grep -q '^flat_timing: PASS' $(flat_dir)/flat_timing.log
+	$(call flat_run,func,$(FLAT_SDC),$(FLAT_BUDGET),)
+
+# the scan ends are held to their chain's budget in shift mode only, where their paths are used
+check-flat-timing-shift: $(FINAL_TOP_SPEF) $(FINAL_LANE_SPEF)
+	$(call flat_run,shift,$(FLAT_SHIFT_SDC),$(FLAT_BUDGET) $(FLAT_SCAN_BUDGET),_shift)
 
 # an unclocked budget stops the run before the design is read, and a ring cut between two lanes leaves
-# both sides untimed
+# both sides untimed. in shift mode a top scan port without its delay leaves a lane chain untimed, a ring
+# chain timed against clk crosses between the clocks, and a scan port that the top lacks, a budget for a
+# chain that the lane lacks and the functional constraints each stop the run
 check-flat-timing-bad:
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing FLAT_BUDGET=$(BAD_CASES)/flat_timing/budget_unclocked.tcl
 	grep -q 'budget line not understood' $(flat_dir)/flat_timing.log
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing FLAT_SDC=$(BAD_CASES)/flat_timing/ring_cut.sdc
 	grep -q '^FIGURE flat_untimed_lane_ports [1-9]' $(flat_dir)/flat_timing.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-shift FLAT_SHIFT_SDC=$(BAD_CASES)/flat_timing/scan_unclocked.sdc
+	grep -q '^FIGURE flat_shift_untimed_lane_ports [1-9]' $(flat_dir)/flat_timing_shift.log
+	grep -q '^lane port without a timed setup and hold path: u_lane0/scan_in\[0\]$$' $(flat_dir)/flat_timing_shift.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-shift FLAT_SHIFT_SDC=$(BAD_CASES)/flat_timing/ring_chain_on_clk.sdc
+	grep -q '^FIGURE flat_shift_off_clock_lane_ports [1-9]' $(flat_dir)/flat_timing_shift.log
+	grep -q '^lane port not timed on its budget clock ring_clk alone: u_lane1/scan_in\[11\], paths on clk, ring_clk$$' $(flat_dir)/flat_timing_shift.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-shift FLAT_SHIFT_SDC=$(BAD_CASES)/flat_timing/scan_port_missing.sdc
+	grep -q 'scan_in\[68\]} matches nothing' $(flat_dir)/flat_timing_shift.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-shift FLAT_SCAN_BUDGET=$(BAD_CASES)/flat_timing/scan_budget_extra_chain.tcl
+	grep -q 'input scan_in\[12\] names no port of rdo_lane' $(flat_dir)/flat_timing_shift.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-shift FLAT_SHIFT_SDC=$(FLAT_SDC)
+	grep -q 'sets scan_shift 0, not the shift mode' $(flat_dir)/flat_timing_shift.log
 
 .PHONY: checks checks-bad
-checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-ir-sum check-idle-power check-flat-timing
+checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift
 checks-bad: check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
