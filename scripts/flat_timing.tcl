@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
-foreach name {PLATFORM_DIR TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC BUDGET REPORT} {
+foreach name {PLATFORM_DIR TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF MODE SDC BUDGET REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq {}} {
     error "flat timing: $name is not set"
   }
@@ -8,10 +8,18 @@ foreach name {PLATFORM_DIR TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC BUDGE
 
 proc require_files {names} {
   foreach name $names {
-    if {![file readable $::env($name)]} {
-      error "flat timing: $name $::env($name) cannot be read"
+    foreach file $::env($name) {
+      if {![file readable $file]} {
+        error "flat timing: $name $file cannot be read"
+      }
     }
   }
+}
+
+# shift holds scan_en at 1 and times the chains at the shift clock
+set mode $::env(MODE)
+if {$mode ni {func shift}} {
+  error "flat timing: mode $mode is neither func nor shift"
 }
 
 require_files {SDC BUDGET}
@@ -40,32 +48,54 @@ proc record_delay {direction args} {
     }
   }
   lassign $words value ports
-  if {$clock eq {} || $kind eq {} || [llength $words] != 2} {
+  if {$clock eq {} || $kind eq {} || [llength $words] != 2 || [llength $ports] == 0} {
     error "flat timing: budget line not understood: $direction $args"
   }
+
+  # the bits of one bus in a line share a label, such as scan_in[0:10]
+  set bits {}
   foreach port $ports {
-    lappend ::budget_entries [list $port $direction $clock $kind $value]
+    if {[regexp {^(.+)\[([0-9]+)\]$} $port -> bus bit]} {
+      dict lappend bits $bus $bit
+    }
+  }
+  foreach port $ports {
+    set label $port
+    if {[regexp {^(.+)\[([0-9]+)\]$} $port -> bus bit]} {
+      set numbers [lsort -integer [dict get $bits $bus]]
+      set label "$bus\[[lindex $numbers 0]"
+      if {[llength $numbers] > 1} {
+        append label ":[lindex $numbers end]"
+      }
+      append label "\]"
+    }
+    lappend ::budget_entries [list $port $direction $clock $kind $value $label]
   }
 }
 
-# the periods as the top's constraints set them
+# the periods and the scan setting as the top's constraints set them
 set handle [open $::env(SDC)]
 set constraints [read $handle]
 close $handle
 set budget [interp create]
-foreach name {clk_period ring_period} {
+foreach name {clk_period ring_period scan_shift} {
   if {![regexp -line "^set $name (\\S+)\$" $constraints -> value]} {
     error "flat timing: $::env(SDC) sets no $name"
   }
   $budget eval [list set $name $value]
 }
+if {[$budget eval {set scan_shift}] != ($mode eq {shift})} {
+  error "flat timing: $::env(SDC) sets scan_shift [$budget eval {set scan_shift}], not the $mode mode"
+}
+
+# budget files in the order that the lane's constraints source them
 $budget eval {proc at_mean_arrival {clock} {return [list -clock $clock]}}
 $budget eval {proc get_ports {patterns} {return $patterns}}
 $budget alias set_input_delay record_delay input
 $budget alias set_output_delay record_delay output
-set handle [open $::env(BUDGET)]
-$budget eval [read $handle]
-close $handle
+foreach file $::env(BUDGET) {
+  $budget eval [list source $file]
+}
 interp delete $budget
 if {[llength $budget_entries] == 0} {
   error "flat timing: no port delays in $::env(BUDGET)"
@@ -121,8 +151,28 @@ foreach corner {ss ff} {
   }
 }
 
+# a query in the constraints that matches nothing would leave its ports untimed without an error
+set unmatched {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+  rename $query ::checked_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [::checked_QUERY {*}$args]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      lappend ::unmatched "QUERY $args"
+    }
+    return $found
+  }]
+}
 set clock_tree_built 1
 read_sdc $::env(SDC)
+foreach query $queries {
+  rename $query {}
+  rename ::checked_$query $query
+}
+if {$unmatched ne {}} {
+  error "flat timing: in $::env(SDC), [join $unmatched {, }] matches nothing"
+}
 set_propagated_clock [all_clocks]
 
 # the lane's SRAMs have a typical view only, so they get twice the derate of the cells, as in the lane's
@@ -130,24 +180,51 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
+# a bus bit in a pattern is taken literally, as get_ports takes it
+proc port_matches {pattern port} {
+  return [string match [string map {[ \\[ ] \\]} $pattern] $port]
+}
+
 proc budget_of {port direction kind} {
   foreach entry $::budget_entries {
     lassign $entry pattern entry_direction clock entry_kind value
-    if {$entry_direction eq $direction && $entry_kind eq $kind && [string match $pattern $port]} {
+    if {$entry_direction eq $direction && $entry_kind eq $kind && [port_matches $pattern $port]} {
       return [list $clock $value]
     }
   }
   return {}
 }
 
-proc budget_pattern {port direction} {
+proc budget_label {port direction} {
   foreach entry $::budget_entries {
-    lassign $entry pattern entry_direction clock entry_kind value
-    if {$entry_direction eq $direction && $entry_kind eq {max} && [string match $pattern $port]} {
-      return $pattern
+    lassign $entry pattern entry_direction clock entry_kind value label
+    if {$entry_direction eq $direction && $entry_kind eq {max} && [port_matches $pattern $port]} {
+      return $label
     }
   }
   return $port
+}
+
+# a budget line that names no lane port, such as a chain that the lane lacks, would check nothing
+set lane_ports {}
+set first_lane [lindex $lanes 0]
+foreach pin_object [get_pins $first_lane/*] {
+  set port [string range [get_full_name $pin_object] [string length $first_lane/] end]
+  lappend lane_ports [list $port [get_property $pin_object direction]]
+}
+foreach entry $budget_entries {
+  lassign $entry pattern direction
+  set found 0
+  foreach item $lane_ports {
+    lassign $item port port_direction
+    if {$port_direction eq $direction && [port_matches $pattern $port]} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    error "flat timing: the budget's $direction $pattern names no port of rdo_lane"
+  }
 }
 
 # the timer gives a path that it does not time as infinite
@@ -198,8 +275,24 @@ proc mean_arrivals {lane} {
   return $means
 }
 
+# clocks that launch and capture the paths through a pin, at both corners
+proc path_clocks {pin} {
+  set clocks {}
+  foreach end [find_timing_paths -through $pin -path_delay min_max -group_path_count 1000 -endpoint_path_count 1] {
+    foreach property {startpoint_clock endpoint_clock} {
+      set clock [get_property $end $property]
+      lappend clocks [expr {$clock eq {} ? {none} : [get_full_name $clock]}]
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+set budget_files {}
+foreach file $::env(BUDGET) {
+  lappend budget_files [file tail $file]
+}
 set report [open $::env(REPORT) w]
-puts $report "flat timing of orford_rdo with [llength $lanes] lanes, budget set [file tail $::env(BUDGET)]"
+puts $report "flat timing of orford_rdo with [llength $lanes] lanes in the $mode mode, constraints [file tail $::env(SDC)], budget set [join $budget_files {, }]"
 puts $report "netlists $::env(TOP_NETLIST) $::env(LANE_NETLIST)"
 puts $report "parasitics $::env(TOP_SPEF) $::env(LANE_SPEF)"
 close $report
@@ -255,14 +348,16 @@ proc abutting_port {lane port} {
 set report [open $::env(REPORT) a]
 puts $report ""
 puts $report "setup at SS, hold at SS and FF, margins in ps against the budget set; - where no path is timed"
-set row_format "%-8s %-20s %4s %10s %10s %12s %12s %12s  %s"
-puts $report [format $row_format lane port dir setup hold top_margin lane_margin far_margin far_port]
+puts $report "clocks launch and capture the paths through the port, and must be the budget's clock alone"
+set row_format "%-8s %-20s %4s %10s %10s %12s %12s %12s  %-24s %s"
+puts $report [format $row_format lane port dir setup hold top_margin lane_margin far_margin far_port clocks]
 set worst_margin {}
 set worst_port {}
 set worst_gap {}
 set worst_gap_port {}
 set ports 0
-set untimed 0
+set untimed {}
+set off_clock {}
 set summary {}
 foreach lane $lanes {
   set means($lane) [mean_arrivals $lane]
@@ -373,7 +468,7 @@ foreach lane $lanes {
         set worst_margin $top_margin
         set worst_port $pin
       }
-      set group [list $lane [budget_pattern $port $direction] [expr {$far_lane ne {} ? {lane} : {top}}]]
+      set group [list $lane [budget_label $port $direction] [expr {$far_lane ne {} ? {lane} : {top}}]]
       if {[dict exists $summary $group]} {
         lassign [dict get $summary $group] low high
         dict set summary $group [list [expr {min($low, $top_margin)}] [expr {max($high, $top_margin)}]]
@@ -381,15 +476,23 @@ foreach lane $lanes {
         dict set summary $group [list $top_margin $top_margin]
       }
     }
-    if {$setup eq {} && $hold eq {}} {
-      incr untimed
+    if {$setup eq {} || $hold eq {}} {
+      lappend untimed $pin
     }
+
+    # paths on another clock, or across the crossing, do not time a port against its budget
+    set clocks [path_clocks $pin_object]
+    if {$entry ne {} && $clocks ne {} && $clocks ne [list [lindex $entry 0]]} {
+      lappend off_clock [list $pin [lindex $entry 0] $clocks]
+    }
+
     set row {}
     foreach value [list $setup $hold $top_margin $lane_margin $far_margin] {
       lappend row [expr {$value eq {} ? "-" : [format %.1f $value]}]
     }
     set far_name [expr {$far_lane eq {} ? "-" : "$far_lane/$far_port"}]
-    puts $report [format $row_format $lane $port [string range $direction 0 2] {*}$row $far_name]
+    set clock_names [expr {$clocks eq {} ? "-" : [join $clocks ,]}]
+    puts $report [format $row_format $lane $port [string range $direction 0 2] {*}$row $far_name $clock_names]
     incr ports
   }
 }
@@ -405,21 +508,32 @@ foreach group [lsort -dictionary [dict keys $summary]] {
 }
 close $report
 
+# figures of the functional mode keep their names, other modes name theirs
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts "lane ports reported: $ports at [llength $lanes] positions, $untimed with no timed path, in $::env(REPORT)"
+set figure [expr {$mode eq {func} ? {flat} : "flat_$mode"}]
+puts "lane ports reported: $ports at [llength $lanes] positions in the $mode mode, [llength $untimed] without a timed setup and hold path, in $::env(REPORT)"
+foreach pin $untimed {
+  puts "lane port without a timed setup and hold path: $pin"
+}
+foreach item $off_clock {
+  lassign $item pin clock clocks
+  puts "lane port not timed on its budget clock $clock alone: $pin, paths on [join $clocks {, }]"
+}
 if {$worst_margin ne {}} {
   puts [format "worst top-side margin against the budget: %.1f ps at %s" $worst_margin $worst_port]
 }
 if {$worst_gap ne {}} {
   puts [format "worst lane-to-lane gap against the budget: %.1f ps at %s" $worst_gap $worst_gap_port]
 }
-puts [format "FIGURE flat_setup_slack_ps %.1f" $setup]
-puts [format "FIGURE flat_hold_slack_ps %.1f" $hold]
-puts "FIGURE flat_untimed_lane_ports $untimed"
-if {$setup >= 0 && $hold >= 0 && $untimed == 0} {
-  puts "flat_timing: PASS, setup and hold met across the hierarchy, every lane port timed"
+puts [format "FIGURE ${figure}_setup_slack_ps %.1f" $setup]
+puts [format "FIGURE ${figure}_hold_slack_ps %.1f" $hold]
+puts "FIGURE ${figure}_untimed_lane_ports [llength $untimed]"
+puts "FIGURE ${figure}_off_clock_lane_ports [llength $off_clock]"
+if {$setup >= 0 && $hold >= 0 && $untimed eq {} && $off_clock eq {}} {
+  puts "flat_timing: PASS in the $mode mode, setup and hold met across the hierarchy, every lane port timed on its clock"
 } else {
-  puts "flat_timing: FAIL, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $untimed lane ports with no timed path"
+  puts "flat_timing: FAIL in the $mode mode, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, [llength $untimed] lane ports\
+    without a timed path, [llength $off_clock] off their clock"
   exit 1
 }
