@@ -29,6 +29,14 @@ clock       period         domain
 `ring_clk`  5.0 ns         the register ring and its nodes, asynchronous to `clk`
 =========== ============== =========================================================================
 
+Speed grades. One RTL is built in two speed grades, which differ only in the period of `clk` in `func`.
+The 1.1 GHz grade (0.909 ns) has the levels `rdo_lane` and `orford_rdo`, and the 1.25 GHz grade (0.800 ns)
+has `rdo_lane_g1250` and `orford_rdo_g1250`. Each grade is synthesized and laid out for its own period and
+has its own lane budget set, and everything else is common: `ring_clk`, the shift mode, the absolute port
+delays of the top, the lane's outline and layers, and every limit. `make` targets take the grade as
+`GRADE=g1250` and build it under build/g1250. The figures of this chapter are for the 1.1 GHz grade unless
+a paragraph names the 1.25 GHz grade.
+
 The design has two modes. In `func` both clocks run at speed and `scan_en` is 0. In `shift` both clocks run
 at 10 ns (100 MHz) and `scan_en` is 1. Each clock domain has its own active-low reset (`rst_n` for `clk`,
 `ring_rst_n` for `ring_clk`), described under Resets below.
@@ -205,6 +213,13 @@ Blocks alternating 14 and 18 candidates (16 on average) fill 32 of 36 group slot
 samples per cycle at 16x16. Filling a group across blocks would need a second sample stream and twice the
 field SRAM reads, so lock-step groups are kept. The requirement's 16 passes per pixel fill every group. The
 testbench's counts run reports its figure, which is not held to the goal.
+
+1.25 GHz grade. The per-cycle figures above stay, and the need falls to 7.963 x 10^9 / 1.25 x 10^9 = 6.370
+samples per cycle. Blocks alternating 14 and 18 candidates then give 7.0 x 1.25 = 8.75 x 10^9 samples per
+second at 16x16, against 7.7 x 10^9 at 1.1 GHz. From the count table's rule, at 16x16 and larger every
+count from 7 up reaches the need except 9, whose three groups are 75% full. At 8x16 count 13 misses too, and
+at 8x8 counts 7, 10 and 13. Counts of 6 and fewer stay below the need at every size, since their groups are
+mostly empty or the input limits them. These counts are the grade's residual.
 
 Setting 1. With `COEFFS_PER_CYCLE` = 1 a group takes 2 + W x H cycles and the rate is 4 x W x H / (W x H +
 2), from 3.879 at 8x8 to 3.992 at 32x32 samples per cycle. The need halves with the candidate passes, to 8
@@ -386,7 +401,8 @@ ring inputs and outputs                     `ring_clk` 2.5 ns each way         2
 The west and east budgets apply to every input and output of those interfaces, `in_ready` and `out_ready`
 included, and count from the mean clock arrival at the registers. The inside figure is the 909 ps period
 less the budget and the 30 ps setup uncertainty, from the pin to a register's setup for an input and from
-the clock to the pin for an output. The register slices of `in_port` and `out_port` therefore sit at their
+the clock to the pin for an output. At 1.25 GHz the port delays stay as they are, so the inside figures
+fall to 360 ps less setup and 405 ps. The register slices of `in_port` and `out_port` therefore sit at their
 edges, and `in_ready` and `out_valid` come from registers, gated only by the synchronized reset.
 
 Lane budgets. One constraint set serves all four lane positions. The first set (v1) is in

@@ -1,5 +1,5 @@
 # the idle stretch of the workload run, lanes parked and clocks running, for the idle power share
-include = ["signoff/orford_rdo.limits.toml", "signoff/orford_rdo.bumps.toml", "signoff/orford_rdo.common.toml", "signoff/orford_rdo.files.toml"]
+include = ["signoff/orford_rdo_g1250.limits.toml", "signoff/orford_rdo.bumps.toml", "signoff/orford_rdo.common.toml", "signoff/orford_rdo_g1250.files.toml"]
 name = "orford_rdo_g1250-idle"
 
 [power]
