@@ -188,7 +188,10 @@ clock       `func`         `shift`        source
 The two clocks need no phase or frequency relation. Setup is timed with 30 ps and hold with 8 ps of
 uncertainty, and every cell and wire with a 5% derate (0.95 early, 1.05 late). `clk` is balanced from its pin
 to the four lane clock pins and the top's registers, and the top's tree absorbs each lane's own insertion
-delay from the lane's timing views. The field SRAMs' clock pins join the tree at their nearest register.
+delay from the lane's timing views. Each field SRAM takes its clock from a buffer of its own, one level
+above the clock gate of the registers that write it, so that it is clocked ahead of them as its 50 ps of
+input hold needs. Each lane's clock pin sits behind a buffer of its own, which brings the lane's registers
+to the mean of the top's, since the tree meets the pin by the late insertion delay of the lane's view.
 
 The insertion delays below were measured on the routed databases of the e314bd9 build with extracted
 parasitics, one corner a session, with the timing commands of flow/report.tcl. An arrival is taken midway

@@ -1,3 +1,8 @@
+# the layout tool's own settings, from tools/
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne {}} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc kit_lefs {} {
   set lef $::env(PLATFORM_DIR)/lef
   set files [list $lef/asap7_tech_1x_201209.lef]
@@ -786,6 +791,125 @@ proc attach_macro_clocks {detached} {
     insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pins \
       -buffer_name ${name}_clock -net_name ${name}_clock -location [list [to_micron $x] [to_micron $y]]
     puts "$name on its own [[$leaf_buffer getMaster] getName] from [$parent getName]"
+  }
+}
+
+# clock gate in front of a register, none for a free one
+proc register_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && ![none $net]} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return {}
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# the gate in front of most of the registers that drive a macro's inputs
+proc macro_input_gate {inst clock_pins} {
+  set counts {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[none $net] || [$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}
+        || [[$iterm getMTerm] getName] in $clock_pins} {
+      continue
+    }
+    set source [driver_through_buffers $net]
+    if {$source eq {} || [none [$source findITerm CLK]]} {
+      continue
+    }
+    set gate [register_gate $source]
+    if {$gate ne {}} {
+      dict incr counts [$gate getName]
+    }
+  }
+  set best {}
+  set most 0
+  dict for {name count} $counts {
+    if {$count > $most} {
+      set best $name
+      set most $count
+    }
+  }
+  if {$best eq {}} {
+    return {}
+  }
+  puts "[$inst getName]: $most inputs from registers behind $best"
+  return [[ord::get_db_block] findInst $best]
+}
+
+# each SRAM gets a buffer of its own, driven from the tree some levels above the gate of the registers
+# that write it. it then shares their clock path down to that level and is clocked ahead of them, as its
+# 50 ps of input hold needs. an SRAM whose writers have no gate follows its nearest register
+proc attach_macro_clocks_ahead {detached clock_pins cell levels} {
+  set groups {}
+  foreach entry $detached {
+    dict lappend groups [[[lindex $entry 0] getInst] getName] $entry
+  }
+  set rest {}
+  dict for {name entries} $groups {
+    set gate [macro_input_gate [[ord::get_db_block] findInst $name] $clock_pins]
+    if {$gate eq {}} {
+      lappend rest {*}$entries
+      continue
+    }
+    set source [[$gate findITerm CLK] getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver {}
+      foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {} || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set source [[$driver findITerm A] getNet]
+    }
+    set pins {}
+    foreach entry $entries {
+      set iterm [lindex $entry 0]
+      $iterm connect $source
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+    lassign [[lindex $entries 0 0] getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -buffer_name ${name}_clock -net_name ${name}_clock -location [list [to_micron $x] [to_micron $y]]
+    puts "$name on its own $cell from [$source getName], above [$gate getName]"
+  }
+  if {[llength $rest]} {
+    attach_macro_clocks $rest
+  }
+}
+
+# a block's clock pin behind a buffer of its own
+proc delay_block_clocks {pin cell} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::blocks} {
+      continue
+    }
+    set name [$inst getName]
+    set iterm [$inst findITerm $pin]
+    if {[none $iterm] || [none [$iterm getNet]]} {
+      error "$name has no $pin on a net"
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$pin] \
+      -buffer_name ${name}_${pin}_delay -net_name ${name}_${pin}_delay -location [list [to_micron $x] [to_micron $y]]
+    puts "$name/$pin behind its own $cell"
   }
 }
 

@@ -44,6 +44,8 @@ flat-8   both       flat       +12.5     0        +3.5      n/a      n/a     n/a
 so-5-l   rdo_lane   sign-off   +18.1     0        +9.0      0        0       4,024 (59.4%)
 so-5-t   orford_rdo sign-off   +46.2     0        +7.9      0        0       6,395 (70.1%)
 flat-9   both       flat       +12.5     0        +8.1      n/a      n/a     n/a
+top-h1   orford_rdo ECO        +23.2     0        +8.1      0        0       52,551 (70%)
+flat-10  both       flat       +12.5     0        +8.1      n/a      n/a     n/a
 ======== ========== ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
@@ -52,4 +54,4 @@ flat-3), signoff-1.rst (the sign-off runs so-1 and so-2 and flat-4 on the build 
 timed on its global routes; flat runs time both levels in one; sign-off rows give the command's own
 figures, standard-cell area in um2 and utilization over the core. budget-v2.rst holds flat-5 to flat-8, on
 the gated RTL: flat-5 under v1, the others under v2. signoff-2.rst holds the sign-off runs so-3 to so-5
-and flat-9.
+and flat-9. hold-1.rst holds top-h1, timed after its ECO, and flat-10.

@@ -15,7 +15,10 @@ TOP_VIEWS = $(TOP_B)/views
 
 layout_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS)
 lane_env = $(layout_env) BUILD=$(CURDIR)/$(LANE_B) NETLIST=$(abspath $(LANE_NETLIST)) SDC=$(abspath $(LANE_SDC))
-top_env = $(layout_env) BUILD=$(CURDIR)/$(TOP_B) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC))
+# the top's stages mend hold only where it misses, by the hook in layout_hooks.tcl
+top_hooks = tools/layout_hooks.tcl
+top_env = $(layout_env) BUILD=$(CURDIR)/$(TOP_B) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
+  LAYOUT_HOOKS=$(CURDIR)/$(top_hooks)
 
 define stage
 mkdir -p $(dir $@)logs
@@ -30,7 +33,7 @@ layout_stamp = $(call content_stamp,$(filter-out FORCE,$^),$(LAYPNR_VERSION) $(P
 lane_sdc_files := $(call sdc_files,$(LANE_SDC))
 top_sdc_files := $(call sdc_files,$(TOP_SDC))
 lane_inputs = flow/common.tcl flow/rdo_lane/settings.tcl $(lane_sdc_files) $(PLATFORM_DIR)/setRC.tcl
-top_inputs = flow/common.tcl flow/orford_rdo/settings.tcl $(top_sdc_files) $(PLATFORM_DIR)/setRC.tcl
+top_inputs = flow/common.tcl flow/orford_rdo/settings.tcl $(top_hooks) $(top_sdc_files) $(PLATFORM_DIR)/setRC.tcl
 lane_stamps = $(LANE_B)/stamps
 top_stamps = $(TOP_B)/stamps
 

@@ -7,9 +7,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # the lanes' clock pins are sinks that bring their own insertion delay from the timing views, so the
 # tree reaches them that much earlier than the top's registers. the field SRAMs join the register tree
+# ahead of the registers that write them
 set detached [detach_macro_clocks $kit_macros $macro_clock_pins]
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
-attach_macro_clocks $detached
+attach_macro_clocks_ahead $detached $macro_clock_pins $macro_clock_buffer $macro_clock_lead
+delay_block_clocks clk $block_clock_delay
 set_propagated_clock [all_clocks]
 report_cts
 

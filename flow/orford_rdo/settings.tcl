@@ -85,6 +85,16 @@ set clock_max_skew 20
 set clock_slew_limit 60
 # no BUFx12f: in the idle window its 341 tree cells drew 1.14 of the tree's 1.89 mW (so-4)
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# each field SRAM takes a clock buffer of its own one level above the gate of its write registers, so
+# that it runs 35 to 45 ps ahead of them at FF (release 1.0 had it 20 to 35 ps behind). its inputs need
+# 50 ps of hold and keep over 300 ps of setup at SS
+set macro_clock_buffer BUFx4_ASAP7_75t_R
+set macro_clock_lead 1
+# the tree meets each lane's clock pin by the late insertion delay of the lane's view (351 ps at SS
+# against 293 early), so the lanes' registers ran up to 25 ps ahead of the top's at SS and the record
+# bits fell short of hold at the top's edge registers. this cell in front of each pin adds 25 to 32 ps at
+# SS and 10 to 15 at FF, which the lanes' inputs can spare
+set block_clock_delay BUFx2_ASAP7_75t_R
 set hold_margin 8
 set port_hold_margin 12
 set port_inputs {in_valid in_data* out_ready ring_in_*}
