@@ -13,12 +13,11 @@ TOP_SDC ?= constraints/$(TOP_LEVEL).func.sdc
 LANE_VIEWS ?= $(LANE_B)/views
 TOP_VIEWS = $(TOP_B)/views
 
-layout_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS)
+# both levels' stages mend hold only where it misses, by the hook in layout_hooks.tcl
+layout_hooks = tools/layout_hooks.tcl
+layout_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) LAYOUT_HOOKS=$(CURDIR)/$(layout_hooks)
 lane_env = $(layout_env) BUILD=$(CURDIR)/$(LANE_B) NETLIST=$(abspath $(LANE_NETLIST)) SDC=$(abspath $(LANE_SDC))
-# the top's stages mend hold only where it misses, by the hook in layout_hooks.tcl
-top_hooks = tools/layout_hooks.tcl
-top_env = $(layout_env) BUILD=$(CURDIR)/$(TOP_B) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
-  LAYOUT_HOOKS=$(CURDIR)/$(top_hooks)
+top_env = $(layout_env) BUILD=$(CURDIR)/$(TOP_B) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC))
 
 define stage
 mkdir -p $(dir $@)logs
@@ -32,8 +31,8 @@ layout_stamp = $(call content_stamp,$(filter-out FORCE,$^),$(LAYPNR_VERSION) $(P
 
 lane_sdc_files := $(call sdc_files,$(LANE_SDC))
 top_sdc_files := $(call sdc_files,$(TOP_SDC))
-lane_inputs = flow/common.tcl flow/rdo_lane/settings.tcl $(lane_sdc_files) $(PLATFORM_DIR)/setRC.tcl
-top_inputs = flow/common.tcl flow/orford_rdo/settings.tcl $(top_hooks) $(top_sdc_files) $(PLATFORM_DIR)/setRC.tcl
+lane_inputs = flow/common.tcl flow/rdo_lane/settings.tcl $(layout_hooks) $(lane_sdc_files) $(PLATFORM_DIR)/setRC.tcl
+top_inputs = flow/common.tcl flow/orford_rdo/settings.tcl $(layout_hooks) $(top_sdc_files) $(PLATFORM_DIR)/setRC.tcl
 lane_stamps = $(LANE_B)/stamps
 top_stamps = $(TOP_B)/stamps
 
