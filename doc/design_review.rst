@@ -5,7 +5,10 @@ The plan was reviewed against the statement of work before any design work, by w
 through it: area and pin counts against the floorplan, timing budgets across the boundary and corners, the
 clock and power plans, and the design's own hazards. Cases R1 to R14 were found in that review, S1 to S5
 later, by working through the revised plan, and G1 to G12 in a review of the clock gating of the top's
-storage, before that change was written. Each row gives the failing case, its severity, the change made
+storage, before that change was written. P1 to P4 come from a review of a change to the east port slice for
+the 1.25 GHz grade, which moved `out_ready` from the select of every output bit into the output gate's
+enable. The change was not made, since routed timing at 0.800 ns did not favour it (runs/g1250-1.rst).
+Each row gives the failing case, its severity, the change made
 to the plan or the reason for none, and the bench run (by its `+test` name) or sign-off check that covers
 it. Runs of the lane bench are marked as such.
 
@@ -241,3 +244,32 @@ it. Runs of the lane bench are marked as such.
      - Kept: it is the check that fails on the mutant that holds the gate open. Sign-off's mutant check
        removes assertions, so that mutant still survives there.
      - every lane bench run; runs/tests-2.rst
+   * - P1
+     - `out_ready` into the output gate's enable. The gate's clock arrives 80 to 100 ps before the output
+       register's and the gate needs more setup than a flip-flop, which costs about what the 64-way select
+       saves: between -35 and +50 ps at SS.
+     - risk
+     - The change was not made. The top laid out with and without it from the same flow ended at +14.2
+       and +18.7 ps at SS after the ECO, and flat timing with it missed by 5.1 ps.
+     - runs/g1250-1.rst, variants F and G
+   * - P2
+     - With the gate as the first sequential cell behind `out_ready`, its clock pin sits 80 to 100 ps ahead of
+       the mean arrival, outside sign-off's window for port registers.
+     - risk
+     - None needed, since the change was not made.
+     - sign-off `clocks` of `orford_rdo_g1250`
+   * - P3
+     - The plan's port budget paragraph counts from the pin to a register's setup, which a gate enable would
+       not be.
+     - minor
+     - None needed, since the change was not made.
+     - none
+   * - P4
+     - The old netlist against the new RTL with `scan_en` free differs while shifting with `main_valid` set and
+       `out_ready` low. With `scan_en` at 0 both hold the same value in every register and cycle, from reset
+       and from any start state, which the reviewer's own simulation of the two modules showed cycle by cycle.
+     - none
+     - None needed: shift takes the scan inputs, and the RTL stayed as it was, so the 1.1 GHz netlist is still
+       synthesized from the same RTL.
+     - sign-off `equiv` and `rtl` of both grades
+

@@ -220,7 +220,8 @@ proc write_eco_report {path eco} {
   set changes [dict get $eco changes]
   set handle [open $path w]
   puts $handle "ECO of [dict get $eco level] on route.odb, timed on parasitics extracted from the routed wires"
-  puts $handle [format "repair corners %s, setup margin 0 ps, hold margin %s ps" [dict get $eco corners] [dict get $eco hold_margin]]
+  puts $handle [format "repair corners %s, setup margin %s ps, hold margin %s ps" [dict get $eco corners] \
+    [dict get $eco setup_margin] [dict get $eco hold_margin]]
   puts $handle ""
   puts $handle [format "%-30s %12s %12s" {} before after]
   foreach corner [dict get $eco corners] {

@@ -4,9 +4,9 @@ source $::env(FLOW_DIR)/orford_rdo/settings.tcl
 set started [clock seconds]
 
 # the port budgets count from the mean clock arrival of the top's own registers, but flat timing also
-# counts the lanes' registers, which sit earlier at FF. the west and east inputs are therefore repaired
-# and judged against a minimum input delay lowered by port_hold_margin (flat-7: -0.45 ps at in_data[1],
-# with the top alone at +9 ps)
+# counts the lanes' registers. where those sit earlier at FF, the west and east inputs must be repaired and
+# judged against a minimum input delay lowered by port_hold_margin (flat-7: -0.45 ps at in_data[1], with
+# the top alone at +9 ps)
 proc lower_input_hold_reference {margin} {
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports {in_valid in_data* out_ready}]
 }
@@ -34,8 +34,8 @@ if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before
   repair_design
   lappend repairs repair_design
 }
-if {[dict get $before setup] < 0} {
-  repair_timing -setup
+if {[dict get $before setup] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
   lappend repairs {repair_timing -setup}
 }
 if {[dict get $before hold] < $hold_margin} {
@@ -77,7 +77,7 @@ set after [eco_figures $repair_corners]
 report_stage_timing eco_after
 
 write_eco_report $::env(BUILD)/reports/eco.rpt [dict create level orford_rdo corners $repair_corners \
-  hold_margin $hold_margin before $before after $after repairs $repairs changes $changes rerouted $rerouted \
+  setup_margin $eco_setup_margin hold_margin $hold_margin before $before after $after repairs $repairs changes $changes rerouted $rerouted \
   destroyed $destroyed cleared $cleared fillers [count_cells $fill_cells] drc $drc drc_report $drc_report \
   seconds [expr {[clock seconds] - $started}]]
 save_stage_def final

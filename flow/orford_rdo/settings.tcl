@@ -95,8 +95,16 @@ set macro_clock_lead 1
 # bits fell short of hold at the top's edge registers. this cell in front of each pin adds 25 to 32 ps at
 # SS and 10 to 15 at FF, which the lanes' inputs can spare
 set block_clock_delay BUFx2_ASAP7_75t_R
-set hold_margin 8
-set port_hold_margin 12
+# hold is repaired 4 ps beyond the constraints' 8 ps of uncertainty. on the west and east inputs every ps
+# of hold at FF costs about 2 ps of setup at SS through the hold cells, and at 0.800 ns those paths kept
+# 1 ps with a margin of 8
+set hold_margin 4
+# the lanes' clock pins now sit behind a cell of their own, so at FF the lanes' registers no longer come
+# before the top's and flat timing reads the inputs' hold as the top does: no extra margin at the ports
+set port_hold_margin 0
+# the ECO repairs setup that comes within this margin, since the ports' paths carry hold cells that the
+# stages before it place first
+set eco_setup_margin 15
 set port_inputs {in_valid in_data* out_ready ring_in_*}
 set port_outputs {in_ready out_valid out_data* ring_out_*}
 

@@ -24,8 +24,8 @@ if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before
   repair_design
   lappend repairs repair_design
 }
-if {[dict get $before setup] < 0} {
-  repair_timing -setup
+if {[dict get $before setup] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
   lappend repairs {repair_timing -setup}
 }
 if {[dict get $before hold] < $hold_margin} {
@@ -66,7 +66,7 @@ set after [eco_figures $repair_corners]
 report_stage_timing eco_after
 
 write_eco_report $::env(BUILD)/reports/eco.rpt [dict create level rdo_lane corners $repair_corners \
-  hold_margin $hold_margin before $before after $after repairs $repairs changes $changes rerouted $rerouted \
+  setup_margin $eco_setup_margin hold_margin $hold_margin before $before after $after repairs $repairs changes $changes rerouted $rerouted \
   destroyed $destroyed cleared $cleared fillers [count_cells $fill_cells] drc $drc drc_report $drc_report \
   seconds [expr {[clock seconds] - $started}]]
 save_stage_def final

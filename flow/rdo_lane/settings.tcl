@@ -65,6 +65,8 @@ set clock_max_skew 20
 set clock_slew_limit 60
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set hold_margin 8
+# the ECO repairs setup only where it misses
+set eco_setup_margin 0
 set port_inputs {feed_* rst_n ring_in_* ring_rst_n}
 set port_outputs {rec_* ring_out_*}
 
