@@ -4,13 +4,19 @@ Integration
 orford-rdo is delivered as one hard block, `orford_rdo`, which holds four copies of the hardened lane
 `rdo_lane`. The chip places one block beside each encoder pipe, with motion compensation and intra
 prediction to its west, mode decision to its east and the register ring along its north edge. The block is
-built in ASAP7 for 1.1 GHz (`clk`, 0.909 ns) at SS (0.63 V, 100 C). Ports, formats, registers and the reset
-rules are specified in the interface chapter, and the sizes and budgets are derived in the plan.
+built in ASAP7 at SS (0.63 V, 100 C) in two speed grades from one RTL: 1.1 GHz (`clk` at 0.909 ns, levels
+`orford_rdo` and `rdo_lane`) and 1.25 GHz (`clk` at 0.800 ns, levels `orford_rdo_g1250` and
+`rdo_lane_g1250`). The grades have the same ports, outline, pins, floorplan and limits, and differ in the
+netlists, the layouts, the lane's budget set and the period of `clk` in `func`. Ports, formats, registers and
+the reset rules are specified in the interface chapter, and the sizes and budgets are derived in the plan.
 
-Every layout figure in this chapter comes from the routed layout built from a clean checkout of commit
-e314bd9 (sign-off run so-5), in build/LEVEL/final.def and final.odb, unless a table names another source. Its
-floorplan differs from that of commit fa1bb7c, the layout of flat-8 in runs/budget-v2.rst, in the top's
-record region, and its clock tree is built without BUFx12f cells.
+The outline, floorplan, macro placement and pins are the same in every build since release 1.0. The tables
+of outline, placement, pins, clock arrivals, Liberty views, power grid and scan in this chapter come from the
+1.1 GHz layout built from a clean checkout of commit e314bd9 (sign-off run so-5, release 1.0), in
+build/LEVEL/final.def and final.odb, unless a table names another source. The layouts of release 1.1 differ
+from it in the clock tree (each field SRAM and each lane's clock pin behind a buffer of its own,
+runs/hold-1.rst) and in the hold cells, so their clock arrival, Liberty and power figures were not measured
+again for this chapter. Their sign-off figures are in the README and runs/signoff-3.rst.
 Figures that rest on the SRAMs' typical-only models are marked as estimates. The kit's SRAMs
 (`fakeram_256x128`, `fakeram_256x64`, `fakeregfile_128x64`) have one typical Liberty view that serves every
 corner, with twice the cells' derate (0.90 early, 1.10 late), and abstract LEF views without layout.
@@ -19,7 +25,8 @@ Hand-off views
 --------------
 
 `make views` builds both levels to GDS and collects their hand-off views in build/handoff/LEVEL/, where LEVEL
-is `rdo_lane` or `orford_rdo`. It fails when any view is missing or empty. Every view is written from the
+is `rdo_lane` or `orford_rdo`, and `make views GRADE=g1250` those of the 1.25 GHz grade in
+build/g1250/handoff/LEVEL/. It fails when any view is missing or empty. Every view is written from the
 routed database after the ECO stage. The Liberty and SPEF of each corner are written in a session of their
 own from the functional constraints without the driving cells, and the top's Liberty and SPEF count each lane
 with the lane's Liberty view of the same corner.
@@ -36,11 +43,13 @@ rdo_lane.v                            netlist                        final netli
 rdo_lane_ss.spef                      SPEF         SS                extracted parasitics
 rdo_lane_tt.spef                      SPEF         TT                extracted parasitics
 rdo_lane_ff.spef                      SPEF         FF                extracted parasitics
-rdo_lane.func.sdc                     SDC          `func`            sources rdo_lane.sdc
-rdo_lane.shift.sdc                    SDC          `shift`           sources rdo_lane.sdc
-rdo_lane.sdc                          SDC          both modes        sources rdo_lane.budget_v2.tcl
+rdo_lane.func.sdc                     SDC          `func`            sources rdo_lane.sdc, rdo_lane.budget_v2.tcl and
+                                                                     rdo_lane.scan_ports.tcl
+rdo_lane.shift.sdc                    SDC          `shift`           sources the same files
+rdo_lane.sdc                          SDC          both modes        clocks, derates, drivers, loads and crossings
 rdo_lane.budget_v2.tcl                SDC          both modes        second budget set, the one the lane is built and
                                                                      signed off with
+rdo_lane.scan_ports.tcl               SDC          both modes        scan ends, on their chain's budget
 rdo_lane.budget_v1.tcl                SDC          both modes        first budget set, handed over beside v2 and
                                                                      sourced by no file
 ===================================== ============ ================= =================================================
@@ -62,6 +71,10 @@ orford_rdo.func.sdc                   SDC          `func`            sources orf
 orford_rdo.shift.sdc                  SDC          `shift`           sources orford_rdo.sdc
 orford_rdo.sdc                        SDC          both modes        clocks, derates, port budgets and exceptions
 ===================================== ============ ================= =================================================
+
+The 1.25 GHz grade's folders hold the same views of its own layouts. Its constraint files are
+rdo_lane_g1250.func.sdc, rdo_lane_g1250.shift.sdc, orford_rdo_g1250.func.sdc and orford_rdo_g1250.shift.sdc,
+and the lane's files source rdo_lane.budget_g1250.tcl in place of the second set.
 
 The mode files set the clock periods and the case value of `scan_en` and then source the common file. Both
 common files also source the port-budget helper of the sign-off installation (/opt/signoff/sdc.tcl), which is
@@ -324,19 +337,21 @@ Lane port budgets
 
 The lane's budgets are internal to the block and are handed over with it. One constraint set serves all four
 lane positions. The first set (v1) was derived from the floorplan, and the second (v2) from flat timing of
-the assembled design with extracted parasitics (flat-5 in runs/budget-v2.rst). The lane was built and is
-signed off with v2. A share is the arrival (in) or the departure (out) as a share of the clock's period,
+the assembled design with extracted parasitics (flat-5 in runs/budget-v2.rst). The 1.1 GHz lane is built
+and signed off with v2. The 1.25 GHz grade has a set of its own (constraints/rdo_lane.budget_g1250.tcl),
+derived once from flat timing of that grade's routed levels (doc/plan.rst, port budgets), which kept v2's
+shares. A share is the arrival (in) or the departure (out) as a share of the clock's period,
 counted from the mean clock arrival at the lane's registers. The minimum delay of every port is 0, and the
 scan ends take the shares of their chain's clock.
 
-============================== ========== ======================= =======================
-ports                          clock      v1                      v2
-============================== ========== ======================= =======================
-`feed_*`, `rst_n`              `clk`      in 40% (363.6 ps)       in 45% (409.1 ps)
-`rec_*`                        `clk`      out 50% (454.5 ps)      out 42% (381.8 ps)
-`ring_in_*`, `ring_rst_n`      `ring_clk` in 50% (2,500 ps)       in 25% (1,250 ps)
-`ring_out_*`                   `ring_clk` out 50% (2,500 ps)      out 20% (1,000 ps)
-============================== ========== ======================= =======================
+============================== ========== ======================= ======================= =======================
+ports                          clock      v1                      v2                      1.25 GHz set
+============================== ========== ======================= ======================= =======================
+`feed_*`, `rst_n`              `clk`      in 40% (363.6 ps)       in 45% (409.1 ps)       in 45% (360.0 ps)
+`rec_*`                        `clk`      out 50% (454.5 ps)      out 42% (381.8 ps)      out 42% (336.0 ps)
+`ring_in_*`, `ring_rst_n`      `ring_clk` in 50% (2,500 ps)       in 25% (1,250 ps)       in 25% (1,250 ps)
+`ring_out_*`                   `ring_clk` out 50% (2,500 ps)      out 20% (1,000 ps)      out 20% (1,000 ps)
+============================== ========== ======================= ======================= =======================
 
 The per-port slack below comes from flat timing of both levels (`make check-flat-timing`, setup at SS, hold
 at SS and FF, extracted parasitics of both levels), as tabled by scripts/port_table.py. flat-5 timed the
@@ -556,5 +571,4 @@ the lane (`make check-lane-c1`) and has no layout.
 Open items
 ----------
 
-- Flat timing has not been run in `shift` mode, where the scan ends are timed only by each level's sign-off.
 - `COEFFS_PER_CYCLE` = 1 has no layout, and runs only in the lane's own simulation.

@@ -448,6 +448,22 @@ drives one register, and the record's top need fell to 345 ps, which the budget 
 from the lane. Lane 3's ring outputs had left the top no share, since the lane's 50% and the top port's
 2.5 ns filled the ring period. The ring outputs come from registers and need 248 ps, so v2 gives them 20%.
 
+1.25 GHz set. The grade's lane and top were first laid out under v2's shares at 0.800 ns and timed flat
+(flat-11 in runs/g1250-1.rst), and the needs were taken as for v2. The ring clock is the same in both grades,
+so its lines keep v2's shares. At the `clk` lines the shares split what is left within 60 ps of even, so the
+set keeps them too (constraints/rdo_lane.budget_g1250.tcl).
+
+============== ========== ========= ========= ============= ============= =========== ===========
+ports          clock      v2        top need  lane need     1.25 GHz set  top margin  lane margin
+============== ========== ========= ========= ============= ============= =========== ===========
+`feed_*`       `clk`      in 45%    227 ps    302 ps        in 45%        133 ps      138 ps
+`rst_n`        `clk`      in 45%    240 ps    263 ps        in 45%        120 ps      177 ps
+`rec_*`        `clk`      out 42%   307 ps    187 ps        out 42%       157 ps      149 ps
+`ring_in_*`    `ring_clk` in 25%    1,002 ps  442 ps        in 25%        248 ps      3,308 ps
+`ring_rst_n`   `ring_clk` in 25%    549 ps    177 ps        in 25%        701 ps      3,573 ps
+`ring_out_*`   `ring_clk` out 20%   3,752 ps  150 ps        out 20%       248 ps      851 ps
+============== ========== ========= ========= ============= ============= =========== ===========
+
 The lane and the top were then laid out again under v2 with the same RTL, and flat timing passed with
 every lane port timed (flat-8, and flat-9 on the layouts of the sign-off run so-5). Each cell below gives
 the worst setup and hold slack at the lane's pins of that port line in ps, with the top's and the lane's

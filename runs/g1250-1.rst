@@ -42,7 +42,7 @@ runs/hold-1.rst traces the hold cells to their causes on the so-5 placement. Its
 and 55f9dad: the field SRAMs clocked one level above their writers' gate, a BUFx2 in front of each lane's
 clock pin, and hold repair only where it misses) were then used at both levels of both grades. g1250-t2
 (55f9dad) routed the top: +5.6 ps after global routing, +1.2 ps setup and +8.1 ps hold after the ECO, and
-flat timing missed by 2.4 ps. Every failing flat path ran from `out_ready` to `u_out_port.out_data`, and
+flat timing (flat-11) missed by 2.4 ps with every lane port timed. Every failing flat path ran from `out_ready` to `u_out_port.out_data`, and
 each carried two BUFx4 hold cells (84 ps at SS) after the pin.
 
 The west and east inputs count from the reference register's clock, early for hold and late for setup,
@@ -75,7 +75,7 @@ Results
 -------
 
 At 7c639f1 both grades were built with `make views`, and `make check-flat-timing check-flat-timing-shift`
-ran on each.
+ran on each: g1250-l3, g1250-t3 and flat-12 at 1.25 GHz, lane-t3, top-t3 and flat-13 at 1.1 GHz.
 
 ================= ====== ============== ============== ================ ============================
 level             grade  setup (ps)     hold (ps)      hold cells       flat setup / hold, func
@@ -97,5 +97,9 @@ top, 1.1 GHz      5,394 (so-5)                           1,187
 lane, 1.25 GHz    960 (g1250-l1)                         659
 top, 1.25 GHz     5,568 after global routing (g1250-t1)  1,191
 ================= ====================================== =======================
+
+flat-11 also gave the needs from which the grade's lane budget set was derived (doc/plan.rst, port
+budgets). On the layouts of 7c639f1 the record's top margin fell from 157 to 89 ps and the reset's from 120
+to 98 ps, since the lanes' clock pins now sit behind a cell of their own; every margin stays positive.
 
 Not run: the variants' sign-off, and flat timing of A to E.

@@ -7,46 +7,56 @@ database with extracted parasitics: WNS and TNS at SS, hold at the worse of SS a
 the last global route, DRC the router's count after detailed routing. Area is the cell and macro area and
 its share of the core.
 
-======== ========== ========== ========= ======== ========= ======== ======= ================
-run      level      stage      WNS (ps)  TNS (ps) hold (ps) overflow DRC     area (um2)
-======== ========== ========== ========= ======== ========= ======== ======= ================
-lane-p1  rdo_lane   placement  +8.6      0        -5.9      not run  not run 5,466 (59.0%)
-lane-p2  rdo_lane   placement  +15.4     0        -10.6     not run  not run 5,471 (59.2%)
-top-p1   orford_rdo placement  -1044.9   -69,997  +15.3     not run  not run 49,660 (70.5%)
-top-p2   orford_rdo placement  -270.3    -795     -10.2     not run  not run 49,568 (70.3%)
-top-p3   orford_rdo placement  -48.9     -1,966   -10.2     not run  not run 49,568 (70.3%)
-top-p4   orford_rdo placement  +57.3     0        -10.6     not run  not run 49,573 (70.3%)
-lane-p3  rdo_lane   placement  +9.6      0        -8.2      not run  not run 5,997 (59.4%)
-top-p5   orford_rdo placement  +27.4     0        -10.1     not run  not run 52,775 (71.1%)
-lane-r1  rdo_lane   GDS        +17.3     0        +8.4      0        0       6,168 (61%)
-lane-r2  rdo_lane   GDS        +19.3     0        +8.4      0        0       6,087 (60%)
-lane-r3  rdo_lane   GDS        +19.3     0        +8.4      0        0       6,087 (60%)
-lane-r4  rdo_lane   GDS        +17.6     0        +8.4      0        0       6,085 (60%)
-top-r1   orford_rdo det. route not run   not run  not run   0        998     not read
-top-r2   orford_rdo det. route +30.2     0        +7.9      0        2       53,422 (72%)
-top-r3   orford_rdo GDS        +33.3     0        +9.7      0        0       53,269 (72%)
-top-r4   orford_rdo GDS        +31.4     0        +9.6      0        0       53,788 (71%)
-top-r5   orford_rdo GDS        +32.0     0        +8.9      0        0       53,624 (71%)
-top-r6   orford_rdo glob. rte. -133.6    -190     +9.2      0        not run 53,594 (71%)
-top-r7   orford_rdo det. route not run   not run  not run   0        2       53,668 (71%)
-top-r8   orford_rdo GDS        +23.7     0        +9.1      0        0       53,662 (71%)
-top-r9   orford_rdo GDS        +31.9     0        +7.9      0        0       53,746 (71%)
-flat-1   both       flat       +17.6     0        +8.4      n/a      n/a     n/a
-flat-2   both       flat       +17.6     0        +4.7      n/a      n/a     n/a
-flat-3   both       flat       +17.6     0        +6.7      n/a      n/a     n/a
-so-2-l   rdo_lane   sign-off   +23.9     0        +8.1      0        0       4,075 (59.9%)    
-so-2-t   orford_rdo sign-off   +29.4     0        +8.7      0        0       7,159 (71.1%)    
-flat-4   both       flat       +17.6     0        +4.7      n/a      n/a     n/a
-flat-5   both       flat       +23.0     0        +8.6      n/a      n/a     n/a
-flat-6   both       flat       +14.8     0        -1.2      n/a      n/a     n/a
-flat-7   both       flat       +12.5     0        -0.5      n/a      n/a     n/a
-flat-8   both       flat       +12.5     0        +3.5      n/a      n/a     n/a
-so-5-l   rdo_lane   sign-off   +18.1     0        +9.0      0        0       4,024 (59.4%)
-so-5-t   orford_rdo sign-off   +46.2     0        +7.9      0        0       6,395 (70.1%)
-flat-9   both       flat       +12.5     0        +8.1      n/a      n/a     n/a
-top-h1   orford_rdo ECO        +23.2     0        +8.1      0        0       52,551 (70%)
-flat-10  both       flat       +12.5     0        +8.1      n/a      n/a     n/a
-======== ========== ========== ========= ======== ========= ======== ======= ================
+======== ================ ========== ========= ======== ========= ======== ======= ================
+run      level            stage      WNS (ps)  TNS (ps) hold (ps) overflow DRC     area (um2)
+======== ================ ========== ========= ======== ========= ======== ======= ================
+lane-p1  rdo_lane         placement  +8.6      0        -5.9      not run  not run 5,466 (59.0%)
+lane-p2  rdo_lane         placement  +15.4     0        -10.6     not run  not run 5,471 (59.2%)
+top-p1   orford_rdo       placement  -1044.9   -69,997  +15.3     not run  not run 49,660 (70.5%)
+top-p2   orford_rdo       placement  -270.3    -795     -10.2     not run  not run 49,568 (70.3%)
+top-p3   orford_rdo       placement  -48.9     -1,966   -10.2     not run  not run 49,568 (70.3%)
+top-p4   orford_rdo       placement  +57.3     0        -10.6     not run  not run 49,573 (70.3%)
+lane-p3  rdo_lane         placement  +9.6      0        -8.2      not run  not run 5,997 (59.4%)
+top-p5   orford_rdo       placement  +27.4     0        -10.1     not run  not run 52,775 (71.1%)
+lane-r1  rdo_lane         GDS        +17.3     0        +8.4      0        0       6,168 (61%)
+lane-r2  rdo_lane         GDS        +19.3     0        +8.4      0        0       6,087 (60%)
+lane-r3  rdo_lane         GDS        +19.3     0        +8.4      0        0       6,087 (60%)
+lane-r4  rdo_lane         GDS        +17.6     0        +8.4      0        0       6,085 (60%)
+top-r1   orford_rdo       det. route not run   not run  not run   0        998     not read
+top-r2   orford_rdo       det. route +30.2     0        +7.9      0        2       53,422 (72%)
+top-r3   orford_rdo       GDS        +33.3     0        +9.7      0        0       53,269 (72%)
+top-r4   orford_rdo       GDS        +31.4     0        +9.6      0        0       53,788 (71%)
+top-r5   orford_rdo       GDS        +32.0     0        +8.9      0        0       53,624 (71%)
+top-r6   orford_rdo       glob. rte. -133.6    -190     +9.2      0        not run 53,594 (71%)
+top-r7   orford_rdo       det. route not run   not run  not run   0        2       53,668 (71%)
+top-r8   orford_rdo       GDS        +23.7     0        +9.1      0        0       53,662 (71%)
+top-r9   orford_rdo       GDS        +31.9     0        +7.9      0        0       53,746 (71%)
+flat-1   both             flat       +17.6     0        +8.4      n/a      n/a     n/a
+flat-2   both             flat       +17.6     0        +4.7      n/a      n/a     n/a
+flat-3   both             flat       +17.6     0        +6.7      n/a      n/a     n/a
+so-2-l   rdo_lane         sign-off   +23.9     0        +8.1      0        0       4,075 (59.9%)    
+so-2-t   orford_rdo       sign-off   +29.4     0        +8.7      0        0       7,159 (71.1%)    
+flat-4   both             flat       +17.6     0        +4.7      n/a      n/a     n/a
+flat-5   both             flat       +23.0     0        +8.6      n/a      n/a     n/a
+flat-6   both             flat       +14.8     0        -1.2      n/a      n/a     n/a
+flat-7   both             flat       +12.5     0        -0.5      n/a      n/a     n/a
+flat-8   both             flat       +12.5     0        +3.5      n/a      n/a     n/a
+so-5-l   rdo_lane         sign-off   +18.1     0        +9.0      0        0       4,024 (59.4%)
+so-5-t   orford_rdo       sign-off   +46.2     0        +7.9      0        0       6,395 (70.1%)
+flat-9   both             flat       +12.5     0        +8.1      n/a      n/a     n/a
+top-h1   orford_rdo       ECO        +23.2     0        +8.1      0        0       52,551 (70%)
+flat-10  both             flat       +12.5     0        +8.1      n/a      n/a     n/a
+g1250-l1 rdo_lane_g1250   GDS        +15.7     0        +8.6      not read 0       not read
+g1250-t1 orford_rdo_g1250 glob. rte. -51.7     not read +7.5      0        not run 52,964 (70%)
+g1250-t2 orford_rdo_g1250 ECO        +1.2      0        +8.1      not read 0       not read
+flat-11  both             flat       -2.4      -29.4    +8.2      n/a      n/a     n/a
+g1250-l3 rdo_lane_g1250   ECO        +14.5     0        +8.2      0        0       6,077 (60%)
+g1250-t3 orford_rdo_g1250 ECO        +18.7     0        +4.5      0        0       52,614 (70%)
+flat-12  both             flat       +14.5     0        +4.6      n/a      n/a     n/a
+lane-t3  rdo_lane         ECO        +14.6     0        +8.3      0        0       6,008 (59%)
+top-t3   orford_rdo       ECO        +45.7     0        +4.1      0        0       52,564 (70%)
+flat-13  both             flat       +14.6     0        +4.1      n/a      n/a     n/a
+======== ================ ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
 lane-r1.rst (lane-r1 to lane-r4), top-r1.rst (top-r1 to top-r5), top-r6.rst (top-r6 to top-r9, flat-1 to
@@ -54,4 +64,6 @@ flat-3), signoff-1.rst (the sign-off runs so-1 and so-2 and flat-4 on the build 
 timed on its global routes; flat runs time both levels in one; sign-off rows give the command's own
 figures, standard-cell area in um2 and utilization over the core. budget-v2.rst holds flat-5 to flat-8, on
 the gated RTL: flat-5 under v1, the others under v2. signoff-2.rst holds the sign-off runs so-3 to so-5
-and flat-9. hold-1.rst holds top-h1, timed after its ECO, and flat-10.
+and flat-9. hold-1.rst holds top-h1, timed after its ECO, and flat-10. g1250-1.rst holds the runs of the
+1.25 GHz grade from g1250-l1 to flat-13, with lane-t3 and top-t3, the 1.1 GHz levels built by the same flow
+(commit 7c639f1); its rows of the grade's levels name them by their sign-off names.

@@ -3,6 +3,6 @@ include = ["signoff/orford_rdo_g1250.limits.toml", "signoff/orford_rdo.bumps.tom
 name = "orford_rdo_g1250-idle"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.800"
 from_ns = "idle_start_ns"
 to_ns = "idle_end_ns"

@@ -2,6 +2,6 @@ include = ["signoff/orford_rdo_g1250.limits.toml", "signoff/orford_rdo.bumps.tom
 
 # full load: the workload's stream of blocks, after the table load and before the idle stretch
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.800"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"

@@ -3,6 +3,6 @@ include = "signoff/rdo_lane_g1250.toml"
 name = "rdo_lane_g1250-idle"
 
 [power]
-workload = "test=stream"
+workload = "test=stream,period_ns=0.800"
 from_ns = "idle_start_ns"
 to_ns = "idle_end_ns"
