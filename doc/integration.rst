@@ -326,7 +326,8 @@ ports                                                        clock      input de
 `scan_in`, `scan_out` of the `ring_clk` chains               `ring_clk` 2.5 ns           2.5 ns
 ============================================================ ========== ================ =================
 
-The same budgets apply in `shift` mode at the 10 ns periods. `rst_n` and `ring_rst_n` are timed from the pin
+The budgets are the same in both speed grades, so at 1.25 GHz the inputs keep 360 ps less setup inside the
+block and the outputs 405 ps. The same budgets apply in `shift` mode at the 10 ns periods. `rst_n` and `ring_rst_n` are timed from the pin
 to their synchronizer within one period of their clock, with no hold check. Each input is taken as driven by a
 `BUFx2_ASAP7_75t_R`, and each output drives 10 fF, about 50 um of wire and one input pin. The only other
 exceptions are the crossings between `clk` and `ring_clk` inside the block, which are bounded by one `clk`

@@ -632,14 +632,16 @@ Targets
 
    * - target
      - where it is checked
-   * - 1.1 GHz at SS (0.63 V, 100 C) with 5% OCV, hold also at FF, 30 ps setup and 8 ps hold uncertainty
-     - sign-off checks `slack`, `corners` and `sdc` at both levels; scripts/flat_timing.tcl
+   * - 1.1 GHz, and 1.25 GHz in the second grade, at SS (0.63 V, 100 C) with 5% OCV, hold also at FF,
+       30 ps setup and 8 ps hold uncertainty
+     - sign-off checks `slack`, `corners` and `sdc` at every level of both grades; scripts/flat_timing.tcl in
+       both modes
    * - `func` and `shift` modes
      - sign-off `slack` in both modes; scan shift simulation through every chain (scripts/scan_shift)
    * - 410 ps input and 365 ps output delay at the west and east ports, 2.5 ns at the ring
      - sign-off `sdc` with the top's port limits
    * - one lane constraint set, revised once from flat timing
-     - lane budget sets v1 and v2; scripts/flat_timing.tcl
+     - lane budget sets v1 and v2, and the 1.25 GHz grade's set; scripts/flat_timing.tcl
    * - port registers near the mean clock arrival
      - sign-off `clocks` at both levels
    * - lane twice as tall as wide, 54% utilization, M1 to M6
@@ -676,3 +678,9 @@ data stages and of the lane's port-side data registers, and register each lane's
 (runs/gating-1.rst); the lane's gate assertion came with the tests of runs/tests-2.rst. Commit 9a56632
 changed assertions only, so that the lane's judge nothing before a reset has acted (runs/signoff-2.rst),
 and left both netlists unchanged. The RTL of commit 9a56632 is frozen again.
+
+The 1.25 GHz grade needed no RTL change. Synthesized for 0.800 ns, the frozen RTL met the period in both
+levels once the top's clock tree and hold repair were mended (runs/hold-1.rst, runs/g1250-1.rst). One change
+to the east port slice was reviewed for the grade and not made (doc/design_review.rst, P1 to P4). Both
+grades are built from the RTL of commit 9a56632, so the record latency, the 96-cycle bound at the pins and
+the pricer's two contexts in one cycle hold at both.
