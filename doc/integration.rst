@@ -461,6 +461,112 @@ left the top no share, which shows as the negative top margins of `ring_in_*` an
      - 100.8 / 70.4
      - 102.4 / 71.0
 
+
+The 1.25 GHz grade is timed flat in both modes on the layouts of its sign-off run so-6 (flat-14). In `func`
+the worst setup slack is +14.5 ps and the worst hold slack +4.6 ps, and in `shift` +6,493 ps and +4.6 ps,
+with all 596 lane ports timed on their budget's clock in both. In `shift` the scan ends get margins as well.
+The top's margin at the `ring_clk` chain's `scan_in` is negative, because the top's own constraint gives
+that scan pin the whole 2.5 ns of the ring budget and the lane's set 25% of the 10 ns period. The path
+itself meets by over 7 ns.
+
+.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of sign-off run so-6 (flat-14)
+   :header-rows: 1
+
+   * - ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - `feed_*`
+     - 335.7 / 56.3 (133, 142)
+     - 331.2 / 50.7 (142, 141)
+     - 351.0 / 48.1 (158, 153)
+     - 343.6 / 50.9 (150, 153)
+   * - `rst_n`
+     - 323.8 / 99.2 (145, 178)
+     - 423.2 / 56.1 (242, 181)
+     - 359.7 / 88.2 (168, 191)
+     - 289.7 / 119.6 (98, 192)
+   * - `rec_*`
+     - 291.2 / 12.8 (96, 160)
+     - 276.9 / 26.3 (89, 156)
+     - 365.0 / 18.8 (183, 155)
+     - 346.8 / 19.1 (164, 158)
+   * - `ring_in_*`
+     - 4160.5 / 134.9 (850, 3311)
+     - 4435.6 / 59.2 (250, 3315)
+     - 4428.2 / 56.1 (250, 3308)
+     - 4433.5 / 55.6 (248, 3315)
+   * - `ring_rst_n`
+     - 4605.3 / 90.6 (1030, 3575)
+     - 4407.9 / 173.6 (831, 3577)
+     - 4246.2 / 244.0 (671, 3576)
+     - 4088.8 / 312.9 (510, 3578)
+   * - `ring_out_*`
+     - 4435.6 / 59.2 (250, 854)
+     - 4428.2 / 56.1 (250, 854)
+     - 4433.5 / 55.6 (248, 854)
+     - 1832.0 / 98.2 (971, 850)
+   * - `scan_in*`
+     - 59.3 / 11.9
+     - 52.6 / 15.2
+     - 61.2 / 14.3
+     - 61.1 / 14.0
+   * - `scan_out*`
+     - 60.7 / 66.1
+     - 67.9 / 56.8
+     - 59.9 / 54.3
+     - 60.9 / 54.0
+
+.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-6 (flat-14)
+   :header-rows: 1
+
+   * - ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - `feed_*`
+     - 9535.7 / 56.3 (4273, 5202)
+     - 9531.2 / 50.7 (4282, 5201)
+     - 9551.0 / 48.1 (4298, 5213)
+     - 9543.6 / 50.9 (4290, 5213)
+   * - `rst_n`
+     - 9523.8 / 99.2 (4285, 5238)
+     - 9623.2 / 56.1 (4382, 5241)
+     - 9559.7 / 88.2 (4308, 5251)
+     - 9489.7 / 119.6 (4238, 5252)
+   * - `rec_*`
+     - 9491.2 / 12.8 (5432, 4024)
+     - 9476.9 / 26.3 (5425, 4020)
+     - 9565.0 / 18.8 (5519, 4019)
+     - 9546.8 / 19.1 (5500, 4022)
+   * - `ring_in_*`
+     - 9160.5 / 134.9 (2100, 7061)
+     - 9435.6 / 59.2 (500, 7065)
+     - 9428.2 / 56.1 (500, 7058)
+     - 9433.5 / 55.6 (498, 7065)
+   * - `ring_rst_n`
+     - 9605.3 / 90.6 (2280, 7325)
+     - 9407.9 / 173.6 (2081, 7327)
+     - 9246.2 / 244.0 (1921, 7326)
+     - 9088.8 / 312.9 (1760, 7328)
+   * - `ring_out_*`
+     - 9435.6 / 59.2 (500, 1854)
+     - 9428.2 / 56.1 (500, 1854)
+     - 9433.5 / 55.6 (498, 1854)
+     - 6832.0 / 98.2 (4971, 1850)
+   * - `scan_in*`
+     - 7210.3 / 11.9 (-89, 5226)
+     - 7232.3 / 15.2 (-66, 5227)
+     - 7245.2 / 14.3 (-54, 5226)
+     - 7214.4 / 14.0 (-85, 5224)
+   * - `scan_out*`
+     - 7153.5 / 66.1 (5244, 1802)
+     - 7171.9 / 56.8 (5250, 1802)
+     - 7145.1 / 54.3 (5241, 1801)
+     - 7151.7 / 54.0 (5244, 1803)
+
 Power grid and IR drop
 ----------------------
 

@@ -568,6 +568,61 @@ lane's departure and the receiving lane's arrival.
      - 100.8 / 70.4
      - 102.4 / 71.0
 
+
+The 1.25 GHz grade's levels were laid out under its own set and timed flat on the layouts of the sign-off
+run so-6 (flat-14): setup +14.5 ps and hold +4.6 ps, with every lane port timed. The margins moved from
+those of flat-11 because the lanes' clock pins now sit behind a cell of their own (runs/hold-1.rst): the
+record's top margin fell to 89 ps and the reset's to 98 ps.
+
+.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of sign-off run so-6 (flat-14)
+   :header-rows: 1
+
+   * - ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - `feed_*`
+     - 335.7 / 56.3 (133, 142)
+     - 331.2 / 50.7 (142, 141)
+     - 351.0 / 48.1 (158, 153)
+     - 343.6 / 50.9 (150, 153)
+   * - `rst_n`
+     - 323.8 / 99.2 (145, 178)
+     - 423.2 / 56.1 (242, 181)
+     - 359.7 / 88.2 (168, 191)
+     - 289.7 / 119.6 (98, 192)
+   * - `rec_*`
+     - 291.2 / 12.8 (96, 160)
+     - 276.9 / 26.3 (89, 156)
+     - 365.0 / 18.8 (183, 155)
+     - 346.8 / 19.1 (164, 158)
+   * - `ring_in_*`
+     - 4160.5 / 134.9 (850, 3311)
+     - 4435.6 / 59.2 (250, 3315)
+     - 4428.2 / 56.1 (250, 3308)
+     - 4433.5 / 55.6 (248, 3315)
+   * - `ring_rst_n`
+     - 4605.3 / 90.6 (1030, 3575)
+     - 4407.9 / 173.6 (831, 3577)
+     - 4246.2 / 244.0 (671, 3576)
+     - 4088.8 / 312.9 (510, 3578)
+   * - `ring_out_*`
+     - 4435.6 / 59.2 (250, 854)
+     - 4428.2 / 56.1 (250, 854)
+     - 4433.5 / 55.6 (248, 854)
+     - 1832.0 / 98.2 (971, 850)
+   * - `scan_in*`
+     - 59.3 / 11.9
+     - 52.6 / 15.2
+     - 61.2 / 14.3
+     - 61.1 / 14.0
+   * - `scan_out*`
+     - 60.7 / 66.1
+     - 67.9 / 56.8
+     - 59.9 / 54.3
+     - 60.9 / 54.0
+
 Clocks and gating
 -----------------
 
