@@ -268,6 +268,19 @@ check-flat-timing-bad:
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-shift FLAT_SHIFT_SDC=$(FLAT_SDC)
 	grep -q 'sets scan_shift 0, not the shift mode' $(flat_dir)/flat_timing_shift.log
 
+# the grade's design files, checked against a copy whose clock period was changed by hand
+grade_designs_dir = $(B)/checks/grade_designs
+
+.PHONY: check-grade-designs check-grade-designs-bad
+check-grade-designs:
+	$(PYTHON) scripts/grade_designs.py g1250 0.800 --check
+
+check-grade-designs-bad:
+	rm -rf $(grade_designs_dir) && mkdir -p $(grade_designs_dir)/designs
+	cp design.json $(grade_designs_dir)/ && cp designs/*.json $(grade_designs_dir)/designs/
+	sed -i 's/"period_ns": 0.8,/"period_ns": 0.9,/' $(grade_designs_dir)/designs/rdo_lane_g1250.json
+	cd $(grade_designs_dir) && $(PYTHON) $(CURDIR)/scripts/grade_designs.py g1250 0.800 --check; test $$? -eq 1
+
 .PHONY: checks checks-bad
 checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift
-checks-bad: check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
+checks-bad: check-grade-designs-bad check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
