@@ -462,6 +462,60 @@ left the top no share, which shows as the negative top margins of `ring_in_*` an
      - 102.4 / 71.0
 
 
+
+The 1.1 GHz layouts of release 1.1 (sign-off run so-7, commit 54e1174) keep v2 and pass flat timing with
++14.6 ps of setup and +4.1 ps of hold in `func` (flat-15), and +6,587 ps and +4.1 ps in `shift`, with every
+lane port timed.
+
+.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of sign-off run so-7 (flat-15)
+   :header-rows: 1
+
+   * - ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - `feed_*`
+     - 366.5 / 71.5 (198, 131)
+     - 372.2 / 72.3 (200, 129)
+     - 379.8 / 58.1 (189, 132)
+     - 401.7 / 63.8 (184, 126)
+   * - `rst_n`
+     - 512.4 / 74.4 (258, 255)
+     - 521.1 / 75.8 (266, 256)
+     - 515.9 / 75.9 (263, 253)
+     - 560.3 / 54.5 (307, 253)
+   * - `rec_*`
+     - 337.2 / 19.2 (91, 231)
+     - 377.3 / 35.1 (122, 224)
+     - 427.6 / 24.7 (178, 231)
+     - 443.3 / 20.0 (194, 228)
+   * - `ring_in_*`
+     - 4228.5 / 124.9 (855, 3298)
+     - 4424.1 / 59.8 (252, 3301)
+     - 4420.8 / 57.0 (256, 3293)
+     - 4419.7 / 57.4 (247, 3301)
+   * - `ring_rst_n`
+     - 4611.8 / 94.6 (1030, 3582)
+     - 4476.4 / 155.2 (894, 3582)
+     - 4306.7 / 230.5 (730, 3577)
+     - 4072.8 / 335.0 (494, 3579)
+   * - `ring_out_*`
+     - 4424.1 / 59.8 (252, 846)
+     - 4420.8 / 57.0 (256, 846)
+     - 4419.7 / 57.4 (247, 846)
+     - 1904.3 / 110.4 (1037, 844)
+   * - `scan_in*`
+     - 137.4 / 24.4
+     - 138.6 / 27.7
+     - 154.2 / 13.1
+     - 143.0 / 8.9
+   * - `scan_out*`
+     - 160.5 / 81.7
+     - 106.0 / 64.3
+     - 95.7 / 73.8
+     - 94.4 / 76.9
+
 The 1.25 GHz grade is timed flat in both modes on the layouts of its sign-off run so-6 (flat-14). In `func`
 the worst setup slack is +14.5 ps and the worst hold slack +4.6 ps, and in `shift` +6,493 ps and +4.6 ps,
 with all 596 lane ports timed on their budget's clock in both. In `shift` the scan ends get margins as well.

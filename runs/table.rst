@@ -56,6 +56,12 @@ flat-12  both             flat       +14.5     0        +4.6      n/a      n/a  
 lane-t3  rdo_lane         ECO        +14.6     0        +8.3      0        0       6,008 (59%)
 top-t3   orford_rdo       ECO        +45.7     0        +4.1      0        0       52,564 (70%)
 flat-13  both             flat       +14.6     0        +4.1      n/a      n/a     n/a
+so-6-l   rdo_lane_g1250   sign-off   +18.5     0        +7.2      0        0       4,067 (59.8%)
+so-6-t   orford_rdo_g1250 sign-off   +21.0     0        +3.7      0        0       6,111 (69.7%)
+flat-14  both             flat       +14.5     0        +4.6      n/a      n/a     n/a
+so-7-l   rdo_lane         sign-off   +17.9     0        +7.0      0        0       3,998 (59.1%)
+so-7-t   orford_rdo       sign-off   +54.8     0        +2.8      0        0       6,061 (69.6%)
+flat-15  both             flat       +14.6     0        +4.1      n/a      n/a     n/a
 ======== ================ ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
@@ -66,4 +72,5 @@ figures, standard-cell area in um2 and utilization over the core. budget-v2.rst 
 the gated RTL: flat-5 under v1, the others under v2. signoff-2.rst holds the sign-off runs so-3 to so-5
 and flat-9. hold-1.rst holds top-h1, timed after its ECO, and flat-10. g1250-1.rst holds the runs of the
 1.25 GHz grade from g1250-l1 to flat-13, with lane-t3 and top-t3, the 1.1 GHz levels built by the same flow
-(commit 7c639f1); its rows of the grade's levels name them by their sign-off names.
+(commit 7c639f1); its rows of the grade's levels name them by their sign-off names. signoff-3.rst holds the sign-off runs so-6
+(1.25 GHz) and so-7 (1.1 GHz) of commit 54e1174, with flat-14 and flat-15 on their builds.
