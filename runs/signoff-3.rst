@@ -100,3 +100,9 @@ Release runs. After so-7, `signoff run signoff/NAME.toml --release -j 8` ran on 
 after another: on so-6's build for the 1.25 GHz levels and on so-7's for the 1.1 GHz ones, with the lock
 beside both checkouts.
 
+A run of .ci/run on commit 0b0945c passed 14 steps and failed the lane's floorplan check: it read the
+qualified crossings from signoff/rdo_lane.toml only, and they now stand in signoff/rdo_lane.common.toml,
+which that file includes, so the held ring data at the end of chain 10 was taken for a synchronizer's first
+stage. scripts/check_floorplan.py now follows the includes, and passes on both grades' placed lanes. make
+signoff does not run that script.
+

@@ -601,14 +601,23 @@ class Checker:
 
     # a register taken only under a synchronized qualifier is no synchronizer, where the sign-off
     # configuration lists its source as a qualified crossing
+    # the crossings may stand in a file that the configuration includes
     def qualified_sources(self):
-        path = os.path.join(ROOT, "signoff", "%s.toml" % self.level)
-        with open(path, "rb") as handle:
-            configuration = tomllib.load(handle)
         patterns = []
-        for crossing in configuration.get("crossing", []):
-            if crossing.get("scheme") == "qualified":
-                patterns.extend(crossing.get("from", []))
+        todo = [os.path.join("signoff", "%s.toml" % self.level)]
+        seen = set()
+        while todo:
+            path = todo.pop()
+            if path in seen:
+                continue
+            seen.add(path)
+            with open(os.path.join(ROOT, path), "rb") as handle:
+                configuration = tomllib.load(handle)
+            included = configuration.get("include", [])
+            todo.extend([included] if isinstance(included, str) else included)
+            for crossing in configuration.get("crossing", []):
+                if crossing.get("scheme") == "qualified":
+                    patterns.extend(crossing.get("from", []))
         return patterns
 
     def first_stage(self, inst, domain):

@@ -35,7 +35,7 @@ names another. The release runs that followed on the same builds are listed unde
 | throughput | at least 7,239 samples per 1,000 cycles | 7,845 | 7,845 | bench run `workload`, sign-off `goals` |
 | record latency | 12 cycles after the last quantized coefficient | asserted on every candidate of every run | the same RTL | lane RTL |
 | size | lane 50,000, top 32,000 cells, netlist up to 1.5 times | lane 22,621, top 24,416 synthesized, 114,819 in all levels | lane 23,117, top 24,577 synthesized, 116,952 in all levels | sign-off `size` |
-| hold cells in the final netlists | | lane 639, top 1,187 (release 1.0: 965 and 5,394) | lane 659, top 1,191 | runs/hold-1.rst, runs/g1250-1.rst |
+| hold cells in the final netlists | not a limit | lane 639, top 1,187 (release 1.0: 965 and 5,394) | lane 659, top 1,191 | runs/hold-1.rst, runs/g1250-1.rst |
 | mutants | 85% of 30, and 70% of 20 in control | lane 27 of 30, 19 of 20, top 29 of 30, 17 of 20 | lane 27 of 30, 19 of 20, top 29 of 30, 17 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | lane 100.0% / 97.9%, top 99.7% / 98.1% | lane 100.0% / 97.9%, top 99.7% / 98.1% | sign-off `coverage` |
 
