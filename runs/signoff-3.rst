@@ -98,7 +98,16 @@ The report lines of the four whole runs are in runs/signoff/, and their figures 
 
 Release runs. After so-7, `signoff run signoff/NAME.toml --release -j 8` ran on each of the four levels, one
 after another: on so-6's build for the 1.25 GHz levels and on so-7's for the 1.1 GHz ones, with the lock
-beside both checkouts.
+beside both checkouts. Each gave SIGNOFF PASS with lock, levels and record among the checks passed.
+
+================== ========= =============== ===================================================================
+level              build     time            result
+================== ========= =============== ===================================================================
+rdo_lane_g1250     so-6      8.5 min         SIGNOFF PASS, 29 passed, lock 3 of 3, record 17 of 17
+orford_rdo_g1250   so-6      29 min          SIGNOFF PASS, 30 passed, lock 3 of 3, levels 1 of 1, record 21 of 21
+rdo_lane           so-7      7 min           SIGNOFF PASS, 29 passed, lock 3 of 3, record 17 of 17
+orford_rdo         so-7      27 min          SIGNOFF PASS, 30 passed, lock 3 of 3, levels 1 of 1, record 21 of 21
+================== ========= =============== ===================================================================
 
 A run of .ci/run on commit 0b0945c passed 14 steps and failed the lane's floorplan check: it read the
 qualified crossings from signoff/rdo_lane.toml only, and they now stand in signoff/rdo_lane.common.toml,

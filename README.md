@@ -105,9 +105,13 @@ doc/integration.rst and doc/design_review.rst, and runs/ keeps the run table and
 ## Release 1.1
 
 Release 1.1 adds the 1.25 GHz grade and builds the 1.1 GHz grade again from the same commit. It is the commit
-of 2026-12-21 that adds this section. Its build inputs are those of commit 54e1174, from which `make signoff` gave the
-figures above (so-6 and so-7). `signoff run --release` on each of the four levels, on the builds of so-6 and so-7, is recorded in
-runs/signoff-3.rst.
+of 2026-12-21 that completes this section. Its build inputs are those of commit 54e1174, from which `make
+signoff` gave the figures above (so-6 and so-7). Later commits changed only documents, run records, CI and
+the floorplan check (scripts/check_floorplan.py) and the bad-input check of the grade's design files, none of
+which make signoff runs. On the builds of so-6 and so-7, `signoff run signoff/NAME.toml --release` gave
+SIGNOFF PASS at all four levels, with lock and record passed: `rdo_lane_g1250` and `rdo_lane` with 29 checks
+passed, `orford_rdo_g1250` and `orford_rdo` with 30 (runs/signoff-3.rst). Later work goes on a new
+configuration or patch, and what `make signoff` rebuilds for 1.1 changes only for a reason from a report.
 
 ## Release 1.0
 
