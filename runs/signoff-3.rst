@@ -115,3 +115,4 @@ which that file includes, so the held ring data at the end of chain 10 was taken
 stage. scripts/check_floorplan.py now follows the includes, and passes on both grades' placed lanes. make
 signoff does not run that script.
 
+Release 1.1 is commit 3d6e185, whose build inputs are those of 54e1174.

@@ -104,8 +104,8 @@ doc/integration.rst and doc/design_review.rst, and runs/ keeps the run table and
 
 ## Release 1.1
 
-Release 1.1 adds the 1.25 GHz grade and builds the 1.1 GHz grade again from the same commit. It is the commit
-of 2026-12-21 that completes this section. Its build inputs are those of commit 54e1174, from which `make
+Release 1.1 adds the 1.25 GHz grade and builds the 1.1 GHz grade again from the same commit. It is commit
+3d6e185, of 2026-12-21; the commit after it only names it here and in runs/signoff-3.rst. Its build inputs are those of commit 54e1174, from which `make
 signoff` gave the figures above (so-6 and so-7). Later commits changed only documents, run records, CI and
 the floorplan check (scripts/check_floorplan.py) and the bad-input check of the grade's design files, none of
 which make signoff runs. On the builds of so-6 and so-7, `signoff run signoff/NAME.toml --release` gave
