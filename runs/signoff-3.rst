@@ -15,9 +15,9 @@ so-6   1.25    54e1174   both levels SIGNOFF PASS, every project check passed ("
 so-7   1.1     54e1174   both levels SIGNOFF PASS, every project check passed ("signed off"), 4.5 min of build and 47 min of sign-off
 ====== ======= ========= ===================================================================================
 
-so-6's checkout had no ../shared/lock beside it, so its whole runs found the lock check not applicable
-("there is no ../shared/lock"). The release runs below ran on the same build with the lock in place, and
-their lock check passed. An earlier attempt of so-6 with `SIGNOFF_FLAGS="--record --release"` built every
+so-6's checkout had no copy of the locked files beside it, so its whole runs found the lock check not
+applicable. The release runs below ran on the same build with the locked files in place, and their lock
+check passed. An earlier attempt of so-6 with `SIGNOFF_FLAGS="--record --release"` built every
 level and then stopped at each sign-off run ("CI and releases compare figures with the record; write it in
 a run of your own"), and its idle runs of the top failed because the grade's configurations still named
 the 1.1 GHz bench run as the power workload. Commit 54e1174 names the grade's runs
