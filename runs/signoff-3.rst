@@ -113,6 +113,7 @@ A run of .ci/run on commit 0b0945c passed 14 steps and failed the lane's floorpl
 qualified crossings from signoff/rdo_lane.toml only, and they now stand in signoff/rdo_lane.common.toml,
 which that file includes, so the held ring data at the end of chain 10 was taken for a synchronizer's first
 stage. scripts/check_floorplan.py now follows the includes, and passes on both grades' placed lanes. make
-signoff does not run that script.
+signoff does not run that script. .ci/run on commit 2769b3e, in a clean clone with an empty HOME, then
+passed all 15 steps in 15.6 minutes.
 
 Release 1.1 is commit 3d6e185, whose build inputs are those of 54e1174.
