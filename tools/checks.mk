@@ -142,6 +142,29 @@ check-utilization-bad:
 	$(PYTHON) scripts/utilization.py --lane-netlist $(BAD_CASES)/utilization/rdo_lane.v --lane-def $(BAD_CASES)/utilization/rdo_lane.def \
 	  --top-def $(BAD_CASES)/utilization/orford_rdo.def --lane-lef $(BAD_CASES)/utilization/rdo_lane.lef; test $$? -eq 1
 
+# spare cells: every free row point within a stated distance of a cluster (doc/plan.rst), and their table
+SPARES_LANE_DEF ?= $(LANE_B)/final.def
+SPARES_TOP_DEF ?= $(TOP_B)/final.def
+spare_distance_rdo_lane = 24
+spare_distance_orford_rdo = 30
+
+.PHONY: check-spares check-spares-bad spare-tables
+check-spares:
+	$(PYTHON) scripts/spare_cells.py $(SPARES_LANE_DEF) --level $(LANE_LEVEL) --max-distance $(spare_distance_rdo_lane)
+	$(PYTHON) scripts/spare_cells.py $(SPARES_TOP_DEF) --level $(TOP_LEVEL) --lef $(LANE_B)/views/rdo_lane.lef \
+	  --max-distance $(spare_distance_orford_rdo)
+
+check-spares-bad:
+	$(PYTHON) scripts/spare_cells.py $(BAD_CASES)/spares_bad/place.def --level spares_bad --max-distance $(spare_distance_rdo_lane); \
+	  test $$? -eq 1
+
+spare-tables:
+	mkdir -p doc/spares
+	$(PYTHON) scripts/spare_cells.py $(SPARES_LANE_DEF) --level $(LANE_LEVEL) --max-distance $(spare_distance_rdo_lane) \
+	  --table doc/spares/$(LANE_LEVEL).csv --source $(SPARES_LANE_DEF)
+	$(PYTHON) scripts/spare_cells.py $(SPARES_TOP_DEF) --level $(TOP_LEVEL) --lef $(LANE_B)/views/rdo_lane.lef \
+	  --max-distance $(spare_distance_orford_rdo) --table doc/spares/$(TOP_LEVEL).csv --source $(SPARES_TOP_DEF)
+
 # IR drop per rail
 IR_LANE_REPORT ?= build/signoff/$(LANE_LEVEL)/report.json
 IR_TOP_REPORT ?= build/signoff/$(TOP_LEVEL)/report.json
@@ -282,5 +305,5 @@ check-grade-designs-bad:
 	cd $(grade_designs_dir) && $(PYTHON) $(CURDIR)/scripts/grade_designs.py g1250 0.800 --check; test $$? -eq 1
 
 .PHONY: checks checks-bad
-checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift
-checks-bad: check-grade-designs-bad check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
+checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-spares check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift
+checks-bad: check-grade-designs-bad check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-spares-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad

@@ -25,6 +25,13 @@ foreach file $env(SYNTH_LIBERTY) {
 # DFFHQx4, DFFLQx4 and DFFASRHQN have no scan twin, and the scan cells go in after the floorplan
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* SDF*}
 
+# a metal-only ECO's cones are mapped to the spare cells' types alone
+if {[info exists env(SYNTH_CELLS)]} {
+  set_dont_use [get_lib_cells *]
+  unset_dont_use [concat $env(SYNTH_CELLS) [lindex $env(SYNTH_TIE_HIGH) 0] [lindex $env(SYNTH_TIE_LOW) 0]]
+  set_tie_cells -high $env(SYNTH_TIE_HIGH) -low $env(SYNTH_TIE_LOW)
+}
+
 # leak price bounds the SLVT share
 set_layout_estimate -figures $env(SYNTH_FIGURES)
 
