@@ -686,13 +686,39 @@ proc write_bump_sources {path pitch pad} {
 }
 
 # unclocked or unconstrained paths
-proc require_constrained {report} {
+# the spare flops have their clock pins tied low until an ECO uses them, so only they may stay unclocked
+proc require_constrained {report {unclocked_spares {}}} {
   check_setup -verbose -no_clock -unconstrained_endpoints -no_input_delay -no_output_delay > $report
   set handle [open $report]
-  set text [read $handle]
+  set lines [split [read $handle] "\n"]
   close $handle
-  if {[regexp {Warning} $text]} {
-    puts $text
+  set open_paths {}
+  set spares 0
+  set section {}
+  foreach line $lines {
+    if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.} $line]} {
+      set section unclocked
+      continue
+    }
+    if {[string match Warning* $line]} {
+      set section other
+      lappend open_paths $line
+      continue
+    }
+    set pin [string trim $line]
+    if {$section eq {unclocked} && $pin ne {}} {
+      if {[matches_any [lindex [split $pin /] 0] $unclocked_spares]} {
+        incr spares
+      } else {
+        lappend open_paths "unclocked $pin"
+      }
+    }
+  }
+  if {$spares > 0} {
+    puts "constraints: $spares spare flop clock pins tied off"
+  }
+  if {[llength $open_paths] > 0} {
+    puts [join $open_paths "\n"]
     error "constraints leave paths open, see $report"
   }
 }
@@ -1028,4 +1054,185 @@ proc report_clocks {} {
       }
     }
   }
+}
+
+# spare cells
+
+# a point holds standard cells where a row covers it and no macro (with its halo) does
+proc free_area {halo} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set macros {}
+  set margin [micron $halo]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return [list $rows $macros]
+}
+
+proc inside_any {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc free_point {x y area} {
+  lassign $area rows macros
+  return [expr {[inside_any $x $y $rows] && ![inside_any $x $y $macros]}]
+}
+
+# free points of the core on a grid of this step, in database units
+proc free_points {area step} {
+  set core [[ord::get_db_block] getCoreArea]
+  set points {}
+  set pitch [micron $step]
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+      if {[free_point $x $y $area]} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
+# one cluster in each tile of the grid that holds free rows, at the free point nearest the tile's centre,
+# and one more at the centre of each named unit's cells
+proc spare_cluster_points {tile anchors area samples} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pitch [micron $tile]
+  set points {}
+  for {set x0 [$core xMin]} {$x0 < [$core xMax]} {incr x0 $pitch} {
+    for {set y0 [$core yMin]} {$y0 < [$core yMax]} {incr y0 $pitch} {
+      set cx [expr {min($x0 + $pitch / 2, ([$core xMax] + $x0) / 2)}]
+      set cy [expr {min($y0 + $pitch / 2, ([$core yMax] + $y0) / 2)}]
+      set best {}
+      set best_distance {}
+      foreach point $samples {
+        lassign $point x y
+        if {$x < $x0 || $x >= $x0 + $pitch || $y < $y0 || $y >= $y0 + $pitch} {
+          continue
+        }
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best $point
+          set best_distance $distance
+        }
+      }
+      if {$best ne {}} {
+        lappend points [list grid $best]
+      }
+    }
+  }
+  foreach anchor $anchors {
+    lassign $anchor name pattern
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [find_instances $pattern] {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count == 0} {
+      error "spares: $pattern matches no instance"
+    }
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    if {![free_point $x $y $area]} {
+      set nearest {}
+      foreach point $samples {
+        set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+          set nearest [list $point $distance]
+        }
+      }
+      lassign [lindex $nearest 0] x y
+    }
+    lappend points [list $name [list $x $y]]
+  }
+  return $points
+}
+
+# inputs on a tie-low cell of the cluster, outputs open, every cell but the flops kept from repair
+proc add_spare_cluster {name point mix tie_low tie_high} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  lassign $point x y
+  set created {}
+  set tie [odb::dbInst_create $block [$db findMaster $tie_low] ${name}_tie_low]
+  lappend created $tie
+  set high [odb::dbInst_create $block [$db findMaster $tie_high] ${name}_tie_high]
+  lappend created $high
+  set net [odb::dbNet_create $block ${name}_low]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach entry $mix {
+    lassign $entry kind master count
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_${kind}$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $net
+        }
+      }
+      lappend created $inst
+    }
+  }
+  foreach inst $created {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+  }
+  return $created
+}
+
+proc add_spares {prefix tile anchors mix anchor_mix tie_low tie_high halo} {
+  set area [free_area $halo]
+  set samples [free_points $area 2.0]
+  set clusters [spare_cluster_points $tile $anchors $area $samples]
+  set spares {}
+  set index 0
+  foreach cluster $clusters {
+    lassign $cluster kind point
+    if {$kind eq {grid}} {
+      set name ${prefix}$index
+      set cluster_mix $mix
+      incr index
+    } else {
+      set name ${prefix}_$kind
+      set cluster_mix $anchor_mix
+    }
+    lappend spares {*}[add_spare_cluster $name $point $cluster_mix $tie_low $tie_high]
+  }
+  set kept {}
+  set area_um2 0.0
+  foreach inst $spares {
+    set master [$inst getMaster]
+    set area_um2 [expr {$area_um2 + [to_micron [$master getWidth]] * [to_micron [$master getHeight]]}]
+    if {![$master isSequential]} {
+      lappend kept [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $kept]
+  set_dont_touch [get_nets ${prefix}*_low]
+  global_connect
+  puts [format "spares: %d clusters, %d cells, %.2f um2" [llength $clusters] [llength $spares] $area_um2]
+  return $spares
 }

@@ -12,6 +12,9 @@ stitch_chains $plan $scan_chain_limit
 set die_width [to_micron [[[ord::get_db_block] getDieArea] xMax]]
 move_scan_pins $::scan_chain_ends $pin_layer_vertical [strap_stretches $m5_strap $die_width $strap_pin_margin]
 
+# spares after the chains, so that their flops stay off them
+add_spares spare $spare_tile $spare_anchors $spare_mix $spare_anchor_mix $spare_tie_low $spare_tie_high $macro_halo
+
 # a buffer at every port that switches, next to its pin
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
@@ -25,4 +28,4 @@ report_stage_timing place
 report_design_area
 save_stage place
 write_def $::env(BUILD)/place.def
-require_constrained $::env(BUILD)/check_setup.rpt
+require_constrained $::env(BUILD)/check_setup.rpt {spare*_dff*}

@@ -56,6 +56,39 @@ set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 
+# spare cells, one cluster in each 24 um tile of free rows and a double one at each unit where late
+# changes are most likely (doc/plan.rst)
+set spare_tile 24.0
+set spare_mix {
+  {inv INVx1_ASAP7_75t_L 2}
+  {buf BUFx2_ASAP7_75t_L 2}
+  {nand NAND2x1_ASAP7_75t_L 2}
+  {nor NOR2x1_ASAP7_75t_L 2}
+  {aoi AOI21x1_ASAP7_75t_L 1}
+  {oai OAI21x1_ASAP7_75t_L 1}
+  {xor XOR2x1_ASAP7_75t_L 1}
+  {xnor XNOR2x1_ASAP7_75t_L 1}
+  {dff DFFHQNx1_ASAP7_75t_L 2}
+}
+set spare_anchor_mix {
+  {inv INVx1_ASAP7_75t_L 4}
+  {buf BUFx2_ASAP7_75t_L 4}
+  {nand NAND2x1_ASAP7_75t_L 4}
+  {nor NOR2x1_ASAP7_75t_L 4}
+  {aoi AOI21x1_ASAP7_75t_L 2}
+  {oai OAI21x1_ASAP7_75t_L 2}
+  {xor XOR2x1_ASAP7_75t_L 2}
+  {xnor XNOR2x1_ASAP7_75t_L 2}
+  {dff DFFHQNx1_ASAP7_75t_L 4}
+}
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_anchors {
+  {ring {*u_ring_node.*}}
+  {record {*u_record.*}}
+  {pricer {*u_pricer.*}}
+}
+
 # clock tree
 set repair_corners {ss ff}
 set macro_clock_pins {clk rclk wclk}
