@@ -30,10 +30,10 @@ set cells [cell_snapshot]
 set nets [net_snapshot]
 set repairs {}
 global_route -start_incremental
-if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
-  repair_design
-  lappend repairs repair_design
-}
+# sign-off's extraction read up to 2 ps more slew than the flow's on rebuffered nets (322 ps on the lane
+# against a limit of 320), so slew and load are repaired with a margin in hand
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+lappend repairs "repair_design with $electrical_margin% margin"
 if {[dict get $before setup] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
   lappend repairs {repair_timing -setup}

@@ -139,6 +139,8 @@ set port_hold_margin 0
 # the ECO repairs setup that comes within this margin, since the ports' paths carry hold cells that the
 # stages before it place first
 set eco_setup_margin 15
+# percent of the slew and capacitance limits that the ECO keeps in hand
+set electrical_margin 5
 set port_inputs {in_valid in_data* out_ready ring_in_*}
 set port_outputs {in_ready out_valid out_data* ring_out_*}
 

@@ -100,6 +100,8 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set hold_margin 8
 # the ECO repairs setup only where it misses
 set eco_setup_margin 0
+# percent of the slew and capacitance limits that the ECO keeps in hand
+set electrical_margin 5
 set port_inputs {feed_* rst_n ring_in_* ring_rst_n}
 set port_outputs {rec_* ring_out_*}
 
