@@ -20,10 +20,13 @@ set cells [cell_snapshot]
 set nets [net_snapshot]
 set repairs {}
 global_route -start_incremental
-# sign-off's extraction read up to 2 ps more slew than the flow's on rebuffered nets (322 ps on the lane
-# against a limit of 320), so slew and load are repaired with a margin in hand
+# sign-off times slew on the scan enable's buffer tree in both modes, where the SDC's case analysis keeps
+# it from the flow (321.8 ps on ten lane pins against 320), so slew and load are repaired with the enable
+# free and a margin in hand
+unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 lappend repairs "repair_design with $electrical_margin% margin"
+reread_constraints
 if {[dict get $before setup] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
   lappend repairs {repair_timing -setup}
