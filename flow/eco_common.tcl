@@ -268,3 +268,33 @@ proc write_eco_report {path eco} {
   }
   close $handle
 }
+
+# an input port whose loads are not all buffers gets one buffer ahead of them, placed at its first load
+proc mend_port_buffers {cell skipped} {
+  set block [ord::get_db_block]
+  set mended {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne {INPUT} || [$bterm getName] in $skipped} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {[none $net]} {
+      continue
+    }
+    set logic {}
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend logic $iterm
+      }
+    }
+    if {[llength $logic] == 0} {
+      continue
+    }
+    lassign [[[lindex $logic 0] getInst] getLocation] x y
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -location [list [to_micron $x] [to_micron $y]] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    lappend mended [$bterm getName]
+  }
+  return $mended
+}

@@ -38,7 +38,16 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 lappend repairs "repair_design with $electrical_margin% margin"
 reread_constraints
 lower_input_hold_reference $port_hold_margin
-if {[dict get $before setup] < $eco_setup_margin} {
+
+# repair at global route can remap a port's input buffer into logic (1.25 GHz: out_ready into an OR2), and
+# sign-off refuses logic at a port, so such a port gets a buffer again, which the repairs below keep
+set setup_now [dict get $before setup]
+set mended [mend_port_buffers $port_buffer_cell [list $scan_enable]]
+if {[llength $mended] > 0} {
+  lappend repairs "port buffers for $mended"
+  set setup_now [timing_value [worst_slack -max]]
+}
+if {$setup_now < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
   lappend repairs {repair_timing -setup}
 }

@@ -123,6 +123,9 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 # that it runs 35 to 45 ps ahead of them at FF (release 1.0 had it 20 to 35 ps behind). its inputs need
 # 50 ps of hold and keep over 300 ps of setup at SS
 set macro_clock_buffer BUFx4_ASAP7_75t_R
+# a port buffer that the ECO stage puts back where repair took one away, as strong as the flow's own choice
+# at out_ready
+set port_buffer_cell BUFx6f_ASAP7_75t_SL
 set macro_clock_lead 1
 # the tree meets each lane's clock pin by the late insertion delay of the lane's view (351 ps at SS
 # against 293 early), so the lanes' registers ran up to 25 ps ahead of the top's at SS and the record
