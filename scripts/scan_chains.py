@@ -9,7 +9,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 PORT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
-DEPTH = 6
+# repair can string a dozen buffers along a long scan route
+DEPTH = 16
 
 
 class Failure(Exception):
