@@ -34,9 +34,24 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set channel [open $report]
 set text [read $channel]
 close $channel
-foreach line [split $text \n] {
+# spare flip-flops have their clock pins tied low until an ECO uses them
+set heading {}
+set listed {}
+foreach line [concat [split $text \n] {{}}] {
+  if {[string match {  *} $line] && $heading ne {}} {
+    lappend listed [string trim $line]
+    continue
+  }
+  if {$heading ne {}} {
+    set others [lsearch -all -inline -not -glob $listed {spare*_dff*/CLK}]
+    if {![string match {*unclocked register*} $heading] || [llength $listed] == 0 || [llength $others] > 0} {
+      fault "$heading ([llength [lsearch -all -inline -glob $listed {spare*_dff*/CLK}]] spare flop clock pins among them)"
+    }
+    set heading {}
+    set listed {}
+  }
   if {[regexp {There (?:is|are) ([0-9]+) } $line -> count] && $count > 0} {
-    fault [string trim $line]
+    set heading [string trim $line]
   }
 }
 
