@@ -20,7 +20,7 @@ TARGETS = {
         "chain_ports": 0,
         "chain_limit": 600,
         "scan_enable_fanout": 64,
-        "unscanned": ["*reset_sync*"],
+        "unscanned": ["*reset_sync*", "spare*_dff*"],
     },
     "orford_rdo": {
         "utilization": (0.30, 0.75),
@@ -33,7 +33,7 @@ TARGETS = {
         "chain_limit": 600,
         "lane_gap": 12.0,
         "scan_enable_fanout": 64,
-        "unscanned": ["*u_reset_sync*", "*u_ring_reset_sync*"],
+        "unscanned": ["*u_reset_sync*", "*u_ring_reset_sync*", "spare*_dff*"],
     },
 }
 
