@@ -304,6 +304,30 @@ check-grade-designs-bad:
 	sed -i 's/"period_ns": 0.8,/"period_ns": 0.9,/' $(grade_designs_dir)/designs/rdo_lane_g1250.json
 	cd $(grade_designs_dir) && $(PYTHON) $(CURDIR)/scripts/grade_designs.py g1250 0.800 --check; test $$? -eq 1
 
+# the ECO's design files, checked against a copy whose run list was changed by hand
+eco_designs_dir = $(B)/checks/eco_designs
+
+.PHONY: check-eco-designs check-eco-designs-bad
+check-eco-designs:
+	$(PYTHON) scripts/eco_designs.py --check
+
+check-eco-designs-bad:
+	rm -rf $(eco_designs_dir) && mkdir -p $(eco_designs_dir)/designs $(eco_designs_dir)/eco
+	cp design.json $(eco_designs_dir)/ && cp designs/*.json $(eco_designs_dir)/designs/ && cp eco/design.json $(eco_designs_dir)/eco/
+	sed -i 's/"+test=shift"/"+test=counts"/' $(eco_designs_dir)/designs/orford_rdo_eco.json
+	cd $(eco_designs_dir) && $(PYTHON) $(CURDIR)/scripts/eco_designs.py --check; test $$? -eq 1
+
+# the top's frozen table against the ECO's report: only the spare cells that the patch used are excepted
+FROZEN_REPORT ?= $(TOP_B)/reports/metal_eco.rpt
+
+.PHONY: check-frozen check-frozen-bad
+check-frozen:
+	$(PYTHON) scripts/frozen_config.py $(FROZEN_REPORT) $(TOP_BASE_B)/final.def signoff/$(TOP_LEVEL).frozen.toml --check
+
+check-frozen-bad:
+	$(PYTHON) scripts/frozen_config.py $(BAD_CASES)/frozen_bad/metal_eco.rpt $(TOP_BASE_B)/final.def $(B)/checks/frozen_bad.toml; \
+	  test $$? -eq 1
+
 .PHONY: checks checks-bad
-checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-spares check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift
-checks-bad: check-grade-designs-bad check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-spares-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
+checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-spares check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift check-eco-designs check-frozen
+checks-bad: check-grade-designs-bad check-eco-designs-bad check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-spares-bad check-frozen-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad

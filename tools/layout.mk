@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 LANE_NETLIST ?= $(LANE_B)/synth/rdo_lane.v
 LANE_SDC ?= constraints/$(LANE_LEVEL).func.sdc
-TOP_NETLIST ?= $(TOP_B)/synth/orford_rdo.v
+TOP_NETLIST ?= $(TOP_BASE_B)/synth/orford_rdo.v
 TOP_SDC ?= constraints/$(TOP_LEVEL).func.sdc
 LANE_VIEWS ?= $(LANE_B)/views
 TOP_VIEWS = $(TOP_B)/views
@@ -17,6 +17,7 @@ TOP_VIEWS = $(TOP_B)/views
 layout_hooks = tools/layout_hooks.tcl
 layout_env = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) LAYOUT_HOOKS=$(CURDIR)/$(layout_hooks)
 lane_env = $(layout_env) BUILD=$(CURDIR)/$(LANE_B) NETLIST=$(abspath $(LANE_NETLIST)) SDC=$(abspath $(LANE_SDC))
+top_base_env = $(layout_env) BUILD=$(CURDIR)/$(TOP_BASE_B) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC))
 top_env = $(layout_env) BUILD=$(CURDIR)/$(TOP_B) NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC))
 
 define stage
@@ -34,6 +35,7 @@ top_sdc_files := $(call sdc_files,$(TOP_SDC))
 lane_inputs = flow/common.tcl flow/rdo_lane/settings.tcl $(layout_hooks) $(lane_sdc_files) $(PLATFORM_DIR)/setRC.tcl
 top_inputs = flow/common.tcl flow/orford_rdo/settings.tcl $(layout_hooks) $(top_sdc_files) $(PLATFORM_DIR)/setRC.tcl
 lane_stamps = $(LANE_B)/stamps
+top_base_stamps = $(TOP_BASE_B)/stamps
 top_stamps = $(TOP_B)/stamps
 
 # lane placement
@@ -104,48 +106,69 @@ $(LANE_VIEWS)/rdo_lane_%.lib $(LANE_VIEWS)/rdo_lane_%.spef: $(lane_stamps)/views
 lane_lef = $(LANE_VIEWS)/rdo_lane.lef
 lane_lib = $(foreach corner,$(1),$(LANE_VIEWS)/rdo_lane_$(corner).lib)
 
-$(top_stamps)/floorplan.sha256: $(TOP_NETLIST) flow/orford_rdo/floorplan.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(lane_lef) $(call lane_lib,ss) $(top_inputs) FORCE
+$(top_base_stamps)/floorplan.sha256: $(TOP_NETLIST) flow/orford_rdo/floorplan.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(lane_lef) $(call lane_lib,ss) $(top_inputs) FORCE
 	$(layout_stamp)
-$(TOP_B)/floorplan.odb: $(top_stamps)/floorplan.sha256
-	$(call stage,$(top_env),floorplan,orford_rdo)
+$(TOP_BASE_B)/floorplan.odb: $(top_base_stamps)/floorplan.sha256
+	$(call stage,$(top_base_env),floorplan,orford_rdo)
 
-$(top_stamps)/scan.sha256: $(TOP_B)/floorplan.odb flow/orford_rdo/scan.tcl $(call lane_lib,ss) $(top_inputs) FORCE
+$(top_base_stamps)/scan.sha256: $(TOP_BASE_B)/floorplan.odb flow/orford_rdo/scan.tcl $(call lane_lib,ss) $(top_inputs) FORCE
 	$(layout_stamp)
-$(TOP_B)/scan.odb: $(top_stamps)/scan.sha256
-	$(call stage,$(top_env),scan,orford_rdo)
+$(TOP_BASE_B)/scan.odb: $(top_base_stamps)/scan.sha256
+	$(call stage,$(top_base_env),scan,orford_rdo)
 
-$(top_stamps)/pdn.sha256: $(TOP_B)/scan.odb flow/orford_rdo/pdn.tcl $(call lane_lib,ss) $(top_inputs) FORCE
+$(top_base_stamps)/pdn.sha256: $(TOP_BASE_B)/scan.odb flow/orford_rdo/pdn.tcl $(call lane_lib,ss) $(top_inputs) FORCE
 	$(layout_stamp)
-$(TOP_B)/pdn.odb: $(top_stamps)/pdn.sha256
-	$(call stage,$(top_env),pdn,orford_rdo)
+$(TOP_BASE_B)/pdn.odb: $(top_base_stamps)/pdn.sha256
+	$(call stage,$(top_base_env),pdn,orford_rdo)
 
-$(top_stamps)/place.sha256: $(TOP_B)/pdn.odb flow/orford_rdo/place.tcl $(call lane_lib,ss) $(top_inputs) FORCE
+$(top_base_stamps)/place.sha256: $(TOP_BASE_B)/pdn.odb flow/orford_rdo/place.tcl $(call lane_lib,ss) $(top_inputs) FORCE
 	$(layout_stamp)
-$(TOP_B)/place.odb: $(top_stamps)/place.sha256
-	$(call stage,$(top_env),place,orford_rdo)
-$(TOP_B)/place.def: $(TOP_B)/place.odb
+$(TOP_BASE_B)/place.odb: $(top_base_stamps)/place.sha256
+	$(call stage,$(top_base_env),place,orford_rdo)
+$(TOP_BASE_B)/place.def: $(TOP_BASE_B)/place.odb
 	@test -f $@
 
-$(top_stamps)/cts.sha256: $(TOP_B)/place.odb flow/orford_rdo/cts.tcl $(call lane_lib,ss ff) $(top_inputs) FORCE
+$(top_base_stamps)/cts.sha256: $(TOP_BASE_B)/place.odb flow/orford_rdo/cts.tcl $(call lane_lib,ss ff) $(top_inputs) FORCE
 	$(layout_stamp)
-$(TOP_B)/cts.odb: $(top_stamps)/cts.sha256
-	$(call stage,$(top_env),cts,orford_rdo)
+$(TOP_BASE_B)/cts.odb: $(top_base_stamps)/cts.sha256
+	$(call stage,$(top_base_env),cts,orford_rdo)
 
-$(top_stamps)/grt.sha256: $(TOP_B)/cts.odb flow/orford_rdo/grt.tcl $(call lane_lib,ss ff) $(top_inputs) FORCE
+$(top_base_stamps)/grt.sha256: $(TOP_BASE_B)/cts.odb flow/orford_rdo/grt.tcl $(call lane_lib,ss ff) $(top_inputs) FORCE
 	$(layout_stamp)
-$(TOP_B)/grt.odb: $(top_stamps)/grt.sha256
-	$(call stage,$(top_env),grt,orford_rdo)
+$(TOP_BASE_B)/grt.odb: $(top_base_stamps)/grt.sha256
+	$(call stage,$(top_base_env),grt,orford_rdo)
 
-$(top_stamps)/route.sha256: $(TOP_B)/grt.odb flow/orford_rdo/route.tcl $(call lane_lib,ss ff) $(top_inputs) FORCE
+$(top_base_stamps)/route.sha256: $(TOP_BASE_B)/grt.odb flow/orford_rdo/route.tcl $(call lane_lib,ss ff) $(top_inputs) FORCE
 	$(layout_stamp)
-$(TOP_B)/route.odb: $(top_stamps)/route.sha256
-	$(call stage,$(top_env),route,orford_rdo)
+$(TOP_BASE_B)/route.odb: $(top_base_stamps)/route.sha256
+	$(call stage,$(top_base_env),route,orford_rdo)
 
-$(top_stamps)/eco.sha256: $(TOP_B)/route.odb flow/orford_rdo/eco.tcl flow/eco_common.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(call lane_lib,ss ff) $(top_inputs) FORCE
+$(top_base_stamps)/eco.sha256: $(TOP_BASE_B)/route.odb flow/orford_rdo/eco.tcl flow/eco_common.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(call lane_lib,ss ff) $(top_inputs) FORCE
 	$(layout_stamp)
-$(TOP_B)/final.odb: $(top_stamps)/eco.sha256
-	$(call stage,$(top_env),eco,orford_rdo)
-$(TOP_B)/final.def $(TOP_B)/final.v $(TOP_B)/reports/eco.rpt: $(TOP_B)/final.odb
+$(TOP_BASE_B)/final.odb: $(top_base_stamps)/eco.sha256
+	$(call stage,$(top_base_env),eco,orford_rdo)
+$(TOP_BASE_B)/final.def $(TOP_BASE_B)/final.v $(TOP_BASE_B)/reports/eco.rpt: $(TOP_BASE_B)/final.odb
+	@test -f $@
+
+# metal-only ECO of the top on the base's final database, from spare cells (flow/orford_rdo/metal_eco.tcl)
+eco_patch = $(TOP_B)/patch/patch.tcl
+eco_changed = $(shell sed -e 's/\#.*//' eco/changed_registers.txt)
+
+$(eco_patch): $(TOP_B)/spare_synth/orford_rdo.v $(TOP_BASE_B)/synth/orford_rdo.v scripts/eco_patch.py eco/changed_registers.txt
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/eco_patch.py $(TOP_B)/spare_synth/orford_rdo.v $(TOP_BASE_B)/synth/orford_rdo.v --top orford_rdo \
+	  $(foreach register,$(eco_changed),--changed '$(register)') --macro fakeram_256x128 --macro rdo_lane -o $@.next > $(dir $@)patch.log \
+	  || { cat $(dir $@)patch.log; exit 1; }
+	cat $(dir $@)patch.log
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+$(top_stamps)/metal_eco.sha256: $(TOP_BASE_B)/final.odb $(eco_patch) flow/orford_rdo/metal_eco.tcl flow/eco_common.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(call lane_lib,ss ff) $(top_inputs) FORCE
+	$(layout_stamp)
+$(TOP_B)/final.odb: $(top_stamps)/metal_eco.sha256
+	mkdir -p $(TOP_B)/logs
+	$(top_env) BASE=$(CURDIR)/$(TOP_BASE_B) PATCH=$(CURDIR)/$(eco_patch) $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) \
+	  -log $(TOP_B)/logs/metal_eco.log flow/orford_rdo/metal_eco.tcl > /dev/null
+$(TOP_B)/final.def $(TOP_B)/final.v $(TOP_B)/reports/metal_eco.rpt: $(TOP_B)/final.odb
 	@test -f $@
 
 # top views, one corner a session
@@ -234,8 +257,10 @@ $(filter %.sdc %.tcl,$(top_handoff)): $(B)/handoff/orford_rdo/%: constraints/%
 	$(handoff_copy)
 
 # layout images
+# the top's placement is its base's
+level_of = $(patsubst %_base,%,$(1))
 $(B)/%/place.png: $(B)/%/place.odb scripts/layout_image.tcl
-	LEVEL=$* STAGE=place BUILD=$(CURDIR)/$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) IMAGE=$(realpath $(dir $@))/$(notdir $@) \
+	LEVEL=$(call level_of,$*) STAGE=place BUILD=$(CURDIR)/$(B)/$* PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) IMAGE=$(realpath $(dir $@))/$(notdir $@) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/layout_image.tcl > $(B)/$*/logs/image.log
 
 # um a pixel, so that each routed picture stays under 500 kB
@@ -249,28 +274,28 @@ $(B)/%/routed.png: $(B)/%/final.def scripts/layout_image.tcl
 .PHONY: route-lane gds-lane views-lane route-top gds-top views-top handoff-lane handoff-top routed-images overview-image
 place-rdo_lane: $(LANE_B)/place.odb
 abstract-rdo_lane: $(lane_views)
-place-orford_rdo: $(TOP_B)/place.odb
+place-orford_rdo: $(TOP_BASE_B)/place.odb
 route-lane: $(LANE_B)/final.odb $(LANE_B)/reports/eco.rpt $(foreach corner,$(report_corners),$(LANE_B)/reports/final_$(corner).log)
 gds-lane: $(LANE_B)/final.gds
 views-lane: $(lane_view_files)
-route-top: $(TOP_B)/final.odb $(TOP_B)/reports/eco.rpt $(foreach corner,$(report_corners),$(TOP_B)/reports/final_$(corner).log)
+route-top: $(TOP_B)/final.odb $(TOP_BASE_B)/reports/eco.rpt $(TOP_B)/reports/metal_eco.rpt $(foreach corner,$(report_corners),$(TOP_B)/reports/final_$(corner).log)
 gds-top: $(TOP_B)/final.gds
 views-top: $(top_view_files)
 handoff-lane: $(lane_handoff)
 handoff-top: $(top_handoff)
 
-check-floorplan: $(LANE_B)/place.odb $(TOP_B)/place.odb
+check-floorplan: $(LANE_B)/place.odb $(TOP_BASE_B)/place.odb
 	$(PYTHON) scripts/check_floorplan.py rdo_lane $(LANE_B)/place.def
-	$(PYTHON) scripts/check_floorplan.py orford_rdo $(TOP_B)/place.def
+	$(PYTHON) scripts/check_floorplan.py orford_rdo $(TOP_BASE_B)/place.def
 
 # the bad case must be refused by the check itself (exit 1), not by a crash (exit 2)
 check-floorplan-bad:
 	$(PYTHON) scripts/check_floorplan.py rdo_lane tests/cases/floorplan_bad/place.def --settings tests/cases/floorplan_bad/settings.tcl; \
 	  test $$? -eq 1
 
-layout-images: $(LANE_B)/place.png $(TOP_B)/place.png
+layout-images: $(LANE_B)/place.png $(TOP_BASE_B)/place.png
 	cp $(LANE_B)/place.png doc/img/rdo_lane_placed.png
-	cp $(TOP_B)/place.png doc/img/orford_rdo_placed.png
+	cp $(TOP_BASE_B)/place.png doc/img/orford_rdo_placed.png
 
 # the README's picture of the assembled design: cells and macros of the routed top, without wires
 $(TOP_B)/overview.png: $(TOP_B)/final.def scripts/layout_image.tcl

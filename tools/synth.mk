@@ -33,7 +33,7 @@ synth_settings = $(GATESYN_VERSION) $(SYNTH_FIGURES) $(SYNTH_EFFORT) $(SYNTH_LIB
 define synthesize
 @echo "synthesis of $(1) in $(dir $@)"
 @rm -rf $(dir $@)work
-@$(synth_env) $(GATESYN) tools/synth.tcl $(1) $(dir $@)work $(2) $(3) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+@$(synth_env) $(4) $(GATESYN) tools/synth.tcl $(1) $(dir $@)work $(2) $(3) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 @grep -h 'FLOW-040\|PROOF-001' $(dir $@)synth.log
 @cmp -s $(dir $@)work/$(1).v $(dir $@)$(1).v || cp $(dir $@)work/$(1).v $(dir $@)$(1).v
 @rm -rf $(dir $@)stages
@@ -60,17 +60,58 @@ $(LANE_B)/synth/units.txt: $(LANE_B)/synth/rdo_lane.v scripts/slvt_share.py
 	mv $@.next $@
 	tail -1 $@
 
-# top, with the lane as a black box
+# top, with the lane as a black box: the base from rtl/, the release from the ECO's sources
 top_synth_inputs = $(TOP_RTL) $(call sdc_files,constraints/$(TOP_LEVEL).func.sdc) tools/synth.tcl
 top_synth_words = -blackbox rdo_lane $(call units,rtl/top,$(TOP_RTL),orford_rdo) $(TOP_RTL)
 
-$(TOP_B)/synth/inputs.sha256: FORCE
+$(TOP_BASE_B)/synth/inputs.sha256: FORCE
 	$(call content_stamp,$(top_synth_inputs),$(synth_settings) $(top_synth_words))
 
-$(TOP_B)/synth/done: $(TOP_B)/synth/inputs.sha256
+$(TOP_BASE_B)/synth/done: $(TOP_BASE_B)/synth/inputs.sha256
 	$(call synthesize,orford_rdo,constraints/$(TOP_LEVEL).func.sdc,$(top_synth_words))
 
+$(TOP_BASE_B)/synth/orford_rdo.v: $(TOP_BASE_B)/synth/done
+	@test -f $@
+
+# the metal-only ECO's RTL and bench: the patches in eco/ applied to copies of rtl/ and tb/
+ECO_SRC = build/eco/src
+eco_patches ?= $(sort $(wildcard eco/*.patch))
+eco_originals = $(sort $(shell find rtl tb -type f))
+
+build/eco/inputs.sha256: FORCE
+	$(call content_stamp,$(eco_originals) $(eco_patches),$(shell patch --version | head -1))
+
+$(ECO_SRC)/done: build/eco/inputs.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for file in $(eco_patches); do patch --quiet --forward -p1 -d $(ECO_SRC) < $$file || exit 1; done
+	touch $@
+
+ECO_TOP_RTL = $(filter-out $(ECO_SRC)/rtl/lane/%,$(call design_files,designs/orford_rdo_eco.json)) $(ECO_SRC)/rtl/lane/rdo_lane.sv
+eco_synth_inputs = $(ECO_SRC)/done $(ECO_TOP_RTL) $(call sdc_files,constraints/$(TOP_LEVEL).func.sdc) tools/synth.tcl
+eco_synth_words = -blackbox rdo_lane $(call units,$(ECO_SRC)/rtl/top,$(ECO_TOP_RTL),orford_rdo) $(ECO_TOP_RTL)
+
+$(TOP_B)/synth/inputs.sha256: $(ECO_SRC)/done FORCE
+	$(call content_stamp,$(eco_synth_inputs),$(synth_settings) $(eco_synth_words))
+
+$(TOP_B)/synth/done: $(TOP_B)/synth/inputs.sha256
+	$(call synthesize,orford_rdo,constraints/$(TOP_LEVEL).func.sdc,$(eco_synth_words))
+
 $(TOP_B)/synth/orford_rdo.v: $(TOP_B)/synth/done
+	@test -f $@
+
+# the same RTL mapped to the spare cells' types alone (flow/orford_rdo/settings.tcl), for the ECO's cones
+spare_types = INVx1 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 XNOR2x1 DFFHQNx1
+spare_synth_env = SYNTH_CELLS='$(foreach type,$(spare_types),$(type)_ASAP7_75t_L)' \
+  SYNTH_TIE_HIGH='TIEHIx1_ASAP7_75t_L H' SYNTH_TIE_LOW='TIELOx1_ASAP7_75t_L L'
+
+$(TOP_B)/spare_synth/inputs.sha256: $(ECO_SRC)/done FORCE
+	$(call content_stamp,$(eco_synth_inputs),$(synth_settings) $(eco_synth_words) $(spare_synth_env))
+
+$(TOP_B)/spare_synth/done: $(TOP_B)/spare_synth/inputs.sha256
+	$(call synthesize,orford_rdo,constraints/$(TOP_LEVEL).func.sdc,$(eco_synth_words),$(spare_synth_env))
+
+$(TOP_B)/spare_synth/orford_rdo.v: $(TOP_B)/spare_synth/done
 	@test -f $@
 
 $(TOP_B)/synth/units.txt: $(TOP_B)/synth/orford_rdo.v scripts/slvt_share.py
@@ -112,9 +153,10 @@ $(LANE_B)/eq/place.v: $(LANE_B)/place.odb tools/eqcheck/netlist.tcl
 	mkdir -p $(dir $@)
 	ODB=$< NETLIST=$@ $(LAYPNR) -exit -no_splash -threads 4 tools/eqcheck/netlist.tcl > $(LANE_B)/eq/netlist.log 2>&1 || { tail $(LANE_B)/eq/netlist.log; exit 1; }
 
-.PHONY: synth-lane synth-top eq-lane eq-lane-placed
+.PHONY: synth-lane synth-top eco-sources eq-lane eq-lane-placed
+eco-sources: $(ECO_SRC)/done
 synth-lane: $(LANE_B)/synth/rdo_lane.v $(LANE_B)/synth/units.txt
-synth-top: $(TOP_B)/synth/orford_rdo.v $(TOP_B)/synth/units.txt
+synth-top: $(TOP_BASE_B)/synth/orford_rdo.v $(TOP_B)/synth/orford_rdo.v $(TOP_B)/synth/units.txt
 eq-lane: $(LANE_B)/eq/verdict
 eq-lane-placed: $(LANE_B)/eq/place.v
 	$(MAKE) eq-lane EQ_NETLIST=$(LANE_B)/eq/place.v
