@@ -21,6 +21,8 @@ LANE_LEVEL := rdo_lane$(grade_suffix)
 TOP_LEVEL := orford_rdo$(grade_suffix)
 LANE_B := $(B)/rdo_lane
 TOP_B := $(B)/orford_rdo
+# the top's layout before its metal-only ECO, which starts from this folder's final database
+TOP_BASE_B := $(B)/orford_rdo_base
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff views floorplan-lane place-lane abstract-lane floorplan-top place-top FORCE
@@ -51,7 +53,7 @@ include $(sort $(wildcard tools/*.mk))
 floorplan-lane: $(LANE_B)/floorplan.odb
 place-lane: place-rdo_lane
 abstract-lane: abstract-rdo_lane
-floorplan-top: $(TOP_B)/floorplan.odb
+floorplan-top: $(TOP_BASE_B)/floorplan.odb
 place-top: place-orford_rdo
 
 # hand-off views
