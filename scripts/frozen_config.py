@@ -11,10 +11,9 @@ import argparse
 import re
 import sys
 
-KEEP = ["base_layers", "ports", "pins", "outline"]
-REASON = ("spare cells that the metal-only ECO wires into the STATUS.drained logic, under their base names and, "
-          "for the flip-flops, the names of the registers that they became; they keep their places and only "
-          "their pins' nets change")
+KEEP = ["base_layers", "ports", "pins", "outline", "placement", "clock_tree"]
+REASON = ("the spare flip-flops that the metal-only ECO made into the STATUS.drained registers, under their "
+          "base names and the registers' names: renamed in place, and joined to clock leaves")
 
 
 def used_spares(report):
@@ -33,16 +32,17 @@ def used_spares(report):
         patch, spare, instance = match.group(1), match.group(2), match.group(5)
         if not spare.startswith("spare"):
             raise SystemExit(f"frozen_config: {patch} took {spare}, which is not a spare cell")
-        names.append(spare)
+        # a spare gate keeps its name and place, so only the flops that became registers are changes
         if instance:
-            names.append(instance)
+            names += [spare, instance]
     if not names:
-        raise SystemExit(f"frozen_config: {report} lists no spare cell")
+        raise SystemExit(f"frozen_config: {report} lists no spare flop that became a register")
     return sorted(set(names))
 
 
 def text(report, start):
-    names = ", ".join(f'"{name}"' for name in used_spares(report))
+    # literal strings, since DEF names escape their brackets
+    names = ", ".join(f"'{name}'" for name in used_spares(report))
     keep = ", ".join(f'"{item}"' for item in KEEP)
     return (f"# written by scripts/frozen_config.py from the metal-only ECO's report\n"
             f"[frozen]\nstart = \"{start}\"\nkeep = [{keep}]\nexcept = [{names}]\nreason = \"{REASON}\"\n")
