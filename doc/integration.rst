@@ -662,7 +662,8 @@ this grid invalidates the top's IR figure.
 Scan
 ----
 
-Scan flip-flops replace every functional register except the reset synchronizers. In `shift` mode `scan_en`
+Scan flip-flops replace every functional register except the reset synchronizers and the seven registers
+that release 1.2's metal-only ECO built from spare flip-flops (plan, Drained status ECO). In `shift` mode `scan_en`
 is 1, both clocks run at 10 ns, every clock gate is open and both resets are held inactive. Chains are
 stitched by placement within one clock domain, each chain keeps the flip-flops behind one clock gate
 together, and a synchronizer's first stage is followed directly by its second. Each flip-flop's inverted

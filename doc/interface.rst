@@ -151,7 +151,7 @@ Top node registers (hop 0):
 address  name      access function
 ======== ========= ====== ===================================================================
 0x0000   CONTROL   rw     `[0]` load: stop dispatch at the next block boundary (reads give STATUS[1])
-0x0001   STATUS    ro     `[0]` parked, `[1]` load as the core holds it
+0x0001   STATUS    ro     `[0]` parked, `[1]` load as the core holds it, `[2]` drained
 ======== ========= ====== ===================================================================
 
 Lane node registers (hops 1 to 4, or broadcast):
@@ -184,6 +184,83 @@ no started block has groups left, and every record of every started candidate ha
 reads 1, write the tables, read LANESTAT of each lane to confirm no overrun, then clear CONTROL.load.
 The first block priced with the new tables is the oldest block whose first group had not started when
 `load` was set. Since `rst_n` sets `load`, firmware clears it once after every core reset.
+
+Drained status
+--------------
+
+STATUS.drained is 1 while the evaluator holds no work, so that the pipe's power manager can stop `clk`. It
+does not depend on `load`, and STATUS.parked can be 1 while blocks still wait in the core. The bit is
+present from release 1.2, and release 1.1 returns 0 in it.
+
+The core holds work in the following places:
+
+====================================== ===============================================================
+place                                  holds work
+====================================== ===============================================================
+input port and its skid register       a beat, from the edge that accepts it until the unit behind
+                                       takes it (a reserved beat is discarded at the next edge)
+descriptor queue                       a block descriptor until dispatch takes the block, and candidate
+                                       words until dispatch takes them for a group
+field store                            the sample words of a block until its last group has read them
+dispatch                               a block, from the edge that takes it until its last group starts
+sample bus, blends, lanes, records     a candidate group, from its start until every record that it
+                                       adds (its candidate records, and the winner record after a
+                                       block's last group) has passed the record edge and holding
+                                       registers, RD selection and the record FIFO
+east port                              a record while `out_valid` is high
+====================================== ===============================================================
+
+Every candidate word, sample beat and record belongs to a block, and the winner record is a block's last,
+so at the ports these places come to one rule. For a rising edge t of `clk`, D(t) is 1 when all of the
+following hold, and 0 otherwise:
+
+- `rst_n` is sampled high at t;
+- no west beat is accepted at t;
+- every block whose descriptor was accepted at or before t, and after the last edge at which `rst_n` was
+  sampled low, has had its winner record taken on the east port at or before t.
+
+A reserved beat alone makes D 0 only at the edge that accepts it, and D(t) is 0 at every edge t after
+which `out_valid` is high. For input that breaks the input order or carries an illegal field value, D is
+undefined until the next core reset, as the records are.
+
+The core registers D twice, so its drained register holds D(t - 2) after edge t, and that register
+crosses to `ring_clk` through a two-flip-flop synchronizer. Let r be the rising edge of `ring_clk` at
+which the top's node samples byte 10 of a STATUS read (the byte is on `ring_in_data` with
+`ring_in_valid` high), and s the `ring_clk` edge two cycles before r. STATUS[2] returns D(t) for the last
+`clk` edge t at or before s less two `clk` periods. When the drained register changes within the
+synchronizer's setup and hold window at s, the read may return D of the `clk` edge before that one
+instead, and in simulation it does so when a `clk` edge coincides with s. A read therefore lags the core by
+two `clk` and two `ring_clk` cycles, and the sampling adds up to two `clk` cycles more:
+
+- a read whose byte 10 is sampled less than 2 `clk` periods plus 2 `ring_clk` periods (11.8 ns at
+  1.1 GHz, 11.6 ns at 1.25 GHz) after a `clk` edge t0 returns D of an edge before t0;
+- a read whose byte 10 is sampled 4 `clk` periods plus 2 `ring_clk` periods (13.7 ns at 1.1 GHz, 13.2 ns
+  at 1.25 GHz) or more after t0 returns D of an edge after t0.
+
+So when the last winner record is taken at edge t0 and no beat is accepted at or after t0, every read
+sampled 13.7 ns or more after t0 (13.2 ns at 1.25 GHz) returns 1. A stretch of work shorter than one
+`ring_clk` cycle can be missed by every read. The three STATUS bits cross separately, so one read can combine bits sampled one
+`clk` cycle apart.
+
+Under a core reset alone D is 0, so the drained register is 0 from the third `clk` edge at which `rst_n`
+is sampled low, and reads return 0 with the lag above. The reset drops the blocks in progress, and D does
+not wait for their records. After the release the core is empty, so D is 1 from the first edge at which
+`rst_n` is sampled high until the first beat is accepted, and the drained register rises at the third
+such edge. A ring reset alone leaves D and the drained register as they are. The synchronizer has no
+reset and keeps following the register, the node answers no read while `ring_rst_n` is asserted, and the
+first read after the release follows the rule above with no further lag. After power-up the bit is
+unknown until `rst_n` has been sampled low at four `clk` edges and two `ring_clk` edges have followed the
+fourth.
+
+Drained covers the pricing work of the core only. Ring packets, a CONTROL write that is crossing to the
+core and a table write held in a lane node or crossing to `clk` do not count. With `clk` stopped such a
+write waits and completes when `clk` runs again. A second table write to the same lane in the meantime is
+dropped and sets overrun, and a second CONTROL write is ignored.
+
+A read shows the core as it was some cycles before its byte 10 passed the node, so a power manager that
+stops `clk` on drained must first hold the west sender, so that no beat is offered from then on, and must
+use only a read that is sent after the hold has taken effect. Such a read's byte 10 reaches the node at
+least ten `ring_clk` cycles later, which is beyond the lag above.
 
 Lane ports
 ----------

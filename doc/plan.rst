@@ -278,7 +278,8 @@ Record FIFO and credits
 The lanes have no back-pressure, so every record of a started group must have a place in the record FIFO.
 `dispatch` keeps a credit count of free FIFO entries less the records promised to running groups. A group
 takes four credits, or the number of its candidates, and the last group of a block takes one more for the
-winner record, so at most five, and a credit comes back when a record leaves on the east port. When
+winner record, so at most five, and a credit comes back in the cycle after a record leaves the FIFO for
+the east port's register slice. When
 `out_ready` is held low, at most four groups of four (16 records) start after the stall begins, fewer when a
 block's last group needs five, and the lanes then stop at a group boundary. No record is lost, however long
 the stall. With `out_ready` high the port drains one record per cycle, at most five per group of at least 34
@@ -386,6 +387,37 @@ field staging and SRAM port registers, the registered SRAM words and the record 
 come to about 7,000 bits, at the queue depths that the throughput derivation needs. Each stored bit is a
 flip-flop behind a clock gate, with no hold multiplexer. The first synthesis, with a multiplexer in front of
 every stored bit and no gates, gave 35,424 cells (runs/synthesis-1.rst).
+
+Spare cells. Both levels carry spare cells, so that a late change can be built in the metal layers alone
+and the base layers' masks kept. The cells are grouped in clusters. A cluster holds the gates from which
+the logic of a typical small change is built: two each of INVx1, BUFx2, NAND2x1 and NOR2x1, one each of
+AOI21x1, OAI21x1, XOR2x1 and XNOR2x1, and two DFFHQNx1, with one TIELOx1 and one TIEHIx1. The logic cells
+are of the low Vt, which is the base's main flavour, and a change that needs speed can swap a used spare
+to another flavour of the same footprint. One cluster goes into each square tile of free rows (24 um in the
+lane, 30 um in the top), at the free row point nearest the tile's centre, and a double cluster (twice the
+cells, one pair of tie cells) goes beside each unit where late changes are most likely. Those are the ring
+node, `record` and `pricer` in the lane, and the ring node, `dispatch`, `u_out_port` and `rd_select` in
+the top.
+
+============ ========= ============ ======= ============== =========== ======================
+level        clusters  double ones  cells   area (um2)     bound (um)  farthest point (um)
+============ ========= ============ ======= ============== =========== ======================
+`rdo_lane`   21        3            378     43.83          24          19.4
+`orford_rdo` 78        4            1,304   150.29         30          25.3
+============ ========= ============ ======= ============== =========== ======================
+
+The bound is the distance from any free row point of the core to the nearest cluster, and the tile size
+sets it: half a tile's diagonal is 17 um in the lane and 21 um in the top, and a cluster that the macros'
+halos or the blockages push off its tile's centre adds the rest. The figures of this table are those of the
+1.1 GHz base (runs/spares-1.rst), and the 1.25 GHz grade has the same counts.
+
+The spares are added by `add_spares` in the placement stage of each level, after global placement and the
+scan stitching and before the placement's repair and detailed placement, so that they take free rows
+without moving the placed logic and are legalized with it. Every input of a cluster is tied to the
+cluster's TIELOx1, and every output is left open. The logic cells and the tie nets are dont_touch, so that
+repair and the router leave them as they are. The flip-flops are not dont_touch, because the clock tree
+builder stops on a dont_touch register. They have their clock pin tied low, so the tree leaves them out,
+and they are not scan cells, so they join no chain. The sign-off configuration needs no entry for them.
 
 Port budgets
 ------------
@@ -662,15 +694,15 @@ so each lane carries 2 x 2.5 + 2 x 2 = 9 mW of macros and the top 4 x 4 = 16 mW 
 Scan
 ----
 
-Scan flip-flops replace every functional register except the reset synchronizers. Chains are stitched by
-placement within one clock domain and are about 600 flip-flops long at most, so a chain shifts in 6 us at
-100 MHz. A chain holds registers of one clock only, so each domain needs its own chains. The first
-synthesis of the lane gave 5,419 registers on `clk` (runs/lane-p3.rst), which need ten chains of 600, and
-the lane has eleven on `clk` (about 493 each) and one on `ring_clk`, on `scan_in[11:0]` and
-`scan_out[11:0]`. The top's first synthesis gave about 9,400 registers on `clk`, and the top has 19 chains of
-its own on `clk` and one on `ring_clk` (bits 19 to 0). It brings the 12 chains of lane k out on bits
-20 + 12k to 31 + 12k, 68 pins each way in all. Clock
-gates take `scan_en` on their test enable.
+Scan flip-flops replace every functional register except the reset synchronizers and, from release 1.2, the
+seven registers of the drained status ECO (Drained status ECO). Chains are stitched by placement within one
+clock domain and are about 600 flip-flops long at most, so a chain shifts in 6 us at 100 MHz. A chain holds
+registers of one clock only, so each domain needs its own chains. The first synthesis of the lane gave 5,419
+registers on `clk` (runs/lane-p3.rst), which need ten chains of 600, and the lane has eleven on `clk` (about
+493 each) and one on `ring_clk`, on `scan_in[11:0]` and `scan_out[11:0]`. The top's first synthesis gave about
+9,400 registers on `clk`, and the top has 19 chains of its own on `clk` and one on `ring_clk` (bits 19 to 0).
+It brings the 12 chains of lane k out on bits 20 + 12k to 31 + 12k, 68 pins each way in all. Clock gates take
+`scan_en` on their test enable.
 
 Threshold voltage
 -----------------
@@ -719,6 +751,230 @@ Targets
      - four-state reset simulation of RTL and netlists (scripts/reset_x); sign-off `gatesim`
 
 Measured figures are kept in the run records (runs/) and summarized in the README.
+
+Drained status ECO (release 1.2)
+--------------------------------
+
+Release 1.2 adds STATUS[2] drained, which the interface chapter defines. The top is released and its RTL
+frozen, so the change is built as a metal-only ECO on the signed-off top database from the spare cells
+placed with it, and the lane does not change. The RTL change is a patch in eco/ that make applies to a copy
+of rtl/, equivalence checking proves the ECO netlist equal to the patched RTL, and the ECO has its own
+sign-off configuration with the top's limits, a [frozen] table and its own targets.
+
+The logic has one pipeline stage. Each watched unit gets a flag register beside it, built from registers
+it already has, and all of them load at the same `clk` edge. One `drained` register in the core side of
+`u_ring_node` combines them with the core reset and feeds a third bit of the STATUS synchronizer, whose
+output goes to bit 2 of the read multiplexer. Only that register crosses to `ring_clk`, and no cell stands
+between it and the synchronizer. After edge t the flags describe the core after edge t - 1 and the drained
+register holds D(t - 2) of the interface chapter.
+
+Flags. For every place that can hold work, the table gives the registers that show it and the flag that
+the ECO samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - place
+     - registers that show work
+     - flag sampled
+   * - `in_port` register slice
+     - `main_valid`, `skid_valid`
+     - `main_valid`
+   * - `desc_queue` descriptors
+     - `block_used`
+     - `block_valid`
+   * - `desc_queue` candidate words
+     - `candidate_used`
+     - none, covered by the block flags
+   * - `field_store`
+     - staging `used` and `half`, `load_end` against `free_pointer`, SRAM port registers
+     - none, covered by the block flags and `credits`
+   * - `quant_params`
+     - `busy`, `lookup`, `done`
+     - none, covered by `next_valid`
+   * - `dispatch`
+     - `next_valid`, `current_left`, `prefetch_count`
+     - `next_valid`, `from_current`
+   * - dispatch token, `sample_bus`, `blend`, `lane_feed`, lanes, `rd_select`, record FIFO
+     - `token_kind`, bus `kind` and `stage_kind`, `delay_valid`, `owed`, `edge_valid`, `hold_valid`,
+       `group_used`, `s1_valid` to `s3_valid`, `winner_due`, FIFO `used`, all inside `credits` below 16
+     - `credits[4]` low
+   * - `out_port` east slice
+     - `main_valid`, `spare_valid`
+     - `main_valid`
+
+`skid_valid` is set only while `main_valid` is 1, and `main_valid` cannot fall while it is set, so
+`main_valid` alone shows the input slice. The east slice's `spare_valid` and `main_valid` stand in the same
+relation. `block_valid` and `from_current` are the existing decodes of `block_used` and `current_left`
+against 0.
+
+`credits` starts at 16, falls by a group's records when the group starts, and rises by one in the cycle
+after each record leaves the FIFO for the east slice. It never exceeds 16, so bit 4 alone shows 16, and 16
+holds when no started group owes a record, the FIFO is empty and no credit is on its way back. This one bit
+covers the dispatch token, the sample bus, the blend and feed registers of every column, the lanes, whose
+inside the top cannot see, the record edge and holding registers, the group and block entries, cost
+pipeline and winner of `rd_select`, and the FIFO. The bus also carries a group's beats past the columns of
+parked lanes, but they reach the last column three cycles after the first, long before the group's first
+record.
+
+Three places need no flag of their own, because with input in order their work lies inside the block
+flags (`block_valid`, `next_valid`, `from_current`) or `credits`:
+
+- A block's candidate words enter the FIFO after its descriptor, and dispatch takes the last of them
+  before the block's last group starts. Dispatch takes words into its prefetch slots only while
+  `next_valid` or `from_current` is set, and both fall only at a group start, which empties the slots.
+- Staged sample words belong to the newest block described, which cannot start before all its words are
+  written, so that block is in the queue or the next slot. Its SRAM words are freed while its last group
+  reads them, and that group holds credits.
+- `quant_params` starts at the edge that fills the next slot and is done before the block's first group.
+
+Words beyond a block's count break the input order and can stay in the candidate FIFO with no flag set,
+which is why the interface chapter leaves drained undefined for such input.
+
+Hand-offs. Each hand-off sets the receiving place's flag at the edge that clears the sender's, or earlier,
+and all flags load at one edge, so no cycle shows a unit of work in none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - hand-off
+     - edge
+     - flag before
+     - flag after
+   * - beat accepted on the west port
+     - `in_valid` and `in_ready`
+     - none
+     - `main_valid`
+   * - descriptor into `desc_queue`
+     - `descriptor_push`
+     - `main_valid`
+     - `block_valid`
+   * - candidate word or sample beat out of the input slice
+     - `candidate_push`, `sample_push`
+     - `main_valid`
+     - its block's flag, already set
+   * - block into the next slot
+     - `block_pop`
+     - `block_valid`
+     - `next_valid`
+   * - a block's first group
+     - group start
+     - `next_valid`
+     - `credits` low, and `from_current` with groups left
+   * - a later group
+     - group start
+     - `from_current`
+     - `credits` low, and `from_current` with groups left
+   * - record into the east slice
+     - FIFO pop
+     - `credits` low until the next edge
+     - `main_valid`
+   * - record taken on the east port
+     - `out_valid` and `out_ready`
+     - `main_valid`
+     - none
+
+Registers. Every flip-flop of the top, spare or not, has only an inverting output. The base stores each
+register in its RTL polarity and reads it through QN, and equivalence checking needs the new registers
+stored the same way, so each is written in the polarity in which its D can be built from the QN pins it
+reads without an inverter. The two slice flags therefore store idle and the queue and dispatch flags store
+busy. The drained register's QN drives the synchronizer with no cell between, which the RTL writes as
+`~drained` entering it, and the read multiplexer takes `~q[2]`. The synchronizer wrapper keeps one polarity
+in both stages, so an inverter sits between its stages, as it already does for bits 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 34 26
+
+   * - register
+     - clock
+     - next value
+     - cells
+   * - `u_in_port.idle`
+     - `clk`
+     - `~main_valid`
+     - DFFHQNx1
+   * - `u_desc_queue.busy`
+     - `clk`
+     - `block_valid`
+     - DFFHQNx1, 3 NAND2, 1 NOR2
+   * - `u_dispatch.busy`
+     - `clk`
+     - `next_valid | from_current | ~credits[4]`
+     - DFFHQNx1, 5 NAND2, 2 NOR2, 1 INV
+   * - `u_out_port.idle`
+     - `clk`
+     - `~main_valid`
+     - DFFHQNx1
+   * - `u_ring_node.drained`
+     - `clk`
+     - 0 in core reset, else `input_idle & ~queue_busy & ~dispatch_busy & output_idle`
+     - DFFHQNx1, 2 NAND2, 2 NOR2
+   * - `u_ring_node.u_status_sync.meta[2]`
+     - `ring_clk`
+     - `~drained`
+     - DFFHQNx1
+   * - `u_ring_node.u_status_sync.q[2]`
+     - `ring_clk`
+     - `meta[2]`
+     - DFFHQNx1, 1 INV
+
+Bit 2 of the read multiplexer takes `~q[2]` beside bits 0 and 1, so `u_ring_node.ring_out_data[2]` gets a new
+next-state function, and the ECO changes no other register of the base.
+
+Patch. No tool computes a functional patch, so the ECO takes its gates from synthesis of the patched RTL. The
+patched top is synthesized twice: with the usual library, which is the netlist that equivalence checking
+compares the layout with, and mapped to the spare cells' types alone (INVx1, BUFx2, NAND2x1, NOR2x1,
+AOI21x1, OAI21x1, XOR2x1, XNOR2x1 and DFFHQNx1, with the tie cells). For each new register and for
+`ring_out_data[2]`, the script copies the fan-in cone of the second netlist back to the first register,
+port or macro pin that the base already has, found in the base database by its name. Every gate of a cone
+takes the free spare cell of its type nearest to the mean position of the pins that it joins, placed gates
+first from the edges inwards, and the new registers take spare flip-flops in the same way. The base gates
+that fed `ring_out_data[2]` stay in place, and only that register's D pin moves to the new cone, because
+the metal-only change may remove no cell. A decode that the cone repeats from the address and position
+registers costs gates, not risk, and the spare clusters at `u_ring_node` have room for it. The run record
+gives the spare cells used by type.
+
+Each new flip-flop takes the clock leaf net of the nearest register of its domain that has no clock gate.
+The script removes the dont_touch of the spare cells that it uses and of their tie-low nets, connects their
+pins, and routes only the nets that it changed, with the rest of the layout in place. Hold is checked at
+FF after the ECO, and a free BUFx2 goes in front of a D pin that falls short, up to four rounds.
+
+Timing. Every new `clk` path runs from register to register in one cycle through a few gates, and the
+longest routes are those from the input and east slices to the ring node. The crossing from `drained` to
+`meta[2]` falls under the existing constraints between `clk` and `ring_clk` (a maximum delay of one `clk`
+period and no hold check), so no new exception is needed. If the 1.25 GHz grade takes release 1.2, its top
+takes the same ECO with a cycle of 0.800 ns.
+
+Resets. The four flag registers have no reset. Their inputs are registers with synchronous reset, so they
+are defined from the fourth edge at which `rst_n` is sampled low, well inside the least reset of 8 cycles.
+The drained register's D gate takes the synchronized core reset, which makes the register 0 from the third
+edge at which `rst_n` is sampled low until the third at which it is sampled high, as the interface chapter
+states. The two synchronizer stages have no reset, as bits 0 and 1 have none, and a ring reset leaves every
+new register as it is.
+
+Scan. The new flip-flops stay off the scan chains. A spare DFFHQNx1 is not a scan cell, and a metal-only
+ECO cannot replace it with one, since the scan flip-flop has another footprint and base layers. The chains,
+their lengths and the scan shift simulation therefore do not change. The five `clk` flip-flops form a
+pipeline of two stages fed by scan flip-flops and by the reset synchronizer, which is off the chains too,
+and the two `ring_clk` ones are synchronizer stages. Unlike those of STATUS[1:0], which are on a chain,
+they cannot be loaded or observed by shifting. They reach a scan flip-flop only through
+`ring_out_data[2]`, and only while the STATUS select is active, so test patterns must mask that bit or take
+the seven flip-flops as a short sequential pipeline. The faults lost are those of the patch's cells, about
+90 against the top's 24,000 cells, and the bench's STATUS reads exercise their function. In shift mode they
+load meaningless values, which the reset after test clears.
+
+Power. Seven flip-flops on free-running clock leaves add a few clock pins to the idle power, and their
+data change only as work starts and ends.
+
+Verification. The bench checks every STATUS read against the rule of the interface chapter, with reads
+inside and just outside the lag at the end of a stream, across a reserved beat, with `out_ready` held low,
+and around each reset alone. Assertions in the patch hold the relations that the flags rely on:
+`skid_valid` and the east `spare_valid` only with their `main_valid`, and `credits` at most 16. That
+candidate words, staged sample words and allocated field words lie inside the block flags and `credits`
+rests on the argument above and on the bench's reads, not on an assertion.
 
 Status
 ------
