@@ -128,7 +128,9 @@ proc tapped_slacks {} {
 set tapped_before [tapped_slacks]
 
 # places for the patch's cells: each at the mean of its neighbours, the edge and the changed registers
-# held, then the nearest free spare of its type
+# held, then the nearest free spare of its type. A tapped base pin counts several times, so that the gate
+# it feeds sits near it and the new gate, not the base register, drives the long wire.
+set edge_weight 4
 set nodes {}
 set links {}
 foreach gate $patch_gates {
@@ -193,14 +195,16 @@ for {set round 0} {$round < 50} {incr round} {
     set sum_y 0.0
     set count 0
     foreach other [dict get $neighbours $name] {
+      set weight 1
       if {[lindex $other 0] eq {edge}} {
         set point [dict get $position [lindex $other 1]]
+        set weight $edge_weight
       } else {
         set point [dict get $place $other]
       }
-      set sum_x [expr {$sum_x + [lindex $point 0]}]
-      set sum_y [expr {$sum_y + [lindex $point 1]}]
-      incr count
+      set sum_x [expr {$sum_x + $weight * [lindex $point 0]}]
+      set sum_y [expr {$sum_y + $weight * [lindex $point 1]}]
+      incr count $weight
     }
     dict set place $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
