@@ -9,6 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import blend
+import drained
 import evaluator
 import gen_cases
 import quant
@@ -240,6 +241,46 @@ def tables_from_packets(words, node_hop):
                            [registers[0x140], registers[0x141]], [registers[0x142], registers[0x143]])
 
 
+def check_drained_rule(rule):
+    # power-up, reset, a reserved beat, two blocks out of step, a reset that drops a block, a winner taken
+    # with the next descriptor, rst_n unknown
+    trace = [(None, None, 0), (0, None, 0), (0, 1, 0), (0, None, 0), (1, None, 0), (1, 6, 0), (1, None, 0),
+             (1, 4, 0), (1, 5, 0), (1, None, 0), (1, 4, 0), (1, None, 1), (1, None, 0), (1, None, 1),
+             (1, None, 0), (1, 4, 0), (1, 0, 0), (0, None, 0), (0, None, 0), (1, None, 0), (1, 4, 0),
+             (1, 4, 1), (1, None, 1), (1, None, 0), (None, None, 0), (1, None, 0), (0, None, 0), (1, 7, 0),
+             (1, None, 0)]
+    expected = [None, 0, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0, 0, 1, 0, 0, 1, 1, None, None, 0, 0, 1]
+    edges = [{"rst_n": rst_n, "accepted": kind, "winner": bool(winner)} for rst_n, kind, winner in trace]
+    assert rule(edges) == expected, rule(edges)
+
+
+def check_drained_lag(read_values):
+    clk, ring = 909, 5000
+    low, high = drained.lag_bounds(clk, ring)
+    assert (low, high) == (11818, 13636)
+
+    # D rises at edge 40; every phase of ring_clk against clk, from reads sampled one picosecond apart
+    times = [555 + clk * k for k in range(80)]
+    change = times[40]
+    values = [0] * 40 + [1] * 40
+    for byte10 in range(change, change + 16000):
+        allowed = read_values(times, values, byte10 - 2 * ring)
+        if byte10 - change < low:
+            assert allowed == {0}, (byte10 - change, allowed)
+        elif byte10 - change == low:
+            assert allowed == {0, 1}, allowed
+        else:
+            assert allowed == {1}, (byte10 - change, allowed)
+
+    # a single edge of work is seen by the one read that samples it, and by the next in the window
+    values = [1] * 80
+    values[40] = 0
+    assert read_values(times, values, times[42] + 1) == {0}
+    assert read_values(times, values, times[43]) == {0, 1}
+    assert read_values(times, values, times[43] + 1) == {1}
+    assert read_values(times, values, times[42] - 1) == {1}
+
+
 # bad inputs, each of which its check must reject
 
 def bad_dct(tiles):
@@ -295,6 +336,18 @@ def bad_west(block, order="round_robin", rng=None):
     return [beats[0] ^ (1 << 33)] + beats[1:]
 
 
+def bad_drained(edges):
+    # the reset keeps the blocks it dropped, so D waits for records that never come
+    values = drained.drained([dict(edge, rst_n=1) if edge["rst_n"] == 0 and index > 1 else edge
+                              for index, edge in enumerate(edges)])
+    return [0 if edge["rst_n"] == 0 else value for edge, value in zip(edges, values)]
+
+
+def bad_drained_lag(edge_times, values, sample_ps):
+    # the core's drained register taken once instead of twice
+    return drained.read_values(edge_times, values[1:] + values[-1:], sample_ps)
+
+
 def scratch_folder():
     folder = tempfile.mkdtemp(prefix="model_check_")
     atexit.register(shutil.rmtree, folder, True)
@@ -346,6 +399,8 @@ CHECKS = (
     ("west beat round trip", check_west_roundtrip, lambda: stream.west_beats, lambda: bad_west),
     ("case files", check_case_files, lambda: os.path.join(CASES, "backpressure"), bad_case_folder),
     ("lane files", check_lane_files, lambda: os.path.join(CASES, "lane"), bad_lane_folder),
+    ("drained at the ports", check_drained_rule, lambda: drained.drained, lambda: bad_drained),
+    ("drained read lag", check_drained_lag, lambda: drained.read_values, lambda: bad_drained_lag),
 )
 
 
