@@ -8,7 +8,8 @@ later, by working through the revised plan, and G1 to G12 in a review of the clo
 storage, before that change was written. P1 to P4 come from a review of a change to the east port slice for
 the 1.25 GHz grade, which moved `out_ready` from the select of every output bit into the output gate's
 enable. The change was not made, since routed timing at 0.800 ns did not favour it (runs/g1250-1.rst).
-Each row gives the failing case, its severity, the change made
+D1 to D14 come from a review of the drained status change of release 1.2 (plan, Drained status ECO), from
+its specification and change alone, before its RTL was written. Each row gives the failing case, its severity, the change made
 to the plan or the reason for none, and the bench run (by its `+test` name) or sign-off check that covers
 it. Runs of the lane bench are marked as such.
 
@@ -272,4 +273,101 @@ it. Runs of the lane bench are marked as such.
      - None needed: shift takes the scan inputs, and the RTL stayed as it was, so the 1.1 GHz netlist is still
        synthesized from the same RTL.
      - sign-off `equiv` and `rtl` of both grades
-
+   * - D1
+     - `drained` with `out_ready` held low and the record FIFO full, then released. The east slice holds a
+       record, so `out_valid` is high and D is 0. Once `out_ready` rises the last record leaves the FIFO at
+       least one edge before its winner is taken, its credit is back by that edge t0, and the drained
+       register rises at t0 + 2, holding D(t0).
+     - none
+     - None needed, provided the credit returns at the FIFO pop (D2).
+     - `drained`, the phase with `out_ready` held low and the FIFO full, and the STATUS[2] monitor of every run
+   * - D2
+     - The plan's record FIFO section said a credit returns when a record leaves on the east port, and the
+       change read `credits` as returning in the cycle after the FIFO pop. Returned at the east transfer,
+       the drained register would rise one edge late.
+     - minor
+     - The RTL returns the credit in the cycle after the pop. The plan's sentence now says so.
+     - `drained`, the phase with `out_ready` held low and the FIFO full, and the STATUS[2] monitor of every run
+   * - D3
+     - A descriptor accepted at the edge t where the drained register rises. `main_valid` is set after t,
+       `u_in_port.idle` falls after t + 1 and the drained register after t + 2. The queue flag takes over at
+       t + 2 with no gap. After a core reset this happens at the first edge at which `in_ready` is high.
+     - none
+     - None needed.
+     - `drained`, the sweep of reads over every edge of a block's life and the lag phase's reads at the descriptor's edge
+   * - D4
+     - A read sent before the west sender was held can return 1 with a block inside. The specification did
+       not say which reads a power manager may act on.
+     - minor
+     - The interface chapter now says that only a read sent after the hold has taken effect counts. Its
+       byte 10 reaches the node at least ten `ring_clk` cycles later, beyond the lag.
+     - `drained`, the lag phase (reads just inside and outside both bounds) and the held west sender
+   * - D5
+     - Core reset alone. The drained register's D gate takes the synchronized core reset, so the register is 0
+       from the third edge at which `rst_n` is sampled low until the third at which it is sampled high, and
+       the flags are defined from the fourth low edge.
+     - none
+     - None needed.
+     - `drained`, the core reset phase (reads around assertion and release, and a reset in traffic)
+   * - D6
+     - Ring reset alone. The flags, the drained register and the synchronizer run on `clk` and `ring_clk`
+       without the ring reset, and the first read after the release has no further lag.
+     - none
+     - None needed.
+     - `drained`, the ring reset phase (first read after the release, and a read cut by the reset)
+   * - D7
+     - Power-up. The crossing may take a whole `clk` period, so the bit is known only after two `ring_clk`
+       edges that follow the fourth low `clk` edge, one edge later than the specification said.
+     - minor
+     - The interface chapter counts from the fourth edge.
+     - four-state reset check of the release's RTL and netlist (`make checks`)
+   * - D8
+     - The seven new registers stay off the scan chains, but the plan's reasons were partly wrong: STATUS[1:0]'s
+       synchronizer stages are on a chain, `drained` also takes the reset synchronizer, and the cell count did
+       not include the read multiplexer's cone.
+     - minor
+     - The plan and the integration notes now name the seven registers, state that test patterns must mask
+       STATUS[2], and give the patch's cell count.
+     - scan shift check of the release (`make checks`), chains unchanged
+   * - D9
+     - The crossing is one register's output into the synchronizer with no cell between, but the placement
+       rule can put `drained` away from `meta[2]`, lengthening the crossing within its maximum delay.
+     - risk
+     - None in the ECO's rules. The run record gives the distance and the slack of the crossing's maximum
+       delay.
+     - sign-off `crossings` and `slack` of the release at both grades
+   * - D10
+     - The change's gates against the spare types. Every new function is built from NAND2, NOR2, INV and
+       DFFHQNx1, but the copied cone of `ring_out_data[2]` repeats the read decode, and the supply near the
+       ring node was not shown.
+     - minor
+     - The patch is synthesized with the spare types alone and its cells take the nearest free spares of
+       any cluster. The run record gives the cells used by type and where they are.
+     - ECO run records of both grades
+   * - D11
+     - The flags tap `main_valid` of both slices and the queue and dispatch registers, and their new loads
+       slow paths of the base that the change's timing section did not look at (`out_valid` behind the east
+       slice).
+     - serious
+     - The ECO reports the worst setup and hold slack through every tapped base pin before and after.
+     - ECO report, tapped base pins, and sign-off `slack` of both grades
+   * - D12
+     - The read lag's upper bound is 4 `clk` plus 2 `ring_clk` periods, 13.636 ns at 1.1 GHz, which the
+       specification rounded down to 13.6 ns, and the 1.25 GHz figures were missing.
+     - minor
+     - The interface chapter gives 11.8 and 13.7 ns at 1.1 GHz and 11.6 and 13.2 ns at 1.25 GHz.
+     - `drained`, the lag phase (reads just inside and outside both bounds) and the held west sender
+   * - D13
+     - Every hand-off of the change's table, with the places that have no flag of their own. No cycle holds
+       work in none of the flags, provided a reserved beat stays in `main_valid` for one edge, `block_used`
+       counts up at the push, `credits` falls at the group start and a credit returns no earlier than the pop.
+     - none
+     - None needed. The four relations rest on the plan's argument and the bench's reads, and are not
+       asserted, because from a random start they hold only after the first reset.
+     - `drained`, the sweep, and the STATUS[2] monitor of every run
+   * - D14
+     - The 1.25 GHz grade needs the same patch run on its own base, with its own spare positions and
+       margins, frozen table and run record.
+     - minor
+     - Each grade has its own ECO run, frozen table and sign-off.
+     - `make signoff GRADE=g1250`

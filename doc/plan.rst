@@ -971,10 +971,11 @@ data change only as work starts and ends.
 
 Verification. The bench checks every STATUS read against the rule of the interface chapter, with reads
 inside and just outside the lag at the end of a stream, across a reserved beat, with `out_ready` held low,
-and around each reset alone. Assertions in the patch hold the relations that the flags rely on:
-`skid_valid` and the east `spare_valid` only with their `main_valid`, and `credits` at most 16. That
-candidate words, staged sample words and allocated field words lie inside the block flags and `credits`
-rests on the argument above and on the bench's reads, not on an assertion.
+and around each reset alone. The relations that the flags rely on (`skid_valid` and the east `spare_valid`
+only with their `main_valid`, `credits` at most 16, and candidate words, staged sample words and allocated
+field words only inside the block flags and `credits`) rest on the argument above and on the bench's reads.
+They are not asserted, because from a random start they hold only after the first reset, and the
+synchronized reset that an assertion could be disabled by may start inactive.
 
 Status
 ------

@@ -4,7 +4,7 @@ An edge is a dict with "rst_n" (0, 1, or None while unknown), "accepted" (the ki
 the edge, or None) and "winner" (True when a winner record is taken on the east port at the edge). Times are
 integers in picoseconds.
 
-    python3 model/drained.py TRACE     # checks every STATUS read of a testbench trace (+drained_trace=TRACE)
+    python3 model/drained.py TRACE     # checks every STATUS read of a trace in the form that read_trace takes
 """
 import bisect
 import sys
