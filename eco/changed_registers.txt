@@ -1,0 +1,1 @@
+u_ring_node.ring_out_data[2]
