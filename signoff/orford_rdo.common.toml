@@ -73,9 +73,9 @@ reason = "outside pins, held inactive while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request*", "u_ring_node.acknowledge*", "u_ring_node.load*", "u_dispatch.parked*"]
+from = ["u_ring_node.request*", "u_ring_node.acknowledge*", "u_ring_node.load*", "u_dispatch.parked*", "u_ring_node.drained*"]
 modes = ["func"]
-reason = "CONTROL write request and acknowledge, and the load and parked status bits, each into a two-flop synchronizer"
+reason = "CONTROL write request and acknowledge, and the load, parked and drained status bits, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

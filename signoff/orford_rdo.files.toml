@@ -1,5 +1,5 @@
 # the 1.1 GHz grade's design, files and modes, and its lane
-design = "design.json"
+design = "designs/orford_rdo_eco.json"
 
 [files]
 synth = "build/orford_rdo/synth/orford_rdo.v"
