@@ -163,7 +163,8 @@ spare-tables:
 	$(PYTHON) scripts/spare_cells.py $(SPARES_LANE_DEF) --level $(LANE_LEVEL) --max-distance $(spare_distance_rdo_lane) \
 	  --table doc/spares/$(LANE_LEVEL).csv --source $(SPARES_LANE_DEF)
 	$(PYTHON) scripts/spare_cells.py $(SPARES_TOP_DEF) --level $(TOP_LEVEL) --lef $(LANE_B)/views/rdo_lane.lef \
-	  --max-distance $(spare_distance_orford_rdo) --table doc/spares/$(TOP_LEVEL).csv --source $(SPARES_TOP_DEF)
+	  --max-distance $(spare_distance_orford_rdo) --table doc/spares/$(TOP_LEVEL).csv --source $(SPARES_TOP_DEF) \
+	  --renamed $(TOP_B)/reports/metal_eco.rpt
 
 # IR drop per rail
 IR_LANE_REPORT ?= build/signoff/$(LANE_LEVEL)/report.json
