@@ -59,6 +59,34 @@ def spare_cells(design, sizes):
     return cells
 
 
+# spare flops that a metal-only ECO made into registers carry the registers' names, which its report gives
+def renamed_spares(design, sizes, report):
+    cells = {}
+    with open(report) as handle:
+        lines = handle.read().splitlines()
+    heading = [index for index, line in enumerate(lines) if line.startswith("patch cell -> spare")]
+    if not heading:
+        raise Failure(f"{report} has no patch cell table")
+    components = {name.replace("\\", ""): item for name, item in design["components"].items()}
+    for line in lines[heading[0] + 1:]:
+        if not line.strip():
+            break
+        words = line.split()
+        if len(words) == 4:
+            continue
+        if len(words) != 5:
+            raise Failure(f"{report}: unparsed line {line!r}")
+        spare, instance = words[1], words[4].replace("\\", "")
+        match = SPARE.match(spare)
+        if not match or instance not in components:
+            raise Failure(f"{report}: {spare} as {instance} is not a spare cell of the layout")
+        item = components[instance]
+        width, height, _ = sizes[item["master"]]
+        cells[spare] = {"cluster": match.group(1), "master": item["master"], "x": item["x"] / design["units"] + width / 2,
+                        "y": item["y"] / design["units"] + height / 2, "area": width * height, "register": instance}
+    return cells
+
+
 # a spare is in use once a pin reaches beyond its own cluster's tie cells
 def usage(cells, nets):
     pins = {name: [] for name in cells}
@@ -117,6 +145,7 @@ def main():
     parser.add_argument("--step", type=float, default=2.0, help="sample step over the rows, um")
     parser.add_argument("--table", help="CSV of every spare cell, by cluster, type and place")
     parser.add_argument("--source", help="name of the DEF as the table should give it")
+    parser.add_argument("--renamed", help="metal-only ECO report whose spare flops became registers")
     arguments = parser.parse_args()
 
     try:
@@ -126,6 +155,10 @@ def main():
         if not cells:
             raise Failure(f"{arguments.def_file}: no spare cells")
         used = usage(cells, read_nets(arguments.def_file))
+        if arguments.renamed:
+            renamed = renamed_spares(design, sizes, arguments.renamed)
+            cells.update(renamed)
+            used.update({name: True for name in renamed})
         points = free_points(design, sizes, arguments.step)
     except (OSError, ValueError, Failure) as error:
         print(f"spare_cells: cannot run: {error}", file=sys.stderr)
@@ -157,8 +190,9 @@ def main():
             handle.write("level,cluster,instance,cell,x_um,y_um,state\n")
             for name in sorted(cells, key=lambda n: (cells[n]["cluster"], n)):
                 cell = cells[name]
+                state = f"used as {cell['register']}" if "register" in cell else "used" if used[name] else "free"
                 handle.write(f"{arguments.level},{cell['cluster']},{name},{cell['master']},"
-                             f"{cell['x']:.3f},{cell['y']:.3f},{'used' if used[name] else 'free'}\n")
+                             f"{cell['x']:.3f},{cell['y']:.3f},{state}\n")
 
     if worst > arguments.max_distance:
         print(f"spare_cells: FAIL: a free row point lies {worst:.1f} um from the nearest cluster, "
