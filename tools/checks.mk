@@ -91,7 +91,7 @@ lane-c1-bad-run:
 
 # scan chains
 SCAN_LANE_DEF ?= $(LANE_B)/place.def
-SCAN_TOP_DEF ?= $(TOP_B)/place.def
+SCAN_TOP_DEF ?= $(TOP_BASE_B)/place.def
 SCAN_LANE_LEF ?= $(LANE_B)/views/rdo_lane.lef
 SCAN_LANE_CHAINS ?= 12
 SCAN_TOP_CHAINS ?= 68
@@ -130,7 +130,7 @@ check-scan-bad:
 # lane utilization
 UTILIZATION_LANE_NETLIST ?= $(LANE_B)/synth/rdo_lane.v
 UTILIZATION_LANE_DEF ?= $(LANE_B)/place.def
-UTILIZATION_TOP_DEF ?= $(TOP_B)/place.def
+UTILIZATION_TOP_DEF ?= $(TOP_BASE_B)/place.def
 UTILIZATION_LANE_LEF ?= $(LANE_B)/views/rdo_lane.lef
 
 .PHONY: check-utilization check-utilization-bad
