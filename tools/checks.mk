@@ -152,7 +152,7 @@ spare_distance_orford_rdo = 30
 check-spares:
 	$(PYTHON) scripts/spare_cells.py $(SPARES_LANE_DEF) --level $(LANE_LEVEL) --max-distance $(spare_distance_rdo_lane)
 	$(PYTHON) scripts/spare_cells.py $(SPARES_TOP_DEF) --level $(TOP_LEVEL) --lef $(LANE_B)/views/rdo_lane.lef \
-	  --max-distance $(spare_distance_orford_rdo)
+	  --max-distance $(spare_distance_orford_rdo) --renamed $(TOP_B)/reports/metal_eco.rpt
 
 check-spares-bad:
 	$(PYTHON) scripts/spare_cells.py $(BAD_CASES)/spares_bad/place.def --level spares_bad --max-distance $(spare_distance_rdo_lane); \
