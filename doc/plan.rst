@@ -399,17 +399,20 @@ cells, one pair of tie cells) goes beside each unit where late changes are most 
 node, `record` and `pricer` in the lane, and the ring node, `dispatch`, `u_out_port` and `rd_select` in
 the top.
 
-============ ========= ============ ======= ============== =========== ======================
-level        clusters  double ones  cells   area (um2)     bound (um)  farthest point (um)
-============ ========= ============ ======= ============== =========== ======================
-`rdo_lane`   21        3            378     43.83          24          19.4
-`orford_rdo` 78        4            1,304   150.29         30          25.3
-============ ========= ============ ======= ============== =========== ======================
+============ ========= ======= ======= ============== ============== =========== ==============
+level        clusters  double  cells   share of cells area (um2)     share of    farthest point
+                       ones                                           cell area   (bound), um
+============ ========= ======= ======= ============== ============== =========== ==============
+`rdo_lane`   21        3       378     1.5%           43.83          1.1%        19.4 (24)
+`orford_rdo` 78        4       1,304   3.5%           150.29         2.4%        25.3 (30)
+============ ========= ======= ======= ============== ============== =========== ==============
 
 The bound is the distance from any free row point of the core to the nearest cluster, and the tile size
 sets it: half a tile's diagonal is 17 um in the lane and 21 um in the top, and a cluster that the macros'
-halos or the blockages push off its tile's centre adds the rest. The figures of this table are those of the
-1.1 GHz base (runs/spares-1.rst), and the 1.25 GHz grade has the same counts.
+halos or the blockages push off its tile's centre adds the rest. The shares are of the placed standard
+cells that sign-off counts (25,321 and 37,762) and of their area (4,047.1 and 6,202.0 um2). The figures of
+this table are those of the 1.1 GHz base (runs/spares-1.rst). The 1.25 GHz base has the same counts and
+areas, with its farthest points at 19.5 and 25.0 um.
 
 The spares are added by `add_spares` in the placement stage of each level, after global placement and the
 scan stitching and before the placement's repair and detailed placement, so that they take free rows
