@@ -205,6 +205,30 @@ $(TOP_B)/reports/final_%.log: $(TOP_B)/final.odb flow/report.tcl
 	mkdir -p $(dir $@)
 	$(top_env) LEVEL=orford_rdo STAGE=final REPORT_CORNER=$* PARASITICS=extracted $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $@ flow/report.tcl > /dev/null
 
+# clock arrivals at both levels and the clock tree paths of their timing views, one level and corner a
+# session, on the parasitics that the last ECO stage extracted
+CLOCK_TABLES_DIR ?= $(B)/clock_tables
+LANE_ARRIVAL_SPEF ?= $(LANE_B)/eco.spef
+TOP_ARRIVAL_SPEF ?= $(TOP_B)/metal_eco.spef
+clock_corners = ss tt ff
+
+# level, environment, parasitics, folder of the level's timing views
+define clock_arrivals
+for corner in $(clock_corners); do \
+  $(2) LEVEL=$(1) CORNER=$$corner SPEF=$(abspath $(3)) LIBERTY=$(abspath $(4))/$(1)_$$corner.lib \
+    REPORT=$(abspath $(CLOCK_TABLES_DIR))/$(1)_$$corner.txt $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) \
+    -log $(CLOCK_TABLES_DIR)/$(1)_$$corner.log scripts/clock_arrivals.tcl > /dev/null \
+    || { tail -n 2 $(CLOCK_TABLES_DIR)/$(1)_$$corner.log; exit 1; }; \
+done
+endef
+
+.PHONY: clock-tables
+clock-tables:
+	mkdir -p $(CLOCK_TABLES_DIR)
+	$(call clock_arrivals,rdo_lane,$(lane_env),$(LANE_ARRIVAL_SPEF),$(LANE_VIEWS))
+	$(call clock_arrivals,orford_rdo,$(top_env),$(TOP_ARRIVAL_SPEF),$(TOP_VIEWS))
+	cat $(foreach level,rdo_lane orford_rdo,$(foreach corner,$(clock_corners),$(CLOCK_TABLES_DIR)/$(level)_$(corner).txt))
+
 # GDS merge
 # the SRAMs stay empty because the kit draws none
 kit_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
