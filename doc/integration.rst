@@ -11,12 +11,10 @@ netlists, the layouts, the lane's budget set and the period of `clk` in `func`. 
 the reset rules are specified in the interface chapter, and the sizes and budgets are derived in the plan.
 
 The outline, floorplan, macro placement and pins are the same in every build since release 1.0. The tables
-of outline, placement, pins, clock arrivals, Liberty views, power grid and scan in this chapter come from the
-1.1 GHz layout built from a clean checkout of commit e314bd9 (sign-off run so-5, release 1.0), in
-build/LEVEL/final.def and final.odb, unless a table names another source. The layouts of release 1.1 differ
-from it in the clock tree (each field SRAM and each lane's clock pin behind a buffer of its own,
-runs/hold-1.rst) and in the hold cells, so their clock arrival, Liberty and power figures were not measured
-again for this chapter. Their sign-off figures are in the README and runs/signoff-3.rst.
+of this chapter come from the layouts of release 1.2, built from the release commit, unless a table names
+another source. These are the lane of the base design and the top after its metal-only ECO, in
+build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the 1.25 GHz grade.
+A table that does not name a grade gives the 1.1 GHz layouts.
 Figures that rest on the SRAMs' typical-only models are marked as estimates. The kit's SRAMs
 (`fakeram_256x128`, `fakeram_256x64`, `fakeregfile_128x64`) have one typical Liberty view that serves every
 corner, with twice the cells' derate (0.90 early, 1.10 late), and abstract LEF views without layout.
@@ -203,60 +201,73 @@ uncertainty, and every cell and wire with a 5% derate (0.95 early, 1.05 late). `
 to the four lane clock pins and the top's registers, and the top's tree absorbs each lane's own insertion
 delay from the lane's timing views. Each field SRAM takes its clock from a buffer of its own, one level
 above the clock gate of the registers that write it, so that it is clocked ahead of them as its 50 ps of
-input hold needs. Each lane's clock pin sits behind a buffer of its own, which brings the lane's registers
-to the mean of the top's, since the tree meets the pin by the late insertion delay of the lane's view.
+input hold needs. Each lane's clock pin sits behind a buffer of its own, and the tree meets that pin by the
+late insertion delay of the lane's view.
 
-The insertion delays below were measured on the routed databases of the e314bd9 build with extracted
-parasitics, one corner a session, with the timing commands of flow/report.tcl. An arrival is taken midway
-between its early and late values, which is how the port budgets count it. At the top the lanes are their
-Liberty views, so the top's registers do not include the lanes' registers.
+The insertion delays below were measured by scripts/clock_arrivals.tcl (`make clock-tables`, with
+`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of release 1.2, with the parasitics that their
+last ECO stage extracted, one corner a session. An arrival is taken midway between its early and late
+values, which is how the port budgets count it. The registers are those whose mean the port budgets count
+from: every flip-flop clocked on the rising edge, and the SRAMs. At the top the lanes are their Liberty
+views, so the top's registers do not include the lanes' registers. The register counts are the same in
+both grades.
 
-=============================================================== ============================ ============================
-from the top's clock pins (ps)                                  SS                           FF
-=============================================================== ============================ ============================
-`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`           246.0 to 269.8               126.8 to 142.9
-`ring_clk` at the lane pins                                     223.2 to 224.9               117.3 to 122.3
-`clk` at the top's 9,532 registers                              582.0 to 659.3, mean 601.5   298.9 to 336.9, mean 309.8
-`clk` at the 157 registers of the west and east ports           586.5 to 612.1               305.5 to 314.9
-same, from the mean of the top's registers                      -14.9 to +10.6               -4.3 to +5.1
-`clk` at the field SRAM pins                                    644.9 to 659.3               330.3 to 336.9
-`ring_clk` at the top's 41 registers                            431.6 to 433.0, mean 432.6   226.9 to 227.7, mean 227.4
-`ring_clk` at the 34 ring port registers, from their mean       -1.0 to +0.3                 -0.5 to +0.3
-=============================================================== ============================ ============================
+============================================================== ============== ============== ============== ==============
+from the top's clock pins (ps)                                 1.1 GHz, SS    1.1 GHz, FF    1.25 GHz, SS   1.25 GHz, FF
+============================================================== ============== ============== ============== ==============
+`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          256.8 to 265.3 134.8 to 137.8 285.6 to 290.8 145.4 to 147.9
+`ring_clk` at the lane pins                                    229.5 to 238.2 122.7 to 131.8 229.8 to 236.6 119.4 to 128.5
+`clk` at the top's 9,537 registers                             519.8 to 635.1 265.1 to 328.4 496.7 to 613.7 253.0 to 315.9
+mean of the same                                               602.8          309.9          587.5          299.9
+`clk` at the 157 registers of the west and east ports          577.1 to 622.1 298.5 to 317.1 572.6 to 588.5 294.8 to 301.9
+same, from the mean of the top's registers                     -25.7 to +19.3 -11.4 to +7.1  -14.9 to +1.1  -5.1 to +1.9
+`clk` at the field SRAM pins                                   519.8 to 554.1 265.1 to 288.5 496.7 to 520.0 253.0 to 264.2
+`ring_clk` at the top's 43 registers                           426.0 to 428.2 222.4 to 224.1 435.4 to 445.0 225.5 to 231.8
+mean of the same                                               426.9          223.2          437.8          227.3
+`ring_clk` at the 34 ring port registers, from their mean      -0.9 to +1.0   -0.8 to +0.7   -2.4 to +5.3   -1.8 to +2.6
+============================================================== ============== ============== ============== ==============
 
-=============================================================== ============================ ============================
-from the lane's clock pins (ps)                                 SS                           FF
-=============================================================== ============================ ============================
-`clk` at the lane's 5,425 registers                             324.8 to 359.2, mean 331.0   167.2 to 191.1, mean 172.9
-`clk` at the 106 feed, reset and record port registers, from    +7.0 to +13.8                +2.2 to +5.4
-the mean
-`clk` at the lane's SRAM pins                                   335.8 to 359.2               174.6 to 191.1
-`ring_clk` at the lane's 166 registers                          221.1 to 224.8, mean 223.3   115.8 to 120.9, mean 117.5
-`ring_clk` at the 50 ring port registers, from the mean         -1.5 to +1.5                 -0.6 to +3.4
-=============================================================== ============================ ============================
+============================================================== ============== ============== ============== ==============
+from the lane's clock pins (ps)                                1.1 GHz, SS    1.1 GHz, FF    1.25 GHz, SS   1.25 GHz, FF
+============================================================== ============== ============== ============== ==============
+`clk` at the lane's 5,425 registers                            351.5 to 403.7 179.4 to 207.8 316.4 to 352.0 164.6 to 191.1
+mean of the same                                               360.1          185.1          321.0          169.7
+`clk` at the 106 registers of the feed, reset and record ports 357.7 to 369.0 183.6 to 188.9 323.1 to 336.5 167.9 to 174.3
+same, from the mean of the lane's registers                    -2.4 to +8.9   -1.5 to +3.8   +2.0 to +15.5  -1.8 to +4.6
+`clk` at the lane's SRAM pins                                  364.0 to 403.7 188.3 to 207.8 325.6 to 352.0 171.3 to 191.1
+`ring_clk` at the lane's 166 registers                         200.8 to 205.9 109.4 to 111.2 215.4 to 219.3 114.1 to 117.3
+mean of the same                                               204.5          110.3          217.5          115.6
+`ring_clk` at the 50 ring port registers, from their mean      -3.7 to +1.4   -0.6 to +1.0   -2.1 to +1.7   -1.2 to +1.7
+============================================================== ============== ============== ============== ==============
 
-A lane's registers are therefore reached 577 to 601 ps after the top's `clk` pin at SS and 300 to 316 ps at
-FF. Lane 1 is the earliest, about 25 ps ahead of the mean of the top's own registers at SS and 10 ps at FF,
-and lane 3 the latest, 1 ps ahead of it at SS and 6 ps behind it at FF. Sign-off's clock check holds port
-registers within 5% of the period (45 ps) of the mean arrival. At SS the top's port registers lie from 14.9 ps
-before the mean (`u_reset_sync.u_sync.q`, the output stage of the core reset synchronizer, which holds
-`in_ready` and `out_valid` low) to 10.6 ps after it (`u_in_port.skid_valid`, the skid register of the west
-input slice).
+On average a lane's registers are therefore reached 617 to 625 ps after the top's `clk` pin at SS and 320 to
+323 ps at FF, which is 14 to 23 ps after the mean of the top's own registers at SS and 10 to 13 ps after it at
+FF. Lane 3 is the earliest and lane 1 the latest at both corners. At 1.25 GHz they are reached 607 to 612 ps
+and 315 to 318 ps after the pin, 19 to 24 ps and 15 to 18 ps after the top's mean. Sign-off's clock check
+holds port registers within 5% of the period of the mean arrival (45 ps at 1.1 GHz, 40 ps at 1.25 GHz). At
+SS the top's port registers lie from 25.7 ps before the mean (`u_reset_sync.u_sync.q`, the output stage of
+the core reset synchronizer, which holds `in_ready` and `out_valid` low) to 19.3 ps after it
+(`u_in_port.main_data[6]`, a bit of the west input slice's main register). At 1.25 GHz they lie from 14.9 ps
+before it (`u_in_port.skid_data[1]`, the skid register of the same slice) to 1.1 ps after it
+(`u_out_port.main_valid`, in the east output slice).
 
 A tool that reads the Liberty views sees these insertion delays as clock tree paths. The values below are
 for an input transition of 0 ps, from the minimum to the maximum path, and are estimates because the views
-are.
+are. The same script reads them from the views of release 1.2 (build/LEVEL/views and
+build/g1250/LEVEL/views).
 
-================= ======================= ======================= =======================
-Liberty view      SS (ps)                 TT (ps)                 FF (ps)
-================= ======================= ======================= =======================
-`rdo_lane` clk    292.9 to 350.8          205.2 to 245.4          153.6 to 187.6
-`rdo_lane`        189.1 to 205.4          134.4 to 145.2          102.7 to 112.2
-ring_clk
-`orford_rdo` clk  535.8 to 658.2          373.2 to 453.2          278.8 to 336.4
-`orford_rdo`      409.7 to 432.0          290.1 to 305.1          219.7 to 234.7
-ring_clk
-================= ======================= ======================= =======================
+=============================== =============== =============== ===============
+Liberty view                    SS (ps)         TT (ps)         FF (ps)
+=============================== =============== =============== ===============
+`rdo_lane` clk                  318.1 to 390.2  220.7 to 269.4  165.6 to 202.6
+`rdo_lane` ring_clk             177.4 to 191.3  128.1 to 136.4  98.6 to 104.9
+`orford_rdo` clk                506.4 to 664.0  350.3 to 458.5  258.9 to 343.2
+`orford_rdo` ring_clk           402.8 to 430.5  286.9 to 306.2  215.9 to 236.4
+`rdo_lane` clk, 1.25 GHz        286.5 to 341.6  200.2 to 242.6  150.6 to 187.2
+`rdo_lane` ring_clk, 1.25 GHz   186.6 to 202.2  132.8 to 143.5  101.9 to 109.8
+`orford_rdo` clk, 1.25 GHz      461.7 to 618.3  319.6 to 433.1  238.8 to 329.4
+`orford_rdo` ring_clk, 1.25 GHz 407.1 to 435.2  288.3 to 308.3  216.6 to 236.1
+=============================== =============== =============== ===============
 
 Clock gating is described in the plan (Clocks and gating). In short, each lane gates its pipeline at the root
 through `u_clock_gate`, and its port registers run on `u_port_gate`, the same cell with its enable tied high
@@ -356,7 +367,7 @@ ports                          clock      v1                      v2            
 
 The per-port slack below comes from flat timing of both levels (`make check-flat-timing`, setup at SS, hold
 at SS and FF, extracted parasitics of both levels), as tabled by scripts/port_table.py. flat-5 timed the
-gated layouts built under v1 (commit 40bcb59) and flat-9 the layouts of this chapter (commit e314bd9,
+gated layouts built under v1 (commit 40bcb59) and flat-9 the layouts of release 1.0 (commit e314bd9,
 sign-off run so-5). flat-9 passed with a worst setup slack of +12.5 ps and a worst hold slack of +8.1 ps, and
 every one of the 596 lane ports was timed. Each cell gives the worst setup and hold slack at the lane's pins of that port line in ps,
 with the top's and the lane's margins against the budget in brackets. Between two lanes the top's margin is
@@ -640,9 +651,12 @@ supply pins                     M6                        M9
 SRAM power assumed              2 x 2.5 mW + 2 x 2 mW     4 x 4 mW = 16 mW
                                 = 9 mW
 static IR drop limit per rail   0.5% (3.5 mV)             2.5% (17.5 mV)            3% (21 mV)
-static IR drop, from sign-off   0.33% (2.3 mV)            1.71% (12.0 mV)           2.05% (14.3 mV), worst rail
-run so-5 (estimate)
+static IR drop (so-5, estimate) 0.33% (2.3 mV)            1.71% (12.0 mV)           2.05% (14.3 mV), worst rail
 =============================== ========================= ========================= =========================
+
+Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws, and the routed databases of release
+1.2 hold the same grid in both grades. The IR drop figures are still those of release 1.0's sign-off run
+so-5, and are to be replaced by those of release 1.2's sign-off runs at both grades.
 
 The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 0.5% for
 the lane and 2.5% for the top. The sum is taken by `make check-ir-sum` (scripts/ir_sum.py) from the two
@@ -655,7 +669,7 @@ The top's drop assumes bumps for each rail 50 um apart, VDD at (12.5 + 50i, 12.5
 its pad, at its centre and 8 um north and south of it, rather than as one point, because a single point per
 bump concentrates the current (an estimate with single points gave 2.8 to 3.6% at the top). The power grid
 stage (flow/orford_rdo/pdn.tcl) writes these points, 144 for VDD and 132 for VSS, to
-build/orford_rdo/power_sources.toml, and signoff/orford_rdo.bumps.toml is a copy of that file. The top row of
+build/orford_rdo_base/power_sources.toml, and signoff/orford_rdo.bumps.toml is a copy of that file. The top row of
 VSS bumps overhangs the north edge and feeds the straps only below it. A chip bump plan that is sparser than
 this grid invalidates the top's IR figure.
 
@@ -689,6 +703,63 @@ chain of 502 shifts in 5.02 us at 100 MHz. The five `ring_clk` chains follow the
 of build/LEVEL/logs/place.log of the e314bd9 build, and the polarities come from walking the routed DEFs from
 each `scan_in` to its `scan_out`.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels hold spare cells for changes in the metal layers alone (plan, Floorplan). Their instances,
+types and places are listed in doc/spares/LEVEL.csv for each level of each grade, with the state of each
+cell in the released layout (free, or used by release 1.2's change). `make spare-tables` writes these
+files from the final DEFs with scripts/spare_cells.py, and `make check-spares` checks the distance bound.
+
+================= ======== ========================================================================
+cell              per grid per double cluster, at the units where late changes are most likely
+                  cluster
+================= ======== ========================================================================
+INVx1, BUFx2,     2 each   4 each
+NAND2x1, NOR2x1
+AOI21x1, OAI21x1, 1 each   2 each
+XOR2x1, XNOR2x1
+DFFHQNx1          2        4
+TIELOx1, TIEHIx1  1 each   1 each
+================= ======== ========================================================================
+
+Inputs are tied to the cluster's TIELOx1 and outputs are open. The logic cells and the tie nets are
+dont_touch, and the flip-flops have their clock pins tied low and are not scan cells.
+
+Release 1.2's change (STATUS[2]) was built this way on the top, and the lane was not changed. The next
+change follows the same procedure. Each metal-only change is built on the base layout, whose base layers
+are those of the masks, with every change since the base applied together, so the metal of earlier
+changes is laid out again with it.
+
+1. Write the RTL change as a patch against rtl/ in eco/ (`patch -p1` from the repository's root), and the
+   bench's new checks as a patch against tb/. Every existing check stays. List new runs under "runs" in
+   eco/design.json and write the design files again with `python3 scripts/eco_designs.py`.
+2. Add to eco/changed_registers.txt every base register whose next state changes. New registers are found
+   from synthesis by name. A change that removes a register or changes a port cannot be made this way.
+3. Run `make eco-sources`, then the bench through sign-off's `bench` check, and check the change's
+   equivalence and crossings early with `signoff run signoff/orford_rdo.toml --only equiv,rtl,crossings`
+   once the layout exists.
+4. Run `make route-top`. It synthesizes the patched RTL twice (with the full library for equivalence, and
+   with the spare types alone), copies each changed register's fan-in cone onto the nearest free spares
+   (scripts/eco_patch.py and flow/orford_rdo/metal_eco.tcl), routes the changed nets on the routed base and
+   mends hold with spare buffers. It stops with "no free spare ... left" when a type runs out, and then the
+   change must be written with fewer gates of that type.
+5. Read build/orford_rdo/reports/metal_eco.rpt: timing at SS and FF before and after, the spares used by
+   type and place, the nets rerouted, the hold buffers, the router's violations (0), the cells moved (0),
+   and the slack through every base pin that the patch taps, whose load the change adds.
+6. Write the frozen table again with `python3 scripts/frozen_config.py build/orford_rdo/reports/metal_eco.rpt
+   build/orford_rdo_base/final.def signoff/orford_rdo.frozen.toml` (and the same under build/g1250/ for the
+   1.25 GHz grade), and run `make signoff` for each grade. The frozen check compares the top with the base.
+
+The ECO routes the changed nets with the rest of the layout in place, so M6 and M7 are not held. The
+global router puts the patch's long nets on M6 and M7, and the detailed router also moves wires of nearby
+nets there, clock trunks among them. Release 1.2's change altered wires of 91 nets on M6 and 50 on M7 at
+1.1 GHz, of which 22 and 9 were nets that the patch did not touch, and 72 and 53 at 1.25 GHz, of which 11
+and 6 (scripts/def_layers.py on the base and final DEFs, runs/eco-2.rst). Limiting the changed nets to M2
+to M5 in the ECO's global route did not keep them or their neighbours off M6 and M7. A change that must
+keep those masks needs its nets routed in a separate session in which every other net is fixed, and that
+step is not part of the flow.
+
 Known restrictions
 ------------------
 
@@ -716,8 +787,9 @@ count   groups  fill    samples per cycle
 Minimum input delay at FF. The top's minimum input delay of 0 ps counts from the mean clock arrival at the
 top's own registers, as the top's timing views see it. Flat timing counts the lanes' registers in that mean
 too. In the layouts of runs/budget-v2.rst they sat earlier than the top's at FF, so the same path had about
-9 ps less hold slack when the block was timed flat. In the layout of this chapter the lanes' registers at FF
-lie from 10 ps ahead of the top's mean (lane 1) to 6 ps behind it (lane 3), about 1 ps ahead on average. The
+9 ps less hold slack when the block was timed flat. In the layouts of this chapter the lanes' registers at FF
+lie 10 to 13 ps behind the top's mean at 1.1 GHz and 15 to 18 ps behind it at 1.25 GHz, so flat timing finds
+more hold slack at these inputs than the top's views, not less. The
 top's ECO stage repairs hold at the west and east inputs (`in_valid`, `in_data`, `out_ready`) against a
 minimum input delay 12 ps below the constraint's (`port_hold_margin` in flow/orford_rdo/settings.tcl). A chip
 that times the block from its Liberty views therefore finds about 12 ps more hold slack at these inputs than
