@@ -310,7 +310,7 @@ handoff-top: $(top_handoff)
 
 check-floorplan: $(LANE_B)/place.odb $(TOP_BASE_B)/place.odb
 	$(PYTHON) scripts/check_floorplan.py rdo_lane $(LANE_B)/place.def
-	$(PYTHON) scripts/check_floorplan.py orford_rdo $(TOP_BASE_B)/place.def
+	VIEWS=$(CURDIR)/$(LANE_VIEWS) $(PYTHON) scripts/check_floorplan.py orford_rdo $(TOP_BASE_B)/place.def
 
 # the bad case must be refused by the check itself (exit 1), not by a crash (exit 2)
 check-floorplan-bad:
