@@ -999,3 +999,8 @@ levels once the top's clock tree and hold repair were mended (runs/hold-1.rst, r
 to the east port slice was reviewed for the grade and not made (doc/design_review.rst, P1 to P4). Both
 grades are built from the RTL of commit 9a56632, so the record latency, the 96-cycle bound at the pins and
 the pricer's two contexts in one cycle hold at both.
+
+Release 1.2 changes the RTL for one reason, the change request for STATUS[2] drained. rtl/ stays that of
+commit 9a56632, which the base of release 1.2 is built from, and the change is the patch eco/rtl.patch,
+reviewed before it was written (doc/design_review.rst, D1 to D14). It is built into the released top by the
+metal-only ECO of this chapter, and the lane does not change.

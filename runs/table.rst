@@ -62,6 +62,20 @@ flat-14  both             flat       +14.5     0        +4.6      n/a      n/a  
 so-7-l   rdo_lane         sign-off   +17.9     0        +7.0      0        0       3,998 (59.1%)
 so-7-t   orford_rdo       sign-off   +54.8     0        +2.8      0        0       6,061 (69.6%)
 flat-15  both             flat       +14.6     0        +4.1      n/a      n/a     n/a
+so-8-l   rdo_lane         sign-off   +30.3     0        +7.3      0        0       4,047 (59.6%)
+so-8-t   orford_rdo       sign-off   +37.3     0        +2.8      0        0       6,202 (69.8%)
+flat-16  both             flat       +23.9     0        +3.9      n/a      n/a     n/a
+so-9-l   rdo_lane_g1250   sign-off   +23.0     0        +7.3      0        0       4,105 (60.2%)
+so-9-t   orford_rdo_g1250 sign-off   +21.1     0        +3.2      0        0       6,280 (69.9%)
+flat-17  both             flat       +0.8      0        +4.2      n/a      n/a     n/a
+eco-2a   orford_rdo       metal ECO  +28.6     0        +4.0      n/a      0       not read
+eco-2b   orford_rdo_g1250 metal ECO  +7.3      0        +3.9      n/a      0       not read
+so-10-l  rdo_lane         sign-off   +30.3     0        +7.3      0        0       4,047 (59.6%)
+so-10-t  orford_rdo       sign-off   +37.3     0        +2.8      0        0       6,202 (69.8%)
+flat-18  both             flat       +23.9     0        +4.0      n/a      n/a     n/a
+so-11-l  rdo_lane_g1250   sign-off   +23.0     0        +7.3      0        0       4,105 (60.2%)
+so-11-t  orford_rdo_g1250 sign-off   +9.8      0        +3.1      0        0       6,280 (69.9%)
+flat-19  both             flat       +0.8      0        +3.9      n/a      n/a     n/a
 ======== ================ ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
@@ -73,4 +87,8 @@ the gated RTL: flat-5 under v1, the others under v2. signoff-2.rst holds the sig
 and flat-9. hold-1.rst holds top-h1, timed after its ECO, and flat-10. g1250-1.rst holds the runs of the
 1.25 GHz grade from g1250-l1 to flat-13, with lane-t3 and top-t3, the 1.1 GHz levels built by the same flow
 (commit 7c639f1); its rows of the grade's levels name them by their sign-off names. signoff-3.rst holds the sign-off runs so-6
-(1.25 GHz) and so-7 (1.1 GHz) of commit 54e1174, with flat-14 and flat-15 on their builds.
+(1.25 GHz) and so-7 (1.1 GHz) of commit 54e1174, with flat-14 and flat-15 on their builds. spares-1.rst
+holds so-8 and so-9, the sign-off of release 1.2's base with spare cells, with flat-16 and flat-17, and
+eco-2.rst the metal-only ECO runs eco-2a and eco-2b on those bases (flow figures of the ECO stage's report,
+WNS at SS and hold at FF). signoff-4.rst holds so-10 and so-11, the sign-off of release 1.2, with flat-18
+and flat-19.
