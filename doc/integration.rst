@@ -11,7 +11,7 @@ netlists, the layouts, the lane's budget set and the period of `clk` in `func`. 
 the reset rules are specified in the interface chapter, and the sizes and budgets are derived in the plan.
 
 The outline, floorplan, macro placement and pins are the same in every build since release 1.0. The tables
-of this chapter come from the layouts of release 1.2, built from the release commit, unless a table names
+of this chapter come from the layouts of release 1.2, built from commit fdc5acc, unless a table names
 another source. These are the lane of the base design and the top after its metal-only ECO, in
 build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the 1.25 GHz grade.
 A table that does not name a grade gives the 1.1 GHz layouts.
@@ -651,12 +651,15 @@ supply pins                     M6                        M9
 SRAM power assumed              2 x 2.5 mW + 2 x 2 mW     4 x 4 mW = 16 mW
                                 = 9 mW
 static IR drop limit per rail   0.5% (3.5 mV)             2.5% (17.5 mV)            3% (21 mV)
-static IR drop (so-5, estimate) 0.33% (2.3 mV)            1.71% (12.0 mV)           2.05% (14.3 mV), worst rail
+static IR drop, 1.1 GHz (so-10, 0.28% (1.9 mV)            1.71% (12.0 mV)           1.99% (13.9 mV), worst rail
+estimate)
+static IR drop, 1.25 GHz        0.32% (2.2 mV)            1.82% (12.8 mV)           2.14% (15.0 mV), worst rail
+(so-11, estimate)
 =============================== ========================= ========================= =========================
 
 Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws, and the routed databases of release
-1.2 hold the same grid in both grades. The IR drop figures are still those of release 1.0's sign-off run
-so-5, and are to be replaced by those of release 1.2's sign-off runs at both grades.
+1.2 hold the same grid in both grades. The IR drop figures are those of release 1.2's sign-off runs so-10
+and so-11 (runs/signoff-4.rst), and the sums those of `make check-ir-sum` in the same runs.
 
 The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 0.5% for
 the lane and 2.5% for the top. The sum is taken by `make check-ir-sum` (scripts/ir_sum.py) from the two
