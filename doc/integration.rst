@@ -651,15 +651,14 @@ supply pins                     M6                        M9
 SRAM power assumed              2 x 2.5 mW + 2 x 2 mW     4 x 4 mW = 16 mW
                                 = 9 mW
 static IR drop limit per rail   0.5% (3.5 mV)             2.5% (17.5 mV)            3% (21 mV)
-static IR drop, 1.1 GHz (so-10, 0.28% (1.9 mV)            1.71% (12.0 mV)           1.99% (13.9 mV), worst rail
-estimate)
+static IR drop, 1.1 GHz         0.28% (1.9 mV)            1.71% (12.0 mV)           1.99% (13.9 mV), worst rail
 static IR drop, 1.25 GHz        0.32% (2.2 mV)            1.82% (12.8 mV)           2.14% (15.0 mV), worst rail
-(so-11, estimate)
 =============================== ========================= ========================= =========================
 
 Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws, and the routed databases of release
-1.2 hold the same grid in both grades. The IR drop figures are those of release 1.2's sign-off runs so-10
-and so-11 (runs/signoff-4.rst), and the sums those of `make check-ir-sum` in the same runs.
+1.2 hold the same grid in both grades. The IR drop figures are estimates from release 1.2's sign-off runs
+so-10 (1.1 GHz) and so-11 (1.25 GHz) (runs/signoff-4.rst), and the sums those of `make check-ir-sum` in the
+same runs.
 
 The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 0.5% for
 the lane and 2.5% for the top. The sum is taken by `make check-ir-sum` (scripts/ir_sum.py) from the two
