@@ -97,7 +97,8 @@ top 19 (all), 93, 106 and 108 (control).
 
 Release runs. After so-10 and so-11, `signoff run signoff/NAME.toml --release -j 10` ran on each of the
 four levels, one after another, in the two checkouts with the locked files beside them: on so-10's build
-for the 1.1 GHz levels and on so-11's for the 1.25 GHz ones.
+for the 1.1 GHz levels and on so-11's for the 1.25 GHz ones. Each gave SIGNOFF PASS with lock and record
+among the checks passed.
 
 ================== ========= =============== ===================================================================
 level              build     time            result
@@ -106,7 +107,8 @@ rdo_lane           so-10     10 min          SIGNOFF PASS, 29 passed, lock 2 of 
 orford_rdo         so-10     36 min          SIGNOFF PASS, 31 passed, lock 2 of 2, frozen 7 of 7, levels 1 of 1,
                                              record 21 of 21
 rdo_lane_g1250     so-11     11 min          SIGNOFF PASS, 29 passed, lock 2 of 2, record 17 of 17
-orford_rdo_g1250   so-11     not finished    running when this record was written
+orford_rdo_g1250   so-11     37 min          SIGNOFF PASS, 31 passed, lock 2 of 2, frozen 7 of 7, levels 1 of 1,
+                                             record 21 of 21
 ================== ========= =============== ===================================================================
 
 .ci/run on commit e2d09a0, in a clean clone with an empty HOME, passed all 17 steps in about 18 minutes;

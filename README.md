@@ -142,9 +142,8 @@ and signed off with that lane's views. The RTL change and the bench's new checks
 eco/bench.patch) that make applies to copies of rtl/ and tb/, so rtl/ and tb/ remain release 1.1's.
 
 On the builds of so-10 and so-11, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS with lock
-and record passed at three levels: `rdo_lane` and `rdo_lane_g1250` with 29 checks passed and `orford_rdo`
-with 31, the frozen check among them. The run of `orford_rdo_g1250` had not finished when this was
-written (runs/signoff-4.rst).
+and record passed at all four levels: `rdo_lane` and `rdo_lane_g1250` with 29 checks passed, and
+`orford_rdo` and `orford_rdo_g1250` with 31, the frozen check among them (runs/signoff-4.rst).
 
 Releases 1.0 and 1.1 are built by checking out their commits (c5391ca and 3d6e185) into a clean folder and
 running `make signoff` there, with `GRADE=g1250` for release 1.1's 1.25 GHz grade.
