@@ -1,5 +1,5 @@
 # the idle stretch of the workload run, lane parked and both clocks running, for the idle power share
-include = "signoff/rdo_lane.toml"
+include = ["signoff/rdo_lane.limits.toml", "signoff/rdo_lane.common.toml", "signoff/rdo_lane.files.toml"]
 name = "rdo_lane-idle"
 
 [power]

@@ -1,5 +1,5 @@
 # the idle stretch of the workload run, lane parked and both clocks running, for the idle power share
-include = "signoff/rdo_lane_g1250.toml"
+include = ["signoff/rdo_lane_g1250.limits.toml", "signoff/rdo_lane.common.toml", "signoff/rdo_lane_g1250.files.toml"]
 name = "rdo_lane_g1250-idle"
 
 [power]

@@ -575,9 +575,13 @@ module rdo_lane_tb;
   task automatic run_stream();
     start_up();
     stream(0);
+    // full load: from the first feed beat until the last record has left
+    @(posedge clk iff feed_valid === 1'b1);
+    $display("FIGURE busy_start_ns %0d", $rtoi($realtime));
     wait_records(3);
     overrun_check();
     wait_records(record_count);
+    $display("FIGURE busy_end_ns %0d", $rtoi($realtime));
 
     // idle with the lane parked and both clocks running
     ring_idle();
