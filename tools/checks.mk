@@ -147,12 +147,14 @@ SPARES_LANE_DEF ?= $(LANE_B)/final.def
 SPARES_TOP_DEF ?= $(TOP_B)/final.def
 spare_distance_rdo_lane = 24
 spare_distance_orford_rdo = 30
+# after a metal-only ECO, the spare flip-flops that became registers carry the registers' names
+spares_renamed = $(if $(eco_patches),--renamed $(TOP_B)/reports/metal_eco.rpt)
 
 .PHONY: check-spares check-spares-bad spare-tables
 check-spares:
 	$(PYTHON) scripts/spare_cells.py $(SPARES_LANE_DEF) --level $(LANE_LEVEL) --max-distance $(spare_distance_rdo_lane)
 	$(PYTHON) scripts/spare_cells.py $(SPARES_TOP_DEF) --level $(TOP_LEVEL) --lef $(LANE_B)/views/rdo_lane.lef \
-	  --max-distance $(spare_distance_orford_rdo) --renamed $(TOP_B)/reports/metal_eco.rpt
+	  --max-distance $(spare_distance_orford_rdo) $(spares_renamed)
 
 check-spares-bad:
 	$(PYTHON) scripts/spare_cells.py $(BAD_CASES)/spares_bad/place.def --level spares_bad --max-distance $(spare_distance_rdo_lane); \
@@ -164,7 +166,7 @@ spare-tables:
 	  --table doc/spares/$(LANE_LEVEL).csv --source $(SPARES_LANE_DEF)
 	$(PYTHON) scripts/spare_cells.py $(SPARES_TOP_DEF) --level $(TOP_LEVEL) --lef $(LANE_B)/views/rdo_lane.lef \
 	  --max-distance $(spare_distance_orford_rdo) --table doc/spares/$(TOP_LEVEL).csv --source $(SPARES_TOP_DEF) \
-	  --renamed $(TOP_B)/reports/metal_eco.rpt
+	  $(spares_renamed)
 
 # IR drop per rail
 IR_LANE_REPORT ?= build/signoff/$(LANE_LEVEL)/report.json
@@ -330,5 +332,9 @@ check-frozen-bad:
 	  test $$? -eq 1
 
 .PHONY: checks checks-bad
-checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-spares check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift check-eco-designs check-frozen
-checks-bad: check-grade-designs-bad check-eco-designs-bad check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-spares-bad check-frozen-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
+# the metal-only ECO's checks run only while eco/ holds a patch
+eco_checks = $(if $(eco_patches),check-eco-designs check-frozen)
+eco_checks_bad = $(if $(eco_patches),check-eco-designs-bad check-frozen-bad)
+
+checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-spares check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift $(eco_checks)
+checks-bad: check-grade-designs-bad $(eco_checks_bad) check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-spares-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad

@@ -150,6 +150,7 @@ $(TOP_BASE_B)/final.odb: $(top_base_stamps)/eco.sha256
 $(TOP_BASE_B)/final.def $(TOP_BASE_B)/final.v $(TOP_BASE_B)/reports/eco.rpt: $(TOP_BASE_B)/final.odb
 	@test -f $@
 
+ifneq ($(eco_patches),)
 # metal-only ECO of the top on the base's final database, from spare cells (flow/orford_rdo/metal_eco.tcl)
 eco_patch = $(TOP_B)/patch/patch.tcl
 eco_changed = $(shell sed -e 's/\#.*//' eco/changed_registers.txt)
@@ -170,6 +171,7 @@ $(TOP_B)/final.odb: $(top_stamps)/metal_eco.sha256
 	  -log $(TOP_B)/logs/metal_eco.log flow/orford_rdo/metal_eco.tcl > /dev/null
 $(TOP_B)/final.def $(TOP_B)/final.v $(TOP_B)/reports/metal_eco.rpt: $(TOP_B)/final.odb
 	@test -f $@
+endif
 
 # top views, one corner a session
 top_corners = ss tt ff
@@ -209,7 +211,7 @@ $(TOP_B)/reports/final_%.log: $(TOP_B)/final.odb flow/report.tcl
 # session, on the parasitics that the last ECO stage extracted
 CLOCK_TABLES_DIR ?= $(B)/clock_tables
 LANE_ARRIVAL_SPEF ?= $(LANE_B)/eco.spef
-TOP_ARRIVAL_SPEF ?= $(TOP_B)/metal_eco.spef
+TOP_ARRIVAL_SPEF ?= $(TOP_B)/$(if $(eco_patches),metal_eco,eco).spef
 clock_corners = ss tt ff
 
 # level, environment, parasitics, folder of the level's timing views
@@ -302,7 +304,7 @@ place-orford_rdo: $(TOP_BASE_B)/place.odb
 route-lane: $(LANE_B)/final.odb $(LANE_B)/reports/eco.rpt $(foreach corner,$(report_corners),$(LANE_B)/reports/final_$(corner).log)
 gds-lane: $(LANE_B)/final.gds
 views-lane: $(lane_view_files)
-route-top: $(TOP_B)/final.odb $(TOP_BASE_B)/reports/eco.rpt $(TOP_B)/reports/metal_eco.rpt $(foreach corner,$(report_corners),$(TOP_B)/reports/final_$(corner).log)
+route-top: $(TOP_B)/final.odb $(TOP_BASE_B)/reports/eco.rpt $(if $(eco_patches),$(TOP_B)/reports/metal_eco.rpt) $(foreach corner,$(report_corners),$(TOP_B)/reports/final_$(corner).log)
 gds-top: $(TOP_B)/final.gds
 views-top: $(top_view_files)
 handoff-lane: $(lane_handoff)

@@ -60,7 +60,8 @@ $(LANE_B)/synth/units.txt: $(LANE_B)/synth/rdo_lane.v scripts/slvt_share.py
 	mv $@.next $@
 	tail -1 $@
 
-# top, with the lane as a black box: the base from rtl/, the release from the ECO's sources
+# top, with the lane as a black box, from rtl/. with a metal-only ECO, this is the base, and the release is
+# synthesized from the ECO's sources
 top_synth_inputs = $(TOP_RTL) $(call sdc_files,constraints/$(TOP_LEVEL).func.sdc) tools/synth.tcl
 top_synth_words = -blackbox rdo_lane $(call units,rtl/top,$(TOP_RTL),orford_rdo) $(TOP_RTL)
 
@@ -87,6 +88,7 @@ $(ECO_SRC)/done: build/eco/inputs.sha256
 	for file in $(eco_patches); do patch --quiet --forward -p1 -d $(ECO_SRC) < $$file || exit 1; done
 	touch $@
 
+ifneq ($(eco_patches),)
 ECO_TOP_RTL = $(filter-out $(ECO_SRC)/rtl/lane/%,$(call design_files,designs/orford_rdo_eco.json)) $(ECO_SRC)/rtl/lane/rdo_lane.sv
 eco_synth_inputs = $(ECO_SRC)/done $(ECO_TOP_RTL) $(call sdc_files,constraints/$(TOP_LEVEL).func.sdc) tools/synth.tcl
 eco_synth_words = -blackbox rdo_lane $(call units,$(ECO_SRC)/rtl/top,$(ECO_TOP_RTL),orford_rdo) $(ECO_TOP_RTL)
@@ -113,6 +115,8 @@ $(TOP_B)/spare_synth/done: $(TOP_B)/spare_synth/inputs.sha256
 
 $(TOP_B)/spare_synth/orford_rdo.v: $(TOP_B)/spare_synth/done
 	@test -f $@
+
+endif
 
 $(TOP_B)/synth/units.txt: $(TOP_B)/synth/orford_rdo.v scripts/slvt_share.py
 	$(PYTHON) scripts/slvt_share.py $< --top orford_rdo --macro fakeram_256x128 --macro rdo_lane > $@.next || { cat $@.next; exit 1; }
