@@ -21,8 +21,10 @@ LANE_LEVEL := rdo_lane$(grade_suffix)
 TOP_LEVEL := orford_rdo$(grade_suffix)
 LANE_B := $(B)/rdo_lane
 TOP_B := $(B)/orford_rdo
-# the top's layout before its metal-only ECO, which starts from this folder's final database
-TOP_BASE_B := $(B)/orford_rdo_base
+# a metal-only ECO of the top stands as patches in eco/. with one, the base is laid out in its own folder
+# and the ECO starts from the base's final database. with none, the top has one folder
+eco_patches := $(sort $(wildcard eco/*.patch))
+TOP_BASE_B := $(if $(eco_patches),$(B)/orford_rdo_base,$(TOP_B))
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff views floorplan-lane place-lane abstract-lane floorplan-top place-top FORCE

@@ -49,7 +49,7 @@
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=counts", "+test=saturation",
                  "+test=group_end", "+test=reset_core", "+test=reset_ring", "+test=load", "+test=load_stall", "+test=overrun",
-                 "+test=shift"]
+                 "+test=shift", "+test=drained"]
   },
   "spec": "doc/interface.rst",
   "model": "model/evaluator.py",

@@ -78,7 +78,8 @@
       "+test=load +period_ns=0.800",
       "+test=load_stall +period_ns=0.800",
       "+test=overrun +period_ns=0.800",
-      "+test=shift +period_ns=0.800"
+      "+test=shift +period_ns=0.800",
+      "+test=drained +period_ns=0.800"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,5 @@
 # the 1.1 GHz grade's design, files and modes, and its lane
-design = "designs/orford_rdo_eco.json"
+design = "design.json"
 
 [files]
 synth = "build/orford_rdo/synth/orford_rdo.v"

@@ -1,4 +1,4 @@
-include = ["signoff/orford_rdo.limits.toml", "signoff/orford_rdo.bumps.toml", "signoff/orford_rdo.common.toml", "signoff/orford_rdo.files.toml", "signoff/orford_rdo.frozen.toml"]
+include = ["signoff/orford_rdo.limits.toml", "signoff/orford_rdo.bumps.toml", "signoff/orford_rdo.common.toml", "signoff/orford_rdo.files.toml"]
 
 # full load: the workload's stream of blocks, after the table load and before the idle stretch
 [power]

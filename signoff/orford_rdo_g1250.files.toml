@@ -1,5 +1,5 @@
 # the 1.25 GHz grade's design, files and modes, and its lane
-design = "designs/orford_rdo_g1250_eco.json"
+design = "designs/orford_rdo_g1250.json"
 
 [files]
 synth = "build/g1250/orford_rdo/synth/orford_rdo.v"

@@ -1,4 +1,4 @@
-include = ["signoff/orford_rdo_g1250.limits.toml", "signoff/orford_rdo.bumps.toml", "signoff/orford_rdo.common.toml", "signoff/orford_rdo_g1250.files.toml", "signoff/orford_rdo_g1250.frozen.toml"]
+include = ["signoff/orford_rdo_g1250.limits.toml", "signoff/orford_rdo.bumps.toml", "signoff/orford_rdo.common.toml", "signoff/orford_rdo_g1250.files.toml"]
 
 # full load: the workload's stream of blocks, after the table load and before the idle stretch
 [power]

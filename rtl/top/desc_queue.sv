@@ -28,7 +28,8 @@ module desc_queue #(
   input  logic        block_pop,
   output logic        candidate_valid,
   output logic [17:0] candidate_head,
-  input  logic        candidate_pop
+  input  logic        candidate_pop,
+  output logic        busy
 );
 
   localparam int BLOCK_BITS = $clog2(BLOCKS);
@@ -44,6 +45,11 @@ module desc_queue #(
 
   assign descriptor_ready = block_used != BLOCKS[BLOCK_BITS:0];
   assign block_valid = block_used != '0;
+
+  // a block described, for STATUS.drained
+  always_ff @(posedge clk) begin
+    busy <= block_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

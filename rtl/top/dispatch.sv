@@ -45,7 +45,8 @@ module dispatch #(
   input  logic        credit_return,
   input  logic [3:0]  record_valid,
   output logic [3:0]  record_owed,
-  output logic        parked
+  output logic        parked,
+  output logic        busy
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -352,6 +353,11 @@ module dispatch #(
     end else begin
       parked <= load & ~from_current & lanes_idle;
     end
+  end
+
+  // a block taken, groups left or records owed, for STATUS.drained
+  always_ff @(posedge clk) begin
+    busy <= next_valid | from_current | ~credits[4];
   end
 
   // with no token and no block, the token and prefetch gates stay closed

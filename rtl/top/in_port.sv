@@ -19,7 +19,8 @@ module in_port (
   output logic        sample_push,
   input  logic [3:0]  sample_ready,
   output logic [1:0]  sample_field,
-  output logic [39:0] sample_data
+  output logic [39:0] sample_data,
+  output logic        idle
 );
 
   logic        main_valid;
@@ -47,6 +48,11 @@ module in_port (
   end
 
   assign main_take = main_valid & main_ready;
+
+  // no beat in the slice, for STATUS.drained
+  always_ff @(posedge clk) begin
+    idle <= ~main_valid;
+  end
 
   // register slice
   always_ff @(posedge clk) begin

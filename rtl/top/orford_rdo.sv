@@ -64,6 +64,12 @@ module orford_rdo #(
   logic [1:0]  sample_field;
   logic [39:0] sample_data;
 
+  // STATUS.drained flags
+  logic input_idle;
+  logic queue_busy;
+  logic dispatch_busy;
+  logic output_idle;
+
   in_port u_in_port (
     .clk                 (clk),
     .rst_n               (core_reset_n),
@@ -85,7 +91,8 @@ module orford_rdo #(
     .sample_push         (sample_push),
     .sample_ready        (sample_ready),
     .sample_field        (sample_field),
-    .sample_data         (sample_data)
+    .sample_data         (sample_data),
+    .idle                (input_idle)
   );
 
   // block and candidate queues
@@ -129,7 +136,8 @@ module orford_rdo #(
     .block_pop           (block_pop),
     .candidate_valid     (candidate_valid),
     .candidate_head      (candidate_head),
-    .candidate_pop       (candidate_pop)
+    .candidate_pop       (candidate_pop),
+    .busy                (queue_busy)
   );
 
   // field SRAMs
@@ -250,7 +258,8 @@ module orford_rdo #(
     .credit_return      (credit_return),
     .record_valid       (record_valid),
     .record_owed        (record_owed),
-    .parked             (parked)
+    .parked             (parked),
+    .busy               (dispatch_busy)
   );
 
   // samples east to the columns
@@ -664,7 +673,8 @@ module orford_rdo #(
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_data      (out_data),
-    .credit_return (credit_return)
+    .credit_return (credit_return),
+    .idle          (output_idle)
   );
 
   // register ring: top node, then lanes 0 to 3
@@ -678,7 +688,11 @@ module orford_rdo #(
     .clk            (clk),
     .rst_n          (core_reset_n),
     .parked         (parked),
-    .load           (load)
+    .load           (load),
+    .input_idle     (input_idle),
+    .queue_busy     (queue_busy),
+    .dispatch_busy  (dispatch_busy),
+    .output_idle    (output_idle)
   );
 
   assign ring_out_valid = ring_valid[4] & ring_reset_n;

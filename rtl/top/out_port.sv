@@ -9,7 +9,8 @@ module out_port #(
   output logic        out_valid,
   input  logic        out_ready,
   output logic [63:0] out_data,
-  output logic        credit_return
+  output logic        credit_return,
+  output logic        idle
 );
 
   localparam int BITS = $clog2(DEPTH);
@@ -111,5 +112,10 @@ module out_port #(
   assert property (@(posedge clk) disable iff (!rst_n) (!spare_valid && used == '0) |-> !output_enable);
 
   assign out_valid = main_valid & rst_n;
+
+  // no record in the slice, for STATUS.drained
+  always_ff @(posedge clk) begin
+    idle <= ~main_valid;
+  end
 
 endmodule

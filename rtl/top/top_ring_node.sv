@@ -8,7 +8,11 @@ module top_ring_node (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       parked,
-  output logic       load
+  output logic       load,
+  input  logic       input_idle,
+  input  logic       queue_busy,
+  input  logic       dispatch_busy,
+  input  logic       output_idle
 );
 
   localparam logic [1:0] WRITE = 2'd0;
@@ -56,13 +60,14 @@ module top_ring_node (
   // registers as seen from the ring
   logic       load_ring;
   logic       parked_ring;
-  logic [1:0] read_value;
+  logic       drained_ring_n;
+  logic [2:0] read_value;
 
   always_comb begin
     case (address)
-      16'h0000: read_value = {1'b0, load_ring};
-      16'h0001: read_value = {load_ring, parked_ring};
-      default: read_value = 2'd0;
+      16'h0000: read_value = {2'd0, load_ring};
+      16'h0001: read_value = {~drained_ring_n, load_ring, parked_ring};
+      default: read_value = 3'd0;
     endcase
   end
 
@@ -77,7 +82,7 @@ module top_ring_node (
         passed[7:6] = RESPONSE;
       end
     end else if (take_read && position >= 4'd3 && position <= 4'd10) begin
-      passed = (position == 4'd10) ? {6'd0, read_value} : 8'd0;
+      passed = (position == 4'd10) ? {5'd0, read_value} : 8'd0;
     end
   end
 
@@ -125,16 +130,27 @@ module top_ring_node (
     .q   (acknowledge_ring)
   );
 
+  logic drained;
+
+  // drained crosses inverted, so that the register's own output enters the synchronizer
   sync_2ff #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_status_sync (
     .clk (ring_clk),
-    .d   ({load, parked}),
-    .q   ({load_ring, parked_ring})
+    .d   ({~drained, load, parked}),
+    .q   ({drained_ring_n, load_ring, parked_ring})
   );
 
   // core side
   logic request_core;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= input_idle & ~queue_busy & ~dispatch_busy & output_idle;
+    end
+  end
 
   sync_2ff u_request_sync (
     .clk (clk),

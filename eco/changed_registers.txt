@@ -1,1 +1,0 @@
-u_ring_node.ring_out_data[2]

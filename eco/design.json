@@ -1,1 +1,0 @@
-{"runs": ["+test=drained"]}
