@@ -19,9 +19,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM supply pins on M4
-define_pdn_grid -name sram -macro -cells $kit_macros -halo $macro_halo
+# SRAM supply pins on M4, with M5 straps across each macro clear of its pin edge. the core straps alone
+# leave up to 3.4 um of the pins' thin M4 between a macro's centre and an M5 strap. the core straps stop
+# close to the macro, so that the rails beside it keep their vias
+define_pdn_grid -name sram -macro -cells $kit_macros -halo $macro_grid_halo
+lassign $macro_m5_strap width spacing pitch offset
+add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 keep_supply_pins $supply_pin_layer

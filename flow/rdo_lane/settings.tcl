@@ -41,6 +41,8 @@ set supply_pin_layer M6
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
+set macro_m5_strap {0.12 0.072 1.35 1.5}
+set macro_grid_halo 0.5
 
 # scan
 set scan_enable scan_en
