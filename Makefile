@@ -88,4 +88,19 @@ signoff: synth-lane synth-top views $(LANE_B)/final.spef $(TOP_B)/final.spef
 	@if test -s $(signoff_misses); then echo "not signed off:"; sort -u $(signoff_misses); exit 1; fi
 	@echo "signed off$(if $(GRADE), at $(GRADE)): both levels pass and every check passes"
 
+# mutants that no bench run can catch under the interface's rules, each proved to change no record
+# (formal/prove_mutant.sh), and each proof seen to fail with its interface rule dropped
+.PHONY: check-mutant-proofs check-mutant-proofs-bad
+check-mutant-proofs:
+	formal/prove_mutant.sh lane99
+	formal/prove_mutant.sh top99
+	formal/prove_mutant.sh top99 whole
+
+check-mutant-proofs-bad:
+	formal/prove_mutant.sh lane99 gap; test $$? -eq 2
+	formal/prove_mutant.sh top99 short; test $$? -eq 2
+
+checks: check-mutant-proofs
+checks-bad: check-mutant-proofs-bad
+
 FORCE:
