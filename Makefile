@@ -88,6 +88,19 @@ signoff: synth-lane synth-top views $(LANE_B)/final.spef $(TOP_B)/final.spef
 	@if test -s $(signoff_misses); then echo "not signed off:"; sort -u $(signoff_misses); exit 1; fi
 	@echo "signed off$(if $(GRADE), at $(GRADE)): both levels pass and every check passes"
 
+# power by class, unit, clock tree, hold cells, clock gates and threshold voltage, from the power runs of
+# both levels' sign-off; SRAM figures are the limits' power.macro_mw
+lane_macro_mw = --macro-mw fakeregfile_128x64=2.0 --macro-mw fakeram_256x64=2.5
+POWER_TABLES_DIR ?= $(B)/power_tables
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_TABLES_DIR)
+	$(PYTHON) scripts/power_breakdown.py build/signoff/$(LANE_LEVEL) $(LANE_B)/final.v $(lane_macro_mw) > $(POWER_TABLES_DIR)/$(LANE_LEVEL).txt
+	$(PYTHON) scripts/power_breakdown.py build/signoff/$(TOP_LEVEL) $(TOP_B)/final.v --block build/signoff/$(LANE_LEVEL) $(LANE_B)/final.v \
+	  --macro-mw fakeram_256x128=4.0 $(lane_macro_mw) > $(POWER_TABLES_DIR)/$(TOP_LEVEL).txt
+	@echo "power tables in $(POWER_TABLES_DIR)"
+
 # mutants that no bench run can catch under the interface's rules, each proved to change no record
 # (formal/prove_mutant.sh), and each proof seen to fail with its interface rule dropped
 .PHONY: check-mutant-proofs check-mutant-proofs-bad
