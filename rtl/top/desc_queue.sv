@@ -144,4 +144,29 @@ module desc_queue #(
 
   assign candidate_head = candidate_entry[candidate_read];
 
+  // a random start or a scan shift leaves every register arbitrary, so the assertions judge only from 16
+  // cycles after the last cycle of a reset that follows it
+  logic [4:0] since_reset;
+  logic       judged;
+
+  initial begin
+    since_reset = 5'd0;
+  end
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      since_reset <= 5'd0;
+    end else if (!rst_n) begin
+      since_reset <= 5'd1;
+    end else if ((since_reset != 5'd0) && (since_reset != 5'd16)) begin
+      since_reset <= since_reset + 5'd1;
+    end
+  end
+
+  assign judged = since_reset == 5'd16;
+
+  // a described block shows in block_valid from its push, and busy follows one edge later
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) descriptor_push |=> block_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) busy == $past(block_valid));
+
 endmodule

@@ -364,4 +364,47 @@ module dispatch #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (token_kind == IDLE) |-> !token_enable);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (!from_current && !next_valid) |-> !candidate_pop);
 
+  // a random start or a scan shift leaves every register arbitrary, so the assertions judge only from 16
+  // cycles after the last cycle of a reset that follows it
+  logic [4:0] since_reset;
+  logic       judged;
+
+  initial begin
+    since_reset = 5'd0;
+  end
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      since_reset <= 5'd0;
+    end else if (!rst_n) begin
+      since_reset <= 5'd1;
+    end else if ((since_reset != 5'd0) && (since_reset != 5'd16)) begin
+      since_reset <= since_reset + 5'd1;
+    end
+  end
+
+  assign judged = since_reset == 5'd16;
+
+  // credits never exceed 16, so that bit 4 alone shows every record back, and they fall at a group start
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) credits <= 5'd16);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) group_go |=> !credits[4]);
+
+  // with every credit back no token runs and no lane owes a record
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged)
+    credits[4] |-> (token_kind == IDLE) && lanes_idle);
+
+  // a popped block is in the next slot after its edge, and a block leaves the slots only at a group start
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) block_pop |=> next_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) (next_valid && !group_go) |=> next_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged)
+    (from_current && !group_go) |=> from_current);
+
+  // candidate words, queued or prefetched, belong to a block in the queue or the slots
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged)
+    (candidate_valid || (prefetch_count != 3'd0)) |-> (block_valid || next_valid || from_current));
+
+  // busy shows the slots and credits of the edge before
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged)
+    busy == $past(next_valid || from_current || !credits[4]));
+
 endmodule

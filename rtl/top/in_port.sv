@@ -112,4 +112,33 @@ module in_port (
   assign descriptor_lambda = main_data[33:18];
   assign descriptor_block_id = main_data[40:34];
 
+  // a random start or a scan shift leaves every register arbitrary, so the assertions judge only from 16
+  // cycles after the last cycle of a reset that follows it
+  logic [4:0] since_reset;
+  logic       judged;
+
+  initial begin
+    since_reset = 5'd0;
+  end
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      since_reset <= 5'd0;
+    end else if (!rst_n) begin
+      since_reset <= 5'd1;
+    end else if ((since_reset != 5'd0) && (since_reset != 5'd16)) begin
+      since_reset <= since_reset + 5'd1;
+    end
+  end
+
+  assign judged = since_reset == 5'd16;
+
+  // every accepted beat, a reserved one too, is in main_valid after its edge, and the skid only with it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) accept |=> main_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged)
+    (skid_valid || $past(skid_valid)) |-> main_valid);
+
+  // idle shows the slice of the edge before
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) idle == !$past(main_valid));
+
 endmodule

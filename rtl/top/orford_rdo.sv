@@ -687,6 +687,7 @@ module orford_rdo #(
     .ring_out_data  (ring_data[0]),
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .parked         (parked),
     .load           (load),
     .input_idle     (input_idle),
@@ -700,5 +701,51 @@ module orford_rdo #(
 
   // top chains are stitched after synthesis
   assign scan_out[19:0] = 20'd0;
+
+  // a random start or a scan shift leaves every register arbitrary, so the assertions judge only from 16
+  // cycles after the last cycle of a reset that follows it
+  logic [4:0] since_reset;
+  logic       judged;
+
+  initial begin
+    since_reset = 5'd0;
+  end
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      since_reset <= 5'd0;
+    end else if (!core_reset_n) begin
+      since_reset <= 5'd1;
+    end else if ((since_reset != 5'd0) && (since_reset != 5'd16)) begin
+      since_reset <= since_reset + 5'd1;
+    end
+  end
+
+  assign judged = since_reset == 5'd16;
+
+  // blocks in the core as the ports count them: described on the west port, winner not yet taken east
+  logic       described;
+  logic       finished;
+  logic [7:0] open_blocks;
+
+  assign described = in_valid & in_ready & (in_data[63:61] == 3'd4);
+  assign finished = out_valid & out_ready & out_data[63] & (open_blocks != 8'd0);
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      open_blocks <= 8'd0;
+    end else begin
+      open_blocks <= open_blocks + {7'd0, described} - {7'd0, finished};
+    end
+  end
+
+  // the flags show D of the interface chapter one edge before, without its reset term
+  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1 || !judged)
+    (input_idle && !queue_busy && !dispatch_busy && output_idle) ==
+    (!$past(in_valid && in_ready, 2) && ($past(open_blocks) == 8'd0)));
+
+  // sample words not yet in a field belong to a block in the queue or dispatch
+  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1 || !judged)
+    (committed != {4{descriptor_base}}) |=> (queue_busy || dispatch_busy));
 
 endmodule

@@ -118,4 +118,36 @@ module out_port #(
     idle <= ~main_valid;
   end
 
+  // a random start or a scan shift leaves every register arbitrary, so the assertions judge only from 16
+  // cycles after the last cycle of a reset that follows it
+  logic [4:0] since_reset;
+  logic       judged;
+
+  initial begin
+    since_reset = 5'd0;
+  end
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      since_reset <= 5'd0;
+    end else if (!rst_n) begin
+      since_reset <= 5'd1;
+    end else if ((since_reset != 5'd0) && (since_reset != 5'd16)) begin
+      since_reset <= since_reset + 5'd1;
+    end
+  end
+
+  assign judged = since_reset == 5'd16;
+
+  // a popped record is in the east slice after its edge, and the spare only with it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) pop |=> main_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged)
+    (spare_valid || $past(spare_valid)) |-> main_valid);
+
+  // a credit returns exactly one edge after its pop
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) credit_return == $past(pop));
+
+  // idle shows the slice of the edge before
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !judged) idle == !$past(main_valid));
+
 endmodule

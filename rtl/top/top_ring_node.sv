@@ -7,6 +7,7 @@ module top_ring_node (
   output logic [7:0] ring_out_data,
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       parked,
   output logic       load,
   input  logic       input_idle,
@@ -169,5 +170,39 @@ module top_ring_node (
       acknowledge <= 1'b0;
     end
   end
+
+  // a random start or a scan shift leaves every register arbitrary, so the assertions judge only from 16
+  // cycles after the last cycle of a reset that follows it
+  logic [4:0] since_reset;
+  logic       judged;
+
+  initial begin
+    since_reset = 5'd0;
+  end
+
+  always @(posedge clk) begin
+    if (scan_en) begin
+      since_reset <= 5'd0;
+    end else if (!rst_n) begin
+      since_reset <= 5'd1;
+    end else if ((since_reset != 5'd0) && (since_reset != 5'd16)) begin
+      since_reset <= since_reset + 5'd1;
+    end
+  end
+
+  assign judged = since_reset == 5'd16;
+
+  // the drained register holds the flags of the edge before, and 0 from the first edge of a core reset.
+  // disable iff sees since_reset after the edge that sets it, so the antecedent waits one edge more
+  assert property (@(posedge clk) disable iff (since_reset == 5'd0)
+    $past(since_reset != 5'd0) |->
+    (drained == $past(rst_n && input_idle && !queue_busy && !dispatch_busy && output_idle)));
+
+  // the ring side sees drained two ring_clk edges late, and byte 10 of a STATUS read carries it
+  assert property (@(posedge ring_clk) disable iff (!judged)
+    $past(judged, 2) |-> drained_ring_n == !$past(drained, 2));
+  assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1 || !judged)
+    (ring_in_valid && (position == 4'd10) && take_read && (address == 16'h0001)) |=>
+    (ring_out_data[2] == $past(drained, 3)));
 
 endmodule
