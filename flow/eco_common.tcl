@@ -298,15 +298,3 @@ proc mend_port_buffers {cell skipped} {
   }
   return $mended
 }
-
-# hold cells that repair put behind the given input ports, up to their first registers
-proc port_hold_cells {ports} {
-  set found {}
-  foreach cell [get_fanout -from $ports -flat -only_cells] {
-    set name [get_full_name $cell]
-    if {[string match hold* $name] && [string match BUF* [get_property $cell ref_name]]} {
-      lappend found $name
-    }
-  }
-  return [lsort -unique $found]
-}

@@ -47,26 +47,11 @@ if {[llength $mended] > 0} {
   lappend repairs "port buffers for $mended"
   set setup_now [timing_value [worst_slack -max]]
 }
-
-# the hold cells that global route put behind the west and east inputs come out once the wires are routed,
-# and the hold repair below puts back only what the routed wires need. at 1.25 GHz the 44 behind
-# out_ready left 18 to 52 ps of hold at FF and cost 40 to 80 ps of setup at SS on the out_data registers
-set port_hold [port_hold_cells [get_ports {in_valid in_data* out_ready}]]
-if {[llength $port_hold] > 0} {
-  # remove_buffers with nothing matched would strip every buffer, the clock tree's too
-  set port_hold_cells [get_cells $port_hold]
-  if {[llength $port_hold_cells] != [llength $port_hold]} {
-    error "eco: [llength $port_hold] hold cells found behind the inputs, [llength $port_hold_cells] matched"
-  }
-  remove_buffers $port_hold_cells
-  lappend repairs "[llength $port_hold] hold cells behind the west and east inputs taken out"
-  set setup_now [timing_value [worst_slack -max]]
-}
 if {$setup_now < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
   lappend repairs {repair_timing -setup}
 }
-if {[llength $port_hold] > 0 || [dict get $before hold] < $hold_margin} {
+if {[dict get $before hold] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
   lappend repairs {repair_timing -hold}
 }
