@@ -102,16 +102,24 @@ power-breakdown:
 	@echo "power tables in $(POWER_TABLES_DIR)"
 
 # mutants that no bench run can catch under the interface's rules, each proved to change no record
-# (formal/prove_mutant.sh), and each proof seen to fail with its interface rule dropped
-.PHONY: check-mutant-proofs check-mutant-proofs-bad
-check-mutant-proofs:
-	formal/prove_mutant.sh lane99
-	formal/prove_mutant.sh top99
-	formal/prove_mutant.sh top99 whole
+# (formal/prove_mutant.sh), and each proof seen to fail with its interface rule dropped. the runs share
+# build/formal, so they go one after another. the lane 9 and lane 25 proofs take minutes and stay out of CI
+quick_mutant_proofs = lane99 top99 top99:whole top108 lane20
+long_mutant_proofs = lane25 lane9:fdct lane9:front0 lane9:back0 lane9:front1 lane9:back1 lane9:sum lane9:pricer lane9:hold
+bad_mutant_proofs = lane99:gap top99:short top108:reset lane25:range lane20:offset lane9:busy lane9:hold_busy
+
+.PHONY: check-mutant-proofs check-mutant-proofs-quick check-mutant-proofs-bad
+check-mutant-proofs-quick:
+	@for proof in $(quick_mutant_proofs); do echo "proof $$proof"; formal/prove_mutant.sh $$(echo $$proof | tr : ' ') || exit 1; done
+
+check-mutant-proofs: check-mutant-proofs-quick
+	@for proof in $(long_mutant_proofs); do echo "proof $$proof"; formal/prove_mutant.sh $$(echo $$proof | tr : ' ') || exit 1; done
 
 check-mutant-proofs-bad:
-	formal/prove_mutant.sh lane99 gap; test $$? -eq 2
-	formal/prove_mutant.sh top99 short; test $$? -eq 2
+	@for proof in $(bad_mutant_proofs); do \
+	  echo "proof $$proof, its rule dropped"; formal/prove_mutant.sh $$(echo $$proof | tr : ' '); \
+	  status=$$?; test $$status -eq 2 || { echo "expected a counterexample (exit 2), got exit $$status"; exit 1; }; \
+	done
 
 checks: check-mutant-proofs
 checks-bad: check-mutant-proofs-bad

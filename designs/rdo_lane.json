@@ -31,7 +31,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,
-    "plusargs": ["+test=stream", "+test=gaps +seed=1", "+test=reset +seed=2", "+test=stream +tables=v1"]
+    "plusargs": ["+test=stream", "+test=gaps +seed=1", "+test=reset +seed=2", "+test=stream +tables=v1", "+test=clock_stop"]
   },
   "spec": "doc/interface.rst",
   "model": "model/evaluator.py",

@@ -55,7 +55,8 @@
       "+test=stream +period_ns=0.800",
       "+test=gaps +seed=1 +period_ns=0.800",
       "+test=reset +seed=2 +period_ns=0.800",
-      "+test=stream +tables=v1 +period_ns=0.800"
+      "+test=stream +tables=v1 +period_ns=0.800",
+      "+test=clock_stop +period_ns=0.800"
     ]
   },
   "spec": "doc/interface.rst",

@@ -318,6 +318,50 @@ module orford_rdo_tb;
                      word[62:56], word[55:48], word[47:26], word[25:0]);
   endfunction
 
+  // block of equal candidates at qindex 200, whose DC rounding has bit 9 set: a flat residual of 32
+  // gives DC level 1 only with the full rounding, so every candidate slot of every lane is seen to keep it
+  localparam int EQUAL_COUNT = 32;
+  localparam logic [15:0] EQUAL_LAMBDA = 16'd3;
+  localparam logic [6:0] EQUAL_ID = 7'd99;
+  int equal_block = -1;
+
+  task automatic append_equal_block();
+    int beat;
+    beat = beat_count;
+    in_mem[beat++] = {3'd4, 20'd0, EQUAL_ID, EQUAL_LAMBDA, 6'(EQUAL_COUNT), 8'd200, 2'd0, 2'd0};
+    for (int k = 0; k < EQUAL_COUNT; k++)
+      in_mem[beat++] = {3'd5, 53'd0, 8'(k)};
+    for (int f = 0; f < 4; f++) begin
+      logic [9:0] sample;
+      sample = f == 0 ? 10'd600 : f == 3 ? 10'd0 : 10'd568;
+      for (int i = 0; i < 16; i++)
+        in_mem[beat++] = {3'(f), 21'd0, {4{sample}}};
+    end
+
+    equal_block = block_count;
+    block_beat[block_count] = beat_count;
+    block_record[block_count] = record_count;
+    for (int k = 0; k <= EQUAL_COUNT; k++) begin
+      record_block[record_count + k] = block_count;
+      record_samples[record_count + k] = k < EQUAL_COUNT ? 64 : 0;
+    end
+    block_count++;
+    beat_count = beat;
+    record_count += EQUAL_COUNT + 1;
+    block_beat[block_count] = beat_count;
+    block_record[block_count] = record_count;
+  endtask
+
+  // the first record of the block sets the expected rate and distortion of all, and the winner is the first
+  task automatic expect_equal_records(logic [63:0] first);
+    int base;
+    base = block_record[equal_block];
+    for (int k = 0; k < EQUAL_COUNT; k++)
+      out_mem[base + k] = {1'b0, EQUAL_ID, 8'(k), first[47:0]};
+    out_mem[base + EQUAL_COUNT] = {1'b1, EQUAL_ID, 8'd0,
+                                   48'(48'(EQUAL_LAMBDA) * 48'(first[47:26]) + {first[25:0], 16'd0})};
+  endtask
+
   task automatic take_record(logic [63:0] word);
     int block;
     logic [63:0] expected;
@@ -325,6 +369,8 @@ module orford_rdo_tb;
     if (next_record >= record_count)
       bench_fail($sformatf("record after the last expected one: %h (%s)", word, describe(word)));
     block = record_block[next_record];
+    if (block == equal_block && next_record == block_record[block])
+      expect_equal_records(word);
     expected = out_mem[next_record];
 
     if (two_versions) begin
@@ -1090,6 +1136,10 @@ module orford_rdo_tb;
     stream(0, block_count - 1);
     wait_end();
     print_throughput("counts");
+
+    append_equal_block();
+    stream(equal_block, equal_block);
+    wait_end();
   endtask
 
   task automatic run_saturation();

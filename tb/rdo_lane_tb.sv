@@ -73,10 +73,14 @@ module rdo_lane_tb;
     return $rtoi(period * 1000.0 / 2.0 + 0.5) / 1000.0;
   endfunction
 
+  // a power manager may stop clk while the lane is drained
+  bit clk_stopped = 1'b0;
+
   initial begin
     clk = 1'b0;
     #(0.1);
     forever begin
+      wait (!clk_stopped);
       #(high_phase(clk_period_ns));
       clk = 1'b1;
       #(clk_period_ns - high_phase(clk_period_ns));
@@ -516,7 +520,7 @@ module rdo_lane_tb;
     check_lanestat(1'b0, "after a write to LANESTAT");
   endtask
 
-  task automatic start_up();
+  task automatic start_up_reset();
     scan_en = 1'b0;
     scan_in = '0;
     rst_n = 1'b0;
@@ -527,6 +531,10 @@ module rdo_lane_tb;
     ring_rst_n = 1'b1;
     repeat (4)
       @(posedge ring_clk);
+  endtask
+
+  task automatic start_up();
+    start_up_reset();
     for (int i = 0; i < packet_count; i++)
       ring_send(tables_mem[i], 1'b0);
     ring_idle();
@@ -636,6 +644,34 @@ module rdo_lane_tb;
     check_lanestat(1'b0, "after a held write and a core reset");
   endtask
 
+  // table load with clk stopped after every even write has crossed: the odd write waits in the node until
+  // clk runs again. clk stops one ring cycle after the request of the even write, so after its take and
+  // before its acknowledge can fall
+  task automatic run_clock_stop();
+    start_up_reset();
+    for (int i = 0; i < packet_count; i++) begin
+      ring_send(tables_mem[i], 1'b0);
+      if (i % 2 == 0 && i + 1 < packet_count) begin
+        @(posedge ring_clk);
+        #(0.5);
+        clk_stopped = 1'b1;
+        repeat (4)
+          @(posedge ring_clk);
+        ring_send(tables_mem[i + 1], 1'b0);
+        repeat (16)
+          @(posedge ring_clk);
+        clk_stopped = 1'b0;
+        repeat (12)
+          @(posedge ring_clk);
+        i++;
+      end
+    end
+    ring_idle();
+    check_lanestat(1'b0, "after a table load with clk stopped");
+    stream(0);
+    wait_records(record_count);
+  endtask
+
   initial begin
     #(4000000.0);
     bench_fail("watchdog");
@@ -656,6 +692,7 @@ module rdo_lane_tb;
       "stream": run_stream();
       "gaps": run_gaps();
       "reset": run_reset();
+      "clock_stop": run_clock_stop();
       default: bench_fail({"unknown test ", test_name});
     endcase
     repeat (200)
