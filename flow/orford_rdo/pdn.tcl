@@ -22,9 +22,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# lanes: their M6 pins meet M7 straps
+# lanes: their M6 pins meet M7 straps, twice as dense as the core's, since sign-off draws each lane's current
+# at the middle of its M6 grid
 define_pdn_grid -name lane -macro -cells $blocks -halo 0
-lassign $m7_strap width spacing pitch offset
+lassign $lane_m7_strap width spacing pitch offset
 add_pdn_stripe -grid lane -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}

@@ -58,7 +58,10 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.5 10.8 1.0}
-set m8_strap {1.6 1.0 21.6 5.0}
+set lane_m7_strap {0.544 0.5 5.4 1.0}
+# M8 carries power alone, so its straps are as dense as M9's: at full load two thirds of the top's drop lay in
+# the M8 and M9 mesh between the bumps and the lanes (runs/power-1.rst)
+set m8_strap {1.6 1.0 10.8 5.0}
 set m9_strap {1.6 1.0 10.8 2.0}
 set bump_pitch 50.0
 set bump_pad 16.0
@@ -136,9 +139,10 @@ set block_clock_delay BUFx2_ASAP7_75t_R
 # of hold at FF costs about 2 ps of setup at SS through the hold cells, and at 0.800 ns those paths kept
 # 1 ps with a margin of 8
 set hold_margin 4
-# the lanes' clock pins now sit behind a cell of their own, so at FF the lanes' registers no longer come
-# before the top's and flat timing reads the inputs' hold as the top does: no extra margin at the ports
-set port_hold_margin 0
+# flat timing counts the lanes' registers into the mean clock arrival that the west and east inputs are
+# timed from, and at FF that mean came 10 ps before the top's own on release 1.3's layout at 1.1 GHz
+# (u_out_port.out_data -6.0 ps flat, +4.5 ps in the top alone), so those inputs keep this much more hold
+set port_hold_margin 12
 # the ECO repairs setup that comes within this margin, since the ports' paths carry hold cells that the
 # stages before it place first
 set eco_setup_margin 15
