@@ -678,8 +678,9 @@ this grid invalidates the top's IR figure.
 Scan
 ----
 
-Scan flip-flops replace every functional register except the reset synchronizers and the seven registers
-that release 1.2's metal-only ECO built from spare flip-flops (plan, Drained status ECO). In `shift` mode `scan_en`
+Scan flip-flops replace every functional register except the reset synchronizers. From release 1.3 the
+seven registers of the drained status are scan flip-flops on the top's chains, so STATUS[2] needs no mask
+in test patterns (release 1.2 built them from spare flip-flops off the chains). In `shift` mode `scan_en`
 is 1, both clocks run at 10 ns, every clock gate is open and both resets are held inactive. Chains are
 stitched by placement within one clock domain, each chain keeps the flip-flops behind one clock gate
 together, and a synchronizer's first stage is followed directly by its second. Each flip-flop's inverted
@@ -699,7 +700,8 @@ top pins                       chains             clock      flops          pola
 `scan_out[31+12k]`
 ============================== ================== ========== ============== ====================
 
-The block holds 68 chains and 31,901 scan flip-flops, 9,561 in the top and 5,585 in each lane. The longest
+The block holds 68 chains and 31,908 scan flip-flops, 9,568 in the top and 5,585 in each lane (release 1.3;
+9,561 in the top of releases 1.0 to 1.2). The longest
 chain of 502 shifts in 5.02 us at 100 MHz. The five `ring_clk` chains follow the ring from west to east, bit
 19 in the top's node and then bits 31, 43, 55 and 67 in lanes 0 to 3. Chain lengths are the "scan chain" lines
 of build/LEVEL/logs/place.log of the e314bd9 build, and the polarities come from walking the routed DEFs from
@@ -728,14 +730,19 @@ TIELOx1, TIEHIx1  1 each   1 each
 Inputs are tied to the cluster's TIELOx1 and outputs are open. The logic cells and the tie nets are
 dont_touch, and the flip-flops have their clock pins tied low and are not scan cells.
 
-Release 1.2's change (STATUS[2]) was built this way on the top, and the lane was not changed. The next
-change follows the same procedure. Each metal-only change is built on the base layout, whose base layers
-are those of the masks, with every change since the base applied together, so the metal of earlier
-changes is laid out again with it.
+Release 1.2's change (STATUS[2]) was built this way on the top, and release 1.3 carries it in rtl/ as a
+full-layer revision, so the next metal-only change starts from release 1.3's routed top. While eco/ holds
+no patch, the top is laid out in build/orford_rdo alone. Once a patch is there, make lays the base out
+again from rtl/ in build/orford_rdo_base, which gives release 1.3's layout again since the flow repeats
+exactly at a fixed thread count, and builds the change from its final database into build/orford_rdo. Each
+metal-only change is built on that base, whose base layers are those of the masks, with every change since
+the base applied together, so the metal of earlier changes is laid out again with it.
 
 1. Write the RTL change as a patch against rtl/ in eco/ (`patch -p1` from the repository's root), and the
    bench's new checks as a patch against tb/. Every existing check stays. List new runs under "runs" in
-   eco/design.json and write the design files again with `python3 scripts/eco_designs.py`.
+   eco/design.json and write the design files again with `python3 scripts/eco_designs.py`. Point the top's
+   sign-off files (signoff/orford_rdo.files.toml and signoff/orford_rdo_g1250.files.toml) at
+   designs/orford_rdo_eco.json and designs/orford_rdo_g1250_eco.json.
 2. Add to eco/changed_registers.txt every base register whose next state changes. New registers are found
    from synthesis by name. A change that removes a register or changes a port cannot be made this way.
 3. Run `make eco-sources`, then the bench through sign-off's `bench` check, and check the change's
@@ -751,7 +758,9 @@ changes is laid out again with it.
    and the slack through every base pin that the patch taps, whose load the change adds.
 6. Write the frozen table again with `python3 scripts/frozen_config.py build/orford_rdo/reports/metal_eco.rpt
    build/orford_rdo_base/final.def signoff/orford_rdo.frozen.toml` (and the same under build/g1250/ for the
-   1.25 GHz grade), and run `make signoff` for each grade. The frozen check compares the top with the base.
+   1.25 GHz grade), add that file to the includes of signoff/orford_rdo.toml (and of the grade's), and run
+   `make signoff` for each grade. The frozen check compares the top with the base, and make runs
+   `check-eco-designs` and `check-frozen` among the checks while eco/ holds a patch.
 
 The ECO routes the changed nets with the rest of the layout in place, so M6 and M7 are not held. The
 global router puts the patch's long nets on M6 and M7, and the detailed router also moves wires of nearby

@@ -684,21 +684,49 @@ stretch at the end of each level's workload run.
 Power grid and IR drop
 ----------------------
 
-The supplies are VDD and VSS. The lane's grid uses M1 and M2 rails with M5 and M6 straps and has its supply
-pins on M6. The top adds M7 straps over the lanes and an M8 and M9 mesh, and is fed through bumps 50 um
-apart for each rail. Each bump is modelled as the set of points on the M9 straps under its pad rather than
+The supplies are VDD and VSS. The lane's grid uses M1 and M2 rails with M5 and M6 straps 5.4 um apart, and
+has its supply pins on M6. The top adds M7 straps, 5.4 um apart over the lanes and
+10.8 um elsewhere, and an M8 and M9 mesh with straps 10.8 um apart on both layers, and is fed through bumps
+50 um apart for each rail. Each bump is modelled as the set of points on the M9 straps under its pad rather than
 as one point, because a single point per bump concentrates the current, and an estimate with single points
 gave a drop of 2.8 to 3.6% at the top.
 
 The drops of the two levels add, so the static IR drop limit of 3% per rail is shared as 0.5% for the lane
-and 2.5% for the top. The macros are taken at 4 mW per 256x128, 2.5 mW per 256x64 and 2 mW per 128x64 SRAM,
-so each lane carries 2 x 2.5 + 2 x 2 = 9 mW of macros and the top 4 x 4 = 16 mW of its own.
+and 2.5% for the top. Sign-off adds 4 mW to each 256x128, 2.5 mW to each 256x64 and 2 mW to each 128x64
+SRAM beyond what its Liberty states, so each lane carries 2 x 2.5 + 2 x 2 = 9 mW of such macro power and the
+top 4 x 4 = 16 mW of its own.
+
+IR drop is judged at full load, over the lanes' stream of feed beats and the top's stream of blocks. The
+currents and budgets of each level at 0.7 V are these (full-load power of release 1.2's layouts, runs fl-1
+to fl-4 in runs/power-1.rst):
+
+=================== ================= ================= ===================== =====================
+level               1.1 GHz           1.25 GHz          drop budget           where it is drawn
+=================== ================= ================= ===================== =====================
+lane                40.5 mW, 58 mA    45.0 mW, 64 mA    0.5%, 3.5 mV          SRAM centres, cells
+top with four lanes 201.5 mW, 288 mA  222.9 mW, 318 mA  2.5%, 17.5 mV         lane centres, cells
+sum, per rail                                           3%, 21.0 mV
+=================== ================= ================= ===================== =====================
+
+Of each lane's power about 27 mW is SRAM power, from the models' Liberty and the added figures above, so
+these currents are estimates. Sign-off draws an SRAM's current at its centre and a lane's at the middle
+of its M6 grid. Each SRAM of the lane therefore has its own M5 straps, 1.35 um apart across it and clear of
+its pin edge, joined to its M4 supply pins and to the lane's M6 straps, so that no point of an SRAM lies
+more than 0.7 um of M4 from a strap. The core straps stop 0.5 um from each SRAM, which leaves the rails
+beside it their vias up. A row beside a cost table SRAM still runs up to 3 um of rail to the next core
+strap, and at 1.25 GHz the SRAM's clock buffer at the end of such a row drops 0.51%, which is open
+(runs/power-1.rst).
+
+At the top, sign-off draws each lane's current onto the middle of the lane's M6 grid, and two thirds of the
+top's drop at full load lay in the M8 and M9 mesh between the bumps and the lanes (runs/power-1.rst). M8
+carries no signal, so its straps are as dense as M9's, and the M7 straps over the lanes are twice as dense
+as elsewhere, which reach the lanes' M6 straps at every crossing.
 
 Scan
 ----
 
-Scan flip-flops replace every functional register except the reset synchronizers and, from release 1.2, the
-seven registers of the drained status ECO (Drained status ECO). Chains are stitched by placement within one
+Scan flip-flops replace every functional register except the reset synchronizers. In release 1.2 the seven
+registers of the drained status ECO were spare flip-flops off the chains (Drained status). Chains are stitched by placement within one
 clock domain and are about 600 flip-flops long at most, so a chain shifts in 6 us at 100 MHz. A chain holds
 registers of one clock only, so each domain needs its own chains. The first synthesis of the lane gave 5,419
 registers on `clk` (runs/lane-p3.rst), which need ten chains of 600, and the lane has eleven on `clk` (about
@@ -755,14 +783,14 @@ Targets
 
 Measured figures are kept in the run records (runs/) and summarized in the README.
 
-Drained status ECO (release 1.2)
---------------------------------
+Drained status
+--------------
 
-Release 1.2 adds STATUS[2] drained, which the interface chapter defines. The top is released and its RTL
-frozen, so the change is built as a metal-only ECO on the signed-off top database from the spare cells
-placed with it, and the lane does not change. The RTL change is a patch in eco/ that make applies to a copy
-of rtl/, equivalence checking proves the ECO netlist equal to the patched RTL, and the ECO has its own
-sign-off configuration with the top's limits, a [frozen] table and its own targets.
+STATUS[2] drained, which the interface chapter defines, came in release 1.2 as a metal-only ECO on the
+signed-off top database, built from the spare cells placed with it, with the RTL change kept as a patch in
+eco/. Release 1.3 carries the change in rtl/ and tb/ as ordinary logic, laid out with the rest of the top,
+and the lane does not change. This section describes the logic. The last paragraphs record how release 1.2
+built it from spare cells, which is also the method for the next metal-only change (doc/integration.rst).
 
 The logic has one pipeline stage. Each watched unit gets a flag register beside it, built from registers
 it already has, and all of them load at the same `clk` edge. One `drained` register in the core side of
@@ -879,10 +907,10 @@ and all flags load at one edge, so no cycle shows a unit of work in none of them
      - `main_valid`
      - none
 
-Registers. Every flip-flop of the top, spare or not, has only an inverting output. The base stores each
-register in its RTL polarity and reads it through QN, and equivalence checking needs the new registers
-stored the same way, so each is written in the polarity in which its D can be built from the QN pins it
-reads without an inverter. The two slice flags therefore store idle and the queue and dispatch flags store
+Registers. Every flip-flop of the top, spare or not, has only an inverting output. Release 1.2's base
+stored each register in its RTL polarity and read it through QN, and equivalence checking needed the new
+registers stored the same way, so each is written in the polarity in which its D can be built from the QN
+pins it reads without an inverter. The RTL keeps that polarity. The two slice flags therefore store idle and the queue and dispatch flags store
 busy. The drained register's QN drives the synchronizer with no cell between, which the RTL writes as
 `~drained` entering it, and the read multiplexer takes `~q[2]`. The synchronizer wrapper keeps one polarity
 in both stages, so an inverter sits between its stages, as it already does for bits 0 and 1.
@@ -894,7 +922,7 @@ in both stages, so an inverter sits between its stages, as it already does for b
    * - register
      - clock
      - next value
-     - cells
+     - cells of release 1.2's ECO
    * - `u_in_port.idle`
      - `clk`
      - `~main_valid`
@@ -927,7 +955,7 @@ in both stages, so an inverter sits between its stages, as it already does for b
 Bit 2 of the read multiplexer takes `~q[2]` beside bits 0 and 1, so `u_ring_node.ring_out_data[2]` gets a new
 next-state function, and the ECO changes no other register of the base.
 
-Patch. No tool computes a functional patch, so the ECO takes its gates from synthesis of the patched RTL. The
+Release 1.2's patch. No tool computes a functional patch, so the ECO took its gates from synthesis of the patched RTL. The
 patched top is synthesized twice: with the usual library, which is the netlist that equivalence checking
 compares the layout with, and mapped to the spare cells' types alone (INVx1, BUFx2, NAND2x1, NOR2x1,
 AOI21x1, OAI21x1, XOR2x1, XNOR2x1 and DFFHQNx1, with the tie cells). For each new register and for
@@ -958,27 +986,28 @@ edge at which `rst_n` is sampled low until the third at which it is sampled high
 states. The two synchronizer stages have no reset, as bits 0 and 1 have none, and a ring reset leaves every
 new register as it is.
 
-Scan. The new flip-flops stay off the scan chains. A spare DFFHQNx1 is not a scan cell, and a metal-only
-ECO cannot replace it with one, since the scan flip-flop has another footprint and base layers. The chains,
-their lengths and the scan shift simulation therefore do not change. The five `clk` flip-flops form a
-pipeline of two stages fed by scan flip-flops and by the reset synchronizer, which is off the chains too,
-and the two `ring_clk` ones are synchronizer stages. Unlike those of STATUS[1:0], which are on a chain,
-they cannot be loaded or observed by shifting. They reach a scan flip-flop only through
-`ring_out_data[2]`, and only while the STATUS select is active, so test patterns must mask that bit or take
-the seven flip-flops as a short sequential pipeline. The faults lost are those of the patch's cells, about
-90 against the top's 24,000 cells, and the bench's STATUS reads exercise their function. In shift mode they
-load meaningless values, which the reset after test clears.
+Scan. From release 1.3 the seven registers are scan flip-flops on the top's chains like every other
+functional register, stitched by placement, and the scan check counts them, so STATUS[2] needs no mask in
+test patterns. The synchronizer stage `meta[2]` is placed on a chain as `meta[0]` and `meta[1]` are, never
+at a chain's end. In release 1.2 they were spare DFFHQNx1 cells, which are not scan cells and which a
+metal-only ECO cannot replace, so they stayed off the chains and test patterns had to mask STATUS[2].
 
 Power. Seven flip-flops on free-running clock leaves add a few clock pins to the idle power, and their
 data change only as work starts and ends.
 
 Verification. The bench checks every STATUS read against the rule of the interface chapter, with reads
 inside and just outside the lag at the end of a stream, across a reserved beat, with `out_ready` held low,
-and around each reset alone. The relations that the flags rely on (`skid_valid` and the east `spare_valid`
-only with their `main_valid`, `credits` at most 16, and candidate words, staged sample words and allocated
-field words only inside the block flags and `credits`) rest on the argument above and on the bench's reads.
-They are not asserted, because from a random start they hold only after the first reset, and the
-synchronized reset that an assertion could be disabled by may start inactive.
+and around each reset alone. From release 1.3 the relations that the flags rely on are also asserted in the
+RTL, each in the unit that holds its signals: each flag against its source one edge before, the hand-offs
+of the table above, `skid_valid` and the east `spare_valid` only with their `main_valid`, `credits` at
+most 16 and falling at a group start, no token or owed record while `credits` is 16, `next_valid` and
+`from_current` falling only at a group start, candidate words and staged sample words only inside the
+block flags, the four flags against D rebuilt from the ports, the drained register against the flags and
+the core reset, and the ring side's copy two `ring_clk` edges late in byte 10 of a STATUS read. From a
+random start these hold only after a reset, so each unit counts 16 cycles from the end of its own
+synchronized reset, and a scan shift clears the count. Allocated field words inside the block flags and
+`quant_params` busy only with `next_valid` are not asserted, because their registers sit inside units that
+see no flag. Each assertion was seen to fail on a mutated flag (runs/tests-4.rst).
 
 Status
 ------
