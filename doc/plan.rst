@@ -1033,3 +1033,8 @@ Release 1.2 changes the RTL for one reason, the change request for STATUS[2] dra
 commit 9a56632, which the base of release 1.2 is built from, and the change is the patch eco/rtl.patch,
 reviewed before it was written (doc/design_review.rst, D1 to D14). It is built into the released top by the
 metal-only ECO of this chapter, and the lane does not change.
+
+Release 1.3 folds that change into rtl/ and tb/ (commit 4f0c8fa, equal to release 1.2's patched sources),
+so the top is laid out again from its RTL with the drained registers on the scan chains. Its other RTL
+change is the drained flags' assertions (commit 75ad466), which synthesis removes, and the lane's RTL is
+unchanged. The RTL of release 1.3 is that of commit 75ad466.

@@ -86,3 +86,38 @@ sign-off draws each lane's current onto the lane's middle M6 strap. Top cells ju
 about 10 mV, and those at the die's south edge between the lanes 16 mV, so about two thirds of the drop lies
 in the M8 and M9 mesh between the bumps and the lanes, and the rest between the M7 straps over the lanes,
 10.8 um apart, and the lane's centre.
+
+Release 1.3's grid
+------------------
+
+The top's grid was changed at its two causes: the M7 straps over the lanes now stand 5.4 um apart, and the
+M8 straps 10.8 um apart, as M9's do, since M8 carries no signal. Each was judged on a trial layout at
+1.1 GHz with the lanes at fl-1's 40.53 mW (scratch configuration, `power.macro_mw`):
+
+============ ============================================ ========================================
+run          top grid                                     worst top drop at full load, 1.1 GHz
+============ ============================================ ========================================
+fl-3         release 1.2                                  2.34% (VSS) at `u_lane1`
+fl-6         M7 over the lanes at 5.4 um                  1.93% (VSS) at `u_lane1`
+fl-7         M7 over the lanes at 5.4 um, M8 at 10.8 um   0.91% (VSS) at `u_lane1`, 0.90% (VDD) at a
+                                                          field SRAM
+============ ============================================ ========================================
+
+The lane's drop at 1.1 GHz fell to 0.35% with the SRAM straps (fl-8, on the layout that release 1.3 signs
+off, 2.42 mV at the cost table SRAM's clock buffer beside `u_cost_copy0`). At 1.25 GHz the same place drops
+0.506% on VDD (fl-9), which misses the lane's 0.5%: the buffer drives the SRAM's clock at the end of a row
+whose rail runs 3 um past the SRAM's halo to the next core strap. Two further changes removed it, and each
+broke something else at that grade, so the miss stands in signoff/pending:
+
+================================ =============== ==========================================================
+change                           lane drop       what it broke
+================================ =============== ==========================================================
+M5 straps 2.7 um apart (fl-10)   0.28%           the lanes' scan pins moved with the strap exclusions, the
+                                                 top read -26 ps at global route, and its ECO stage found
+                                                 386 hold ends at FF with no room left for hold cells
+                                                 (-48 ps), flat hold -89 ps
+one M5 strap pair beside each    0.34%           flat timing in `func` at -0.5 ps (in_data to
+cost table SRAM (fl-11)                          u_in_port), where release 1.3 keeps +3.9 ps
+================================ =============== ==========================================================
+
+At 1.1 GHz the lane keeps 0.35%, so that grade meets every IR limit.
