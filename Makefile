@@ -103,20 +103,23 @@ power-breakdown:
 
 # mutants that no bench run can catch under the interface's rules, each proved to change no record
 # (formal/prove_mutant.sh), and each proof seen to fail with its interface rule dropped. the runs share
-# build/formal, so they go one after another. the lane 9 and lane 25 proofs take minutes and stay out of CI
+# build/formal, so they go one after another. the lane 9 and lane 25 proofs and top 108's bad case take
+# minutes and stay out of CI
 quick_mutant_proofs = lane99 top99 top99:whole top108 lane20
 long_mutant_proofs = lane25 lane9:fdct lane9:front0 lane9:back0 lane9:front1 lane9:back1 lane9:sum lane9:pricer lane9:hold
-bad_mutant_proofs = lane99:gap top99:short top108:reset lane25:range lane20:offset lane9:busy lane9:hold_busy
+quick_bad_mutant_proofs = lane99:gap top99:short lane25:range lane20:offset lane9:busy lane9:hold_busy
+bad_mutant_proofs = $(quick_bad_mutant_proofs) top108:reset
 
-.PHONY: check-mutant-proofs check-mutant-proofs-quick check-mutant-proofs-bad
+.PHONY: check-mutant-proofs check-mutant-proofs-quick check-mutant-proofs-bad check-mutant-proofs-bad-quick
 check-mutant-proofs-quick:
 	@for proof in $(quick_mutant_proofs); do echo "proof $$proof"; formal/prove_mutant.sh $$(echo $$proof | tr : ' ') || exit 1; done
 
 check-mutant-proofs: check-mutant-proofs-quick
 	@for proof in $(long_mutant_proofs); do echo "proof $$proof"; formal/prove_mutant.sh $$(echo $$proof | tr : ' ') || exit 1; done
 
-check-mutant-proofs-bad:
-	@for proof in $(bad_mutant_proofs); do \
+check-mutant-proofs-bad-quick: BAD_PROOFS = $(quick_bad_mutant_proofs)
+check-mutant-proofs-bad check-mutant-proofs-bad-quick:
+	@for proof in $(or $(BAD_PROOFS),$(bad_mutant_proofs)); do \
 	  echo "proof $$proof, its rule dropped"; formal/prove_mutant.sh $$(echo $$proof | tr : ' '); \
 	  status=$$?; test $$status -eq 2 || { echo "expected a counterexample (exit 2), got exit $$status"; exit 1; }; \
 	done
