@@ -643,22 +643,24 @@ item                            `rdo_lane`                `orford_rdo`          
 =============================== ========================= ========================= =========================
 rails                           M1 and M2, 0.018 um       M1 and M2, 0.018 um
 straps                          M5 (0.12 um on a 5.4 um   M5 and M6 as in the
-                                pitch), M6 (0.288 um on   lane, M7 (0.544 um,
-                                a 5.4 um pitch)           10.8 um), M8 (1.6 um,
-                                                          21.6 um), M9 (1.6 um,
+                                pitch, and 1.35 um over   lane, M7 (0.544 um,
+                                each SRAM), M6 (0.288 um  10.8 um, and 5.4 um
+                                on a 5.4 um pitch)        over the lanes), M8
+                                                          and M9 (1.6 um,
                                                           10.8 um)
 supply pins                     M6                        M9
 SRAM power assumed              2 x 2.5 mW + 2 x 2 mW     4 x 4 mW = 16 mW
                                 = 9 mW
 static IR drop limit per rail   0.5% (3.5 mV)             2.5% (17.5 mV)            3% (21 mV)
-static IR drop, 1.1 GHz         0.28% (1.9 mV)            1.71% (12.0 mV)           1.99% (13.9 mV), worst rail
-static IR drop, 1.25 GHz        0.32% (2.2 mV)            1.82% (12.8 mV)           2.14% (15.0 mV), worst rail
+full-load power, 1.1 GHz        40.52 mW                  201.83 mW with the lanes
+IR drop at full load, 1.1 GHz   0.35% (2.4 mV)            0.91% (6.4 mV)            1.26% (8.81 mV), worst rail
+IR drop at full load, 1.25 GHz  0.506% (3.54 mV), open    not measured
 =============================== ========================= ========================= =========================
 
-Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws, and the routed databases of release
-1.2 hold the same grid in both grades. The IR drop figures are estimates from release 1.2's sign-off runs
-so-10 (1.1 GHz) and so-11 (1.25 GHz) (runs/signoff-4.rst), and the sums those of `make check-ir-sum` in the
-same runs.
+Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at release 1.3. The IR drop is taken
+over the lanes' full-load window. The 1.1 GHz figures come from so-12 (runs/signoff-5.rst), and the
+1.25 GHz lane's from fl-9 (runs/power-1.rst). Release 1.2's grid, at full load, dropped 0.66% in the lane and
+2.34% at the top at 1.1 GHz (runs/power-1.rst).
 
 The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 0.5% for
 the lane and 2.5% for the top. The sum is taken by `make check-ir-sum` (scripts/ir_sum.py) from the two

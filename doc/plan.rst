@@ -722,6 +722,74 @@ top's drop at full load lay in the M8 and M9 mesh between the bumps and the lane
 carries no signal, so its straps are as dense as M9's, and the M7 straps over the lanes are twice as dense
 as elsewhere, which reach the lanes' M6 straps at every crossing.
 
+Power
+-----
+
+Power is taken at TT over each level's full-load window, with the lanes counted at their own runs' power
+(`make power-breakdown`, scripts/power_breakdown.py, from sign-off's power runs). The figures below are
+those of so-12, release 1.3's layout at 1.1 GHz (runs/signoff-5.rst). SRAM power rests on the models'
+typical Liberty and the added figures of the limits, so it is an estimate.
+
+========================== ========== ========== ========= ========= ========= =========
+class (mW)                 internal   switching  leakage   lane      top       whole
+========================== ========== ========== ========= ========= ========= =========
+clock tree and gates       1.12, 1.32 1.97, 1.78 0, 0      3.10      3.10      15.49
+register clock pins        6.43, 3.29                      6.43      3.29      29.03
+registers, the rest        0.83, 1.19 0.54, 0.29 0.00      1.37      1.48      6.94
+combinational              0.91, 1.29 1.39, 2.15 0.02,0.03 2.32      3.46      12.76
+SRAMs, Liberty             17.8, 11.9 0.02, 0.02 0.52,0.52 18.30     12.41     85.62
+SRAMs, added in the limits                                 9.00      16.00     52.00
+total                                                      40.52     39.74     201.83
+========================== ========== ========== ========= ========= ========= =========
+
+Internal, switching and leakage are given as lane, top. At 1.25 GHz, on the same commit's layouts (runs
+fl-12 and fl-13 of runs/power-1.rst, the top with the lanes at their 45.05 mW), a lane draws 45.05 mW
+(clock tree 3.71, register clock pins 7.27, other register power 1.61, combinational 2.74, SRAMs 29.73) and
+the whole design 223.09 mW, with the top's own clock 3.52, sequential 5.42 and combinational 3.91 mW. The register clock pins are estimated from the
+registers whose data stood still in the window (0.60 fJ a clock edge for SDFHx1 in RVT). By unit, the
+lane's residual buffer (16.7 mW) and cost tables (13.6 mW) hold its SRAMs, then come the transform
+(5.1 mW), the quantizer (3.0 mW) and the pricer (1.4 mW). The top's field store holds its SRAMs (29.3 mW),
+and its largest logic unit is the sample bus (2.4 mW).
+
+The clock tree is 377 cells in a lane (360 buffers, 17 gates, 7.6% of the lane) and 1,545 at the top
+(1,288 buffers, 257 gates), 15.5 mW or 7.7% of the whole design. Hold cells are 709 in a lane and 1,414 at
+the top and draw 0.83 mW in all (0.4%). In the lane 5,566 of 5,587 registers sit behind a clock gate, but
+the root gate (4,811 registers) is enabled through the whole window at full load. At the top 9,259 of 9,576
+registers are gated. The blend, feed, source and sample-bus gates are enabled 98% of the window, the
+record edge gates of `rd_select` 98.6% while those registers change on 0.2% of the cycles, the field
+store's slot gates 3%, and the candidate word gates 0.4 to 87% (12.5% mean). Of the 317 ungated registers
+of the top, 301 change on fewer than one cycle in ten. Standard-cell leakage at TT is 0.021 mW a lane and
+0.031 mW at the top; SLVT cells, 6.5% and 4.8% of the cells, leak 71% and 67% of it. Each level's SRAMs
+leak a further 0.52 mW.
+
+Savings for the next release, ranked by their estimate for the whole design at full load at 1.1 GHz. None
+is built in release 1.3.
+
+==== ============================================================ ======= ======== ==============================================
+rank saving                                                        kind    estimate basis
+==== ============================================================ ======= ======== ==============================================
+1    gate each SRAM's clock with its access enables in the         RTL     53.5 mW  the models charge every clock edge: lane
+     SRAM wrappers                                                                  11.3 mW (enables 24% to 62%), x 4, and top
+                                                                                    8.3 mW (enable 30%); a compiled SRAM draws
+                                                                                    little when deselected, so on silicon far less
+2    gate the lane's register cost table with its table write     RTL     5.4 mW   `range_cost` and `eob_cost`, 1,024 registers
+                                                                                    unchanged through the window, 1.36 mW of clock
+                                                                                    pins a lane
+3    clock gates inferred by synthesis for the lane's other       flow    2.4 mW   clock pins of enable registers on unchanged
+     enable registers (transform and quantizer stages)                              cycles 1.2 mW a lane, half taken
+4    smaller clock trees (larger leaf clusters, fewer BUFx12f)    flow    2.3 mW   15% of the trees' 15.5 mW
+5    operand isolation in the quantizer and the transform        RTL     0.9 mW   10% of the lanes' 9.3 mW of combinational
+                                                                                    power; glitch power is not in these figures
+6    fewer repair buffers at the top                               flow    0.7 mW   25% of the 2.9 mW of repair buffers
+7    fewer hold cells, by hold margin and useful skew              flow    0.4 mW   half of the hold cells' 0.83 mW
+8    clock gates for the top's ungated registers                   RTL     0.36 mW  clock pins of the 301 that change on fewer
+                                                                                    than one cycle in ten
+9    enable the record edge gates of `rd_select` on arrival        RTL     0.28 mW  224 registers clocked 98.6% of the window,
+                                                                                    changing on 0.2% of cycles
+10   swap LVT and SLVT cells with slack to RVT                     flow    0.10 mW  leakage of those cells over their RVT twins
+                                                                                    at TT; far more at a hot corner
+==== ============================================================ ======= ======== ==============================================
+
 Scan
 ----
 

@@ -121,3 +121,7 @@ cost table SRAM (fl-11)                          u_in_port), where release 1.3 k
 ================================ =============== ==========================================================
 
 At 1.1 GHz the lane keeps 0.35%, so that grade meets every IR limit.
+
+For the power breakdown at 1.25 GHz, fl-12 took the lane's power over its full-load window on the
+layouts of commit 9abb419 (whose lane and top match c578d45's), 45.05 mW, and fl-13 the top's with the lanes
+at that figure through `power.macro_mw` in a scratch copy of the configuration, 223.09 mW.

@@ -76,6 +76,9 @@ flat-18  both             flat       +23.9     0        +4.0      n/a      n/a  
 so-11-l  rdo_lane_g1250   sign-off   +23.0     0        +7.3      0        0       4,105 (60.2%)
 so-11-t  orford_rdo_g1250 sign-off   +9.8      0        +3.1      0        0       6,280 (69.9%)
 flat-19  both             flat       +0.8      0        +3.9      n/a      n/a     n/a
+so-12-l  rdo_lane         sign-off   +20.8     0        +6.6      0        0       4,048 (59.6%)
+so-12-t  orford_rdo       sign-off   +29.6     0        +5.2      0        346     6,338 (70.0%)
+flat-20  both             flat       +16.1   0        +4.5   n/a      n/a     n/a
 ======== ================ ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
@@ -91,4 +94,7 @@ and flat-9. hold-1.rst holds top-h1, timed after its ECO, and flat-10. g1250-1.r
 holds so-8 and so-9, the sign-off of release 1.2's base with spare cells, with flat-16 and flat-17, and
 eco-2.rst the metal-only ECO runs eco-2a and eco-2b on those bases (flow figures of the ECO stage's report,
 WNS at SS and hold at FF). signoff-4.rst holds so-10 and so-11, the sign-off of release 1.2, with flat-18
-and flat-19.
+and flat-19. power-1.rst holds the power and IR runs fl-1 to fl-11 over the
+full-load window, which are not timing runs. signoff-5.rst holds so-12, release 1.3 at 1.1 GHz from commit
+c578d45, whose top failed sign-off's routing check on 346 end-of-line keep-out faults at the lanes' pins
+(counted in the DRC column), with flat-20 on its build.

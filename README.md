@@ -11,45 +11,43 @@ all. One RTL is built in two speed grades, 1.1 GHz and 1.25 GHz, whose levels ar
 
 ![orford_rdo of release 1.2 at 1.1 GHz, routed, cells and macros without wires: the field SRAMs at the west, the four lanes along the south edge, the top's logic in the band above them and the spare clusters spread over the free rows](doc/img/orford_rdo_overview.png)
 
-Release 1.2 is signed off at both grades. Both levels carry spare cells, and the top gains STATUS[2]
-`drained` by a metal-only ECO on the routed base from those spares, with the base layers of the base kept.
-`make signoff SIGNOFF_FLAGS=--record` from clean checkouts of commit fdc5acc, each with an empty build
-folder, gave SIGNOFF PASS at all four levels, with the top's frozen comparison against the base passing,
-and passed every project check: run so-11 with `GRADE=g1250` and so-10 at 1.1 GHz (runs/signoff-4.rst).
-Figures come from those runs unless a row names another. The base and the release are described under
-Release 1.2.
+Release 1.2 is signed off at both grades (runs/signoff-4.rst) and remains the released design. Release 1.3,
+in progress, takes power and IR drop over the lanes' full-load window, folds release 1.2's change into the
+RTL with the drained registers on the scan chains, asserts the drained flags' relations, gives the mutant
+survivors tests or proofs, and redesigns the power grid for full load. It is not signed off: at 1.1 GHz,
+`make signoff` from a clean checkout (so-12, commit c578d45) gave SIGNOFF PASS for the lane and failed the
+top on one check, routing, whose rule checker found end-of-line keep-out faults between the top's wires and
+the lanes' edge shapes, and the 1.25 GHz lane misses its IR drop limit at full load by 0.006%. The figures
+below come from so-12 unless a row names another run, and the status lists what is open.
+
+Measured again over the full-load window, release 1.2 does not meet the IR limits: the lane drops 0.66%
+(1.1 GHz) and 0.72% (1.25 GHz) against 0.5%, the top 2.34% and 2.60% against 2.5%, and the sum reaches 3.00%
+and 3.33% against 3% (runs/power-1.rst, fl-1 to fl-4). Its sign-off figures were taken with the lanes parked
+for most of the window. Its idle share is 3.9% and 4.1% of full load, well within 15%.
 
 ## Targets and results
 
-| target | specification | 1.1 GHz (so-10) | 1.25 GHz (so-11) | from |
+| target | specification | release 1.3 at 1.1 GHz (so-12) | release 1.2 at 1.1 and 1.25 GHz (so-10, so-11) | from |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.909 ns and 0.800 ns | setup lane +30.3 ps, top +37.3 ps | setup lane +23.0 ps, top +9.8 ps | sign-off `slack` |
-| hold at SS and FF | met | lane +7.3 ps, top +2.8 ps; flat +4.0 ps | lane +7.3 ps, top +3.1 ps; flat +3.9 ps | sign-off `slack`, `make check-flat-timing` |
-| modes | func, and shift at 100 MHz | both timed at SS, TT and FF; flat timing in both passes | the same | sign-off `corners`, `slack`, `make check-flat-timing-shift` |
-| uncertainty | 30 ps setup, 8 ps hold | met by the constraints | met by the constraints | sign-off `sdc` |
-| west input, east output | 410 ps and 365 ps from the mean clock arrival | met; port skew 23.8 ps | met; port skew 22.8 ps | sign-off `sdc`, `clocks` |
-| ring | 2.5 ns each way | met | met | sign-off `sdc` |
-| lane port budgets, four positions | one set, revised once from flat timing | v2 (feed 45%, record 42%, ring 25% in, 20% out); flat setup +23.9 ps | the grade's set, derived from its flat timing, with v2's shares; flat setup +0.8 ps | doc/plan.rst, `make check-flat-timing` |
-| lane outline | twice as tall as wide, 54% utilization, M1 to M6 | 71.28 x 142.56 um, 52.6% synthesized, 57.9% placed | 71.28 x 142.56 um, 53.2% synthesized, 58.4% placed | `make check-utilization`, floorplan check |
-| top | M1 to M7, channels at most 12 um, M8 and M9 power | 396.1 x 190.6 um, channels 11.66 um | the same | `make check-utilization`, sign-off `routing` |
-| SLVT share | at most 35% per level | lane 6.2%, top 3.7% of the final netlists | lane 6.1%, top 4.4% of the final netlists | scripts/slvt_share.py |
-| idle standard-cell power | at most 15% of full load | 12.0% for the whole design (top's own cells 13.8%, a lane 9.9%) | 13.1% for the whole design (top's own cells 14.7%, a lane 11.0%) | `make check-idle-power` |
-| static IR drop | lane 0.5%, top 2.5%, 3% summed | lane 0.28%, top 1.71%, 1.99% summed | lane 0.32%, top 1.82%, 2.14% summed | sign-off `ir`, `make check-ir-sum` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.909 ns and 0.800 ns | setup lane +20.8 ps, top +29.6 ps | lane +30.3 and +23.0 ps, top +37.3 and +9.8 ps | sign-off `slack` |
+| hold at SS and FF | met | lane +6.6 ps, top +5.2 ps; flat +4.5 ps | lane +7.3 ps, top +2.8 and +3.1 ps | sign-off `slack`, `make check-flat-timing` |
+| flat timing, `func` | met with every lane port timed | setup +16.1 ps (the top's `u_sample_bus` stage path; each lane's transform path +16.2 ps); `shift` +6,660.7 / +4.5 ps | +23.9 and +0.8 ps | `make check-flat-timing` |
+| static IR drop at full load | lane 0.5%, top 2.5%, 3% summed | lane 0.35%, top 0.91%, 1.26% summed; at 1.25 GHz the lane drops 0.506% (open) | lane 0.66% and 0.72%, top 2.34% and 2.60%, 3.00% and 3.33% summed (fl-1 to fl-4) | sign-off `ir`, `make check-ir-sum` |
+| power at full load | not a limit | lane 40.52 mW, whole design 201.83 mW | lane 40.53 and 45.01 mW, whole design 201.49 and 222.89 mW (fl-1 to fl-4) | sign-off `power` |
+| idle standard-cell power | at most 15% of full load | 4.4% for the whole design against full load (top's own cells 16.1%, a lane 1.9%) | 3.9% and 4.1% against full load | `make check-idle-power` |
+| routing | no router or rule fault | lane 0; top 346 end-of-line keep-out faults on M4 and M5 at the lanes' pins (open) | 0 | sign-off `routing` |
+| DRC and LVS | the kit's deck | both levels pass | both levels pass | sign-off `drc`, `lvs` |
 | throughput | at least 7,239 samples per 1,000 cycles | 7,845 | 7,845 | bench run `workload`, sign-off `goals` |
-| record latency | 12 cycles after the last quantized coefficient | asserted on every candidate of every run | the same RTL | lane RTL |
-| size | lane 50,000, top 32,000 cells, netlist up to 1.5 times | lane 22,621, top 24,345 synthesized, 114,748 in all levels | lane 23,117, top 24,456 synthesized, 116,828 in all levels | sign-off `size` |
-| spare cells | a mix for typical late changes, spread with a stated bound, near the likely units | lane 378 cells (1.5%), 19.4 um against 24 um; top 1,304 (3.5%), 25.3 um against 30 um; 87 used by the ECO | the same mix; 19.5 and 25.0 um; 85 used | `make check-spares`, runs/spares-1.rst |
-| metal-only ECO of STATUS[2] | base layers, ports, pins and outline of the base kept | frozen check passed against the base, 7 spare flip-flops excepted; 0 cells moved; M6 and M7 not held | the same | sign-off `frozen`, runs/eco-2.rst |
-| STATUS[2] drained | as the interface chapter defines it, lag included | bench run `drained` and the STATUS[2] monitor of all 12 runs pass; `equiv` and `rtl` against the patched RTL pass | the same | sign-off `bench`, `equiv`, `rtl` |
-| hold cells in the final netlists | not a limit | lane 706, top 868 (release 1.1: 639 and 1,187) | lane 657, top 1,093 (release 1.1: 659 and 1,191) | runs/spares-1.rst |
-| mutants | 85% of 30, and 70% of 20 in control | lane 27 of 30, 18 of 20, top 29 of 30, 16 of 20 | lane 27 of 30, 18 of 20, top 29 of 30, 16 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | lane 100.0% / 97.9%, top 99.7% / 98.1% | lane 100.0% / 97.9%, top 99.7% / 98.1% | sign-off `coverage` |
+| size | lane 50,000, top 32,000 cells, netlist up to 1.5 times | lane 22,621, top 24,345 synthesized, 114,748 in all levels | as release 1.3 at 1.1 GHz, 116,828 at 1.25 GHz | sign-off `size` |
+| scan | every functional register on a chain | 68 chains, 9,568 top and 5,585 lane scan flip-flops, the 7 drained registers among them; shift check passes | the 7 drained registers off the chains | `make check-scan` |
+| STATUS[2] drained | as the interface chapter defines it | in the RTL; 12 top runs pass, 22 assertions of its flags' relations | metal-only ECO | sign-off `bench`, runs/tests-4.rst |
+| mutants | 85% of 30, and 70% of 20 in control | lane 27 of 30 and 18 of 20 (3 more proved equivalent by sign-off), top 30 of 30 and 16 of 20 | lane 27 and 18, top 29 and 16 | sign-off `mutants`, runs/tests-4.rst |
+| coverage | 90% of lines and branches | lane 100.0% / 97.9%, top 99.7% / 98.2% | lane 100.0% / 97.9%, top 99.7% / 98.1% | sign-off `coverage` |
+| spare cells | a mix for typical late changes, spread with a stated bound | lane 378, within 19.4 um of every free point against 24 um; top 1,304, 24.9 um against 30 um | lane 378, top 1,304 | `make check-spares` |
 
-Power and IR figures rest on the SRAMs' typical-only Liberty and are estimates. The mutant figures are
-those that these runs found, with the survivors listed in runs/signoff-4.rst. A mutant that sign-off's own
-proof leaves undecided within its time counts as a survivor, so the figures can differ between machines:
-on another machine release 1.0's top found 16 of 20 control mutants, with survivor 108 left undecided, and
-runs/tests-3.rst shows that mutant changes no output while `scan_en` is low.
+Power and IR figures rest on the SRAMs' typical-only Liberty and are estimates. doc/plan.rst (Power) gives
+the full-load breakdown by class, unit, clock tree, hold cells, clock gates and threshold voltage, with a
+ranked list of savings for the next release.
 
 At 1.25 GHz the lanes' rate per cycle is unchanged, so the evaluator needs 6.370 of its 8 samples per cycle
 (doc/plan.rst, Throughput). Blocks alternating 14 and 18 candidates then reach about 8.75 G samples per
@@ -58,50 +56,42 @@ size, count 13 at 8x8 and 8x16, and counts 7 and 10 at 8x8 remain below the need
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its cases, the full-size RTL of both levels, the
-benches (12 top runs, 4 lane runs, and the lane case at one coefficient per cycle in a project simulation),
-constraints by level, mode and grade with the lane budget sets v1, v2 and the 1.25 GHz set, synthesis, both
-levels of both grades to GDS with spare cells and an ECO stage on the routed database, the metal-only ECO
-of the top for STATUS[2] with its frozen comparison against the base, the hand-off views, the whole
-sign-off of every level with SIGNOFF PASS, and the project's checks at both grades: idle power share, IR
-sum, flat timing in `func` and `shift` with every lane port timed, the scan shift of all 12 lane and 68 top
-chains, the four-state reset check on RTL and netlists, utilization and channels, the spare cells' spread,
-the ECO's design files and frozen table. The base RTL is that of commit 9a56632 for both grades, and the
-release's RTL and bench are the base's with the patches in eco/. signoff/pending is empty.
+Closed in release 1.3: power and IR drop over the lanes' full-load window (the lane bench's `busy_start_ns`
+and `busy_end_ns`), release 1.2 measured at full load, the fold of release 1.2's change into rtl/ and tb/
+(equal to its patched sources), the drained registers on the scan chains, 22 RTL assertions of the drained
+flags' relations each seen failing on a mutated flag, a bench check or a proof for every survivor of
+release 1.2's mutant draws but two (runs/tests-4.rst), the lane's SRAM straps and the top's M7 and M8
+straps for full load, the metal-only ECO stage kept for the next change and started from release 1.3's top,
+and the power breakdown with its savings list. At 1.1 GHz everything but the top's routing check passed in
+so-12.
 
-Open and known restrictions:
+Open:
 
-- The metal-only ECO does not hold M6 and M7. The router puts the patch's long nets there and moves some
-  nearby wires, so the frozen comparison keeps the base layers, ports, pins, outline, placement and clock
-  tree, not those wires (doc/integration.rst, runs/eco-2.rst).
-- The seven registers of the ECO are spare flip-flops, not scan cells, and stay off the chains; test
-  patterns must mask STATUS[2] (doc/plan.rst, Drained status ECO).
-- The ECO places `u_ring_node.drained` 30.1 um from the first synchronizer stage at 1.1 GHz (18.9 um at
-  1.25 GHz). The crossing meets its maximum delay at sign-off, but no rule keeps the two together
-  (doc/design_review.rst, D9).
-- At 1.25 GHz the ECO's load on dispatch's `current_left[2]` leaves that path +7.3 ps at SS in the flow, and
-  flat timing's setup margin is +0.8 ps in the base and in the release; the flat worst path was not analysed
-  (runs/spares-1.rst, runs/eco-2.rst).
-- The drained bench cannot see a ring-reset effect shorter than about 8 `ring_clk` cycles at the ports, and
-  the relations the flags rely on are argued and read through STATUS, not asserted in the RTL.
-- The 1.1 GHz base was signed off (so-8) from commit d70210b, whose layouts the base commit rebuilds byte
-  for byte, in a checkout without the locked files beside it; its lock check was run on its own.
-- The lane takes a candidate's feed beats back to back only; an idle cycle inside a candidate gives a wrong
-  record. The interface chapter forbids it and the lane asserts it.
-- Candidate counts that are not a multiple of four leave lanes parked in a block's last group.
-- Mutant survivors stay within the bars, each analysed in runs/tests-2.rst, runs/signoff-2.rst,
-  runs/tests-3.rst and runs/signoff-4.rst; the two that release 1.2's runs drew anew were read against the
-  RTL as unable to change a record under the interface's rules, not simulated or proved. The lane's mutant that holds its pipeline gate open is caught by an RTL assertion in every
-  bench run, but sign-off's mutant check removes assertions and counts it as a survivor.
-- `COEFFS_PER_CYCLE` = 1 runs only in the project's simulation (`make check-lane-c1`), since a sign-off bench
-  may not override a parameter; sign-off's coverage and mutants see setting 2 only. It has no layout.
-- The top's hold is repaired 4 ps beyond the 8 ps uncertainty, so its hold slack at sign-off is small
-  (+2.8 ps at 1.1 GHz, +3.1 ps at 1.25 GHz). Each picosecond of hold bought with cells on the west and east inputs costs about two of setup
-  at SS (runs/g1250-1.rst).
-- At the `ring_clk` scan chain's `scan_in`, the top's own 2.5 ns and the lane's 25% of the 10 ns shift
-  period leave the top a negative budget margin in flat timing; the path meets by over 6 ns.
+- The top's routing at the lanes' pins. With the lanes' new grid, the top's router leaves four spacing
+  faults on M5 at `rec_data[3]` of each lane when the lane's abstract grows its edge shapes, as it did in
+  release 1.2. Drawn as they are, the router closes but sign-off's rule checker finds 346 end-of-line
+  keep-out faults on M4 and M5 between the top's wires and the lanes' shapes at their pins (so-12), though the
+  GDS passes the kit's DRC deck. Pins three tracks apart, keep-outs on M4 and M6 over the lanes' edges, a free
+  M4 track in the lane, routing the failing nets again, another router seed, off-track wires, and grown
+  shapes of factor 1 and 3 or an edge band of 0.5 um did not clear it (runs/signoff-5.rst). The repository
+  is at the grown shapes, release 1.2's setting.
+- The 1.25 GHz lane drops 0.506% on VDD at full load against 0.5%, at the cost table SRAM's clock buffer
+  (signoff/pending, runs/power-1.rst). M5 straps 2.7 um apart or a strap pair beside each cost table SRAM
+  removed it but broke the top's hold or flat setup at that grade.
+- The 1.25 GHz grade of release 1.3 has not been through `make signoff`, and `signoff run --release` has not
+  been run for release 1.3 at either grade.
+- Mutant survivors: top 93 (the residual buffer's `strip_done`; its proof's induction does not close) and the
+  ring-acknowledge mutant in a lane seen from the top (caught by the lane's `clock_stop` run, which the top's
+  bench cannot do). Several proofs take a coefficient bound, a unit's read timing or the lane's gate
+  invariant from the documents or from simulation (runs/tests-4.rst).
+- The integration notes' clock arrival and Liberty tables and chain lengths describe release 1.2's layouts.
+- The lane takes a candidate's feed beats back to back only; the interface chapter forbids a gap and the lane
+  asserts it. Candidate counts that are not a multiple of four leave lanes parked in a block's last group.
+- `COEFFS_PER_CYCLE` = 1 runs only in the project's simulation (`make check-lane-c1`) and has no layout.
 - The SRAMs have a typical Liberty view only and are drawn empty in the GDS, so power, IR and SRAM timing
   figures are estimates, and the integrator's DRC and LVS need the real macros.
+- At the `ring_clk` scan chain's `scan_in`, the top's own 2.5 ns and the lane's 25% of the 10 ns shift period
+  leave the top a negative budget margin in flat timing; the path meets by over 6 ns.
 
 ## Using the repository
 
@@ -110,15 +100,16 @@ The project needs the installed tools named in tools/README.rst, the ASAP7 platf
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command that CI calls: the release's patched sources and their design files, the frozen table's bad input, sign-off's source, bench, coverage and mutant checks at both levels, the 1.25 GHz grade's design files and source checks, the lane at one coefficient per cycle, synthesis, the lane through placement with its checks and equivalence, early sign-off of both levels, and the floorplan check |
+| `.ci/run` | the test command that CI calls: sign-off's source, bench, coverage and mutant checks at both levels, the mutant proofs that finish in seconds and every proof's bad case but one, the 1.25 GHz grade's design files and source checks, the lane at one coefficient per cycle, synthesis, the lane through placement with its checks and equivalence, early sign-off of both levels, and the floorplan check; a metal-only ECO's patched sources and design files while eco/ holds a patch |
 | `make synth-lane`, `make synth-top` | synthesis |
 | `make views` | both levels to GDS, and their hand-off views in build/handoff/ (doc/integration.rst lists them) |
 | `make signoff` | every level from synthesis, the whole sign-off of each, the power of each level's idle window and the project's checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make checks`, `make checks-bad` | the project's checks, and each check on its bad input |
+| `make check-mutant-proofs`, `make check-mutant-proofs-bad` | the proofs that the listed mutants change no record, and each proof with its interface rule dropped (formal/) |
+| `make power-breakdown` | power by class, unit, clock tree, hold cells, clock gates and threshold voltage from both levels' sign-off power runs |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 | `python3 scripts/grade_designs.py g1250 0.800` | writes the 1.25 GHz grade's design files from the 1.1 GHz ones |
-| `make eco-sources` | the release's RTL and bench: rtl/ and tb/ with the patches in eco/ applied, in build/eco/src |
-| `make route-top` | the base top to its final database in build/orford_rdo_base, then the metal-only ECO into build/orford_rdo |
+| `make route-top` | the top to its final database in build/orford_rdo; while eco/ holds a patch, the base in build/orford_rdo_base and the metal-only ECO from it into build/orford_rdo (doc/integration.rst) |
 | `make spare-tables`, `make clock-tables` | the spare cells' tables in doc/spares/, and the clock arrivals of the integration notes |
 
 Every make target takes `GRADE=g1250` for the 1.25 GHz grade, which builds under build/g1250/ and signs off
@@ -127,6 +118,13 @@ committed. The documents are doc/plan.rst (the specification), doc/interface.rst
 doc/integration.rst and doc/design_review.rst, and runs/ keeps the run table and records.
 
 ## Release 1.2
+
+At full load release 1.2 does not meet the IR limits (runs/power-1.rst): `signoff run --only power,ir` on its
+layouts, with the lanes' power taken over their full-load window, gave the lane 0.66% (1.1 GHz) and 0.72%
+(1.25 GHz) against 0.5%, the top 2.34% and 2.60% against 2.5%, and 3.00% and 3.33% summed against 3%, with
+201.5 and 222.9 mW for the whole design. Its sign-off IR figures (1.99% and 2.14% summed) were taken with the
+lanes parked for most of the window, so release 1.2's IR sign-off holds for that load only. Its idle share is
+3.9% and 4.1% of full load. Release 1.3 redesigns the grid for full load.
 
 Release 1.2 adds spare cells to both levels of both grades, and STATUS[2] `drained` to the top by a
 metal-only ECO built from them (doc/interface.rst, Drained status; doc/plan.rst, Drained status ECO). Its
@@ -145,8 +143,8 @@ On the builds of so-10 and so-11, `signoff run signoff/NAME.toml --release` gave
 and record passed at all four levels: `rdo_lane` and `rdo_lane_g1250` with 29 checks passed, and
 `orford_rdo` and `orford_rdo_g1250` with 31, the frozen check among them (runs/signoff-4.rst).
 
-Releases 1.0 and 1.1 are built by checking out their commits (c5391ca and 3d6e185) into a clean folder and
-running `make signoff` there, with `GRADE=g1250` for release 1.1's 1.25 GHz grade.
+Releases 1.0, 1.1 and 1.2 are built by checking out their commits (c5391ca, 3d6e185 and 7c9cb06) into a clean
+folder and running `make signoff` there, with `GRADE=g1250` for the 1.25 GHz grade of releases 1.1 and 1.2.
 
 ## Release 1.1
 
