@@ -73,14 +73,19 @@ M4 and M6 keep-outs over the lanes' north band at the top   4, with the net reac
 grown shapes of factor 1, and of factor 3                   8; 4
 edge band of 0.5 um                                         4
 exact shapes (so-12)                                        0, and 346 rule faults at sign-off
+obstructions over every layer in use                        over 1,500
+M6 closed over the north pin band in the abstract alone     4
+north pins 0.3 um long instead of 0.084                     4, each fault now as long as the pin
 =========================================================== ======================================
 
-The faults sit between the left edge of the pin and 66 nm left of it, over the pin's height, where the
-grown obstruction of the lane's edge band covers the pin. In release 1.2's layout the top reached the same
-pin with the same M5 wire and the abstract's M6 obstruction covered the band above the pin, which in the new
-lane is free. The trials do not yet show why the router reports the space there in the new lane alone. The
-lane's layout along the north pins has to be brought back to a form the top can reach, and that is the next
-step.
+The faults sit between the left edge of the pin and 66 nm left of it, over the pin's whole height, where
+the grown obstruction of the lane's edge band covers the pin, and they follow the pin when it is made
+longer. So they lie between the pin and the abstract's obstruction around it, whatever the top's wire does,
+and 66 nm is short of the 72 nm that M5 needs beside a wide shape. In release 1.2's abstract the M5
+obstruction and the pins there are the same, and the M4 and M6 obstructions differ, but closing M6 over the
+band did not clear the faults. The trials do not yet show why the router carves the obstruction closer at
+this pin in the new lane alone. An abstract whose obstructions keep M5's 72 nm from every pin, or a lane
+layout along the north pins that the top reaches as it did in release 1.2, is the next step.
 
 Flat timing. On this build the flat worst path in `func` is `u_sample_bus.kind[2][0]` to `u_sample_bus.stage_data[0][46]`, a register path of the top at +16.1 ps, 0.05 ps ahead of the four lanes' transform path from `u_fdct4x4.u_row.once` to `odd0[30]` (+16.2 ps flat, +20.8 ps worst in the lane's own sign-off). The top's path meets its own sign-off with more margin, since the top's worst there is +29.6 ps, and the flow repairs setup at the top only within its 15 ps ECO margin; a larger margin in the top's ECO stage and, in the lane, the transform's adder chains (seven full adders deep) are what would raise it. The lane's own setup fell from +30.3 to +20.8 ps with its new grid. At 1.25 GHz, on the same commit's
 layouts (the working build, not a sign-off run), flat timing keeps +3.9 ps of setup and +4.2 ps of hold:

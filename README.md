@@ -73,8 +73,9 @@ Open:
   keep-out faults on M4 and M5 between the top's wires and the lanes' shapes at their pins (so-12), though the
   GDS passes the kit's DRC deck. Pins three tracks apart, keep-outs on M4 and M6 over the lanes' edges, a free
   M4 track in the lane, routing the failing nets again, another router seed, off-track wires, and grown
-  shapes of factor 1 and 3 or an edge band of 0.5 um did not clear it (runs/signoff-5.rst). The repository
-  is at the grown shapes, release 1.2's setting.
+  shapes of factor 1 and 3, an edge band of 0.5 um, M6 closed over the pins in the abstract, and longer pins
+  did not clear it; the faults lie between the pin and the abstract's obstruction, 66 nm apart against 72 nm
+  (runs/signoff-5.rst). The repository is at the grown shapes, release 1.2's setting.
 - The 1.25 GHz lane drops 0.506% on VDD at full load against 0.5%, at the cost table SRAM's clock buffer
   (signoff/pending, runs/power-1.rst). M5 straps 2.7 um apart or a strap pair beside each cost table SRAM
   removed it but broke the top's hold or flat setup at that grade.
