@@ -125,3 +125,11 @@ At 1.1 GHz the lane keeps 0.35%, so that grade meets every IR limit.
 For the power breakdown at 1.25 GHz, fl-12 took the lane's power over its full-load window on the
 layouts of commit 9abb419 (whose lane and top match c578d45's), 45.05 mW, and fl-13 the top's with the lanes
 at that figure through `power.macro_mw` in a scratch copy of the configuration, 223.09 mW.
+
+`make power-breakdown` (scripts/power_breakdown.py) sums each table against sign-off's total and matches the
+power table cell for cell against the final netlist. It was seen to fail, with exit 1 and a message, on a
+power table cut mid-line (`2 columns, expected 6`) and cut at a line end (instances of the netlist missing),
+on a folder without a power table, on an activity file with every density at 0 (`empty window`), on the
+1.25 GHz lane's run against the 1.1 GHz netlist, on a wrong SRAM figure (16.033 against 15.033 mW), on a top
+without `--block`, and on fl-13, whose top states no power of its own run for `rdo_lane` because the lanes'
+power came through `power.macro_mw`; the 1.25 GHz top figures above are therefore sign-off's own groups.
