@@ -132,4 +132,4 @@ power table cut mid-line (`2 columns, expected 6`) and cut at a line end (instan
 on a folder without a power table, on an activity file with every density at 0 (`empty window`), on the
 1.25 GHz lane's run against the 1.1 GHz netlist, on a wrong SRAM figure (16.033 against 15.033 mW), on a top
 without `--block`, and on fl-13, whose top states no power of its own run for `rdo_lane` because the lanes'
-power came through `power.macro_mw`; the 1.25 GHz top figures above are therefore sign-off's own groups.
+power came through `power.macro_mw`; the plan's 1.25 GHz figures of the top are therefore sign-off's own groups.
