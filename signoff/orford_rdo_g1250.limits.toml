@@ -49,7 +49,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.0
 
 [power.macro_mw]
 fakeram_256x128 = 4.0

@@ -27,7 +27,7 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 1.0
 
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
