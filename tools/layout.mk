@@ -32,7 +32,7 @@ layout_stamp = $(call content_stamp,$(filter-out FORCE,$^),$(LAYPNR_VERSION) $(P
 
 lane_sdc_files := $(call sdc_files,$(LANE_SDC))
 top_sdc_files := $(call sdc_files,$(TOP_SDC))
-lane_inputs = flow/common.tcl flow/rdo_lane/settings.tcl $(layout_hooks) $(lane_sdc_files) $(PLATFORM_DIR)/setRC.tcl
+lane_inputs = flow/common.tcl flow/rdo_lane/settings.tcl flow/rdo_lane/pins.csv $(layout_hooks) $(lane_sdc_files) $(PLATFORM_DIR)/setRC.tcl
 top_inputs = flow/common.tcl flow/orford_rdo/settings.tcl $(layout_hooks) $(top_sdc_files) $(PLATFORM_DIR)/setRC.tcl
 lane_stamps = $(LANE_B)/stamps
 top_base_stamps = $(TOP_BASE_B)/stamps
