@@ -127,4 +127,21 @@ check-mutant-proofs-bad check-mutant-proofs-bad-quick:
 checks: check-mutant-proofs
 checks-bad: check-mutant-proofs-bad
 
+# the lane's abstract against its pin table and the clear band in front of the pins; each bad case in
+# tests/cases/pin_band must fail and the good one pass
+.PHONY: check-pin-band check-pin-band-bad
+check-pin-band: $(LANE_VIEWS)/rdo_lane.lef
+	$(PYTHON) scripts/check_pin_band.py $(LANE_VIEWS)/rdo_lane.lef
+
+check-pin-band-bad:
+	@for lef in tests/cases/pin_band/*.lef; do \
+	  case $$lef in */bad_*) wanted=1;; *) wanted=0;; esac; \
+	  $(PYTHON) scripts/check_pin_band.py $$lef --table $${lef%.lef}.csv > /dev/null; status=$$?; \
+	  test $$status -eq $$wanted || { echo "$$lef: exit $$status, expected $$wanted"; exit 1; }; \
+	  echo "$$lef: exit $$status as expected"; \
+	done
+
+checks: check-pin-band
+checks-bad: check-pin-band-bad
+
 FORCE:

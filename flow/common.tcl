@@ -451,6 +451,158 @@ proc pin_exclusions {edge stretches} {
   return $options
 }
 
+# pins from a table of name, edge, layer, lower left corner and size in um
+proc read_pin_table {path} {
+  set handle [open $path]
+  set rows {}
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq {} || [string match #* $line] || [string match name,* $line]} {
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 7} {
+      error "pin table $path: cannot read '$line'"
+    }
+    lappend rows $fields
+  }
+  close $handle
+  return $rows
+}
+
+proc place_pins_from_table {path} {
+  set block [ord::get_db_block]
+  set rows [read_pin_table $path]
+  set listed {}
+  foreach row $rows {
+    lassign $row name edge layer x y width height
+    if {[none [$block findBTerm $name]]} {
+      error "pin table $path names $name, which the netlist does not have"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {$x + $width / 2}] [expr {$y + $height / 2}]] \
+      -pin_size [list $width $height]
+    lappend listed $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getName] ni $listed} {
+      error "pin [$bterm getName] is not in the pin table $path"
+    }
+  }
+  puts "pins: [llength $rows] placed from $path"
+  return $rows
+}
+
+# the band in front of the pins, on the layers given for each edge. on a pin's own layer each pin keeps a
+# slot of its track widened by the clearance, so that its own wire leaves the pin straight through the band
+proc pin_band_rects {rows depth edge_layers clearance reach} {
+  set die [[ord::get_db_block] getDieArea]
+  set width [to_micron [$die xMax]]
+  set height [to_micron [$die yMax]]
+  set rects {}
+  foreach {edge layers} $edge_layers {
+    set pins [lsearch -all -inline -index 1 $rows $edge]
+    if {$pins eq {}} {
+      continue
+    }
+    if {$edge eq {north}} {
+      set low 0.0
+      set high $width
+    } else {
+      set low [expr {max(0.0, [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 4}]] - $reach)}]
+      set high [expr {min($height, [tcl::mathfunc::max {*}[lmap pin $pins {expr {[lindex $pin 4] + [lindex $pin 6]}}]] + $reach)}]
+    }
+    foreach layer $layers {
+      set slots {}
+      foreach pin $pins {
+        lassign $pin name pin_edge pin_layer x y pin_width pin_height
+        if {$pin_layer ne $layer} {
+          continue
+        }
+        set gap [dict get $clearance $layer]
+        if {$edge eq {north}} {
+          lappend slots [list [expr {$x - $gap}] [expr {$x + $pin_width + $gap}]]
+        } else {
+          lappend slots [list [expr {$y - $gap}] [expr {$y + $pin_height + $gap}]]
+        }
+      }
+      set start $low
+      foreach slot [lsort -real -index 0 $slots] {
+        lassign $slot slot_low slot_high
+        if {$slot_low > $start} {
+          lappend rects [band_rect $edge $layer $start $slot_low $depth $width $height]
+        }
+        set start [expr {max($start, $slot_high)}]
+      }
+      if {$high > $start} {
+        lappend rects [band_rect $edge $layer $start $high $depth $width $height]
+      }
+    }
+  }
+  return $rects
+}
+
+proc band_rect {edge layer low high depth width height} {
+  switch $edge {
+    north {return [list $layer $low [expr {$height - $depth}] $high $height]}
+    west {return [list $layer 0.0 $low $depth $high]}
+    east {return [list $layer [expr {$width - $depth}] $low $width $high]}
+  }
+  error "no band along the $edge edge"
+}
+
+# the keep-out of the straps around each pin's track through the band
+proc pin_track_rects {rows depth clearance} {
+  set die [[ord::get_db_block] getDieArea]
+  set width [to_micron [$die xMax]]
+  set height [to_micron [$die yMax]]
+  set rects {}
+  foreach pin $rows {
+    lassign $pin name edge layer x y pin_width pin_height
+    set gap [dict get $clearance $layer]
+    switch $edge {
+      north {lappend rects [list $layer [expr {$x - $gap}] [expr {$height - $depth - $gap}] [expr {$x + $pin_width + $gap}] $height]}
+      west {lappend rects [list $layer 0.0 [expr {$y - $gap}] [expr {$depth + $gap}] [expr {$y + $pin_height + $gap}]]}
+      east {lappend rects [list $layer [expr {$width - $depth - $gap}] [expr {$y - $gap}] $width [expr {$y + $pin_height + $gap}]]}
+    }
+  }
+  return $rects
+}
+
+proc add_obstructions {rects} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set made {}
+  foreach rect $rects {
+    lassign $rect layer x0 y0 x1 y1
+    lappend made [odb::dbObstruction_create $block [$tech findLayer $layer] [micron $x0] [micron $y0] [micron $x1] [micron $y1]]
+  }
+  return $made
+}
+
+# routing obstructions of a band stay only while the lane is routed, so that no view or report shows them
+proc remove_obstructions {rects} {
+  set block [ord::get_db_block]
+  set wanted {}
+  foreach rect $rects {
+    lassign $rect layer x0 y0 x1 y1
+    lappend wanted [list $layer [micron $x0] [micron $y0] [micron $x1] [micron $y1]]
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$key in $wanted} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed != [llength $rects]} {
+    error "removed $removed of [llength $rects] band obstructions"
+  }
+}
+
 # scan pins above their chain ends
 proc move_scan_pins {chains layer {stretches {}}} {
   set block [ord::get_db_block]

@@ -150,6 +150,7 @@ def unescape(name):
 
 class Design:
     def __init__(self, path, cells):
+        self.path = path
         header, sections, rows = def_statements(path)
         self.scale = float(header["UNITS DISTANCE MICRONS"])
         numbers = [float(value) / self.scale for value in re.findall(r"-?\d+", header["DIEAREA"])]
@@ -630,8 +631,34 @@ class Checker:
             return False
         return not any(fnmatch(pattern, source[0]) for pattern in self.qualified_sources())
 
+    # the lane's pins as its committed table gives them, placed in the lane and drawn in its abstract
+    def check_pin_table(self):
+        from check_pin_band import read_abstract, read_pin_table
+        from pin_table import read_pins
+        table = read_pin_table(os.path.join(ROOT, "flow", "rdo_lane", "pins.csv"))
+        if self.level == "rdo_lane":
+            found = {name: (layer, (x, y, x + width, y + height))
+                     for name, edge, layer, x, y, width, height in read_pins(self.design.path)}
+        else:
+            _, pins, _ = read_abstract(self.lane_lef, "rdo_lane")
+            found = {name: pin["rects"][0] for name, pin in pins.items()
+                     if pin["use"] not in ("POWER", "GROUND") and len(pin["rects"]) == 1}
+        matched = 0
+        for name, pin in sorted(table.items()):
+            if name not in found:
+                self.fail("lane pin %s of the pin table is missing" % name)
+                continue
+            layer, rect = found[name]
+            if layer != pin["layer"] or any(abs(a - b) > 1e-4 for a, b in zip(rect, pin["rect"])):
+                self.fail("lane pin %s is %s %s, the pin table gives %s %s" % (name, layer, rect, pin["layer"], pin["rect"]))
+                continue
+            matched += 1
+        for name in sorted(set(found) - set(table)):
+            self.fail("lane pin %s is not in the pin table" % name)
+        self.figure("%d of %d lane pins as the pin table gives" % (matched, len(table)))
+
     def run(self):
-        for check in (self.check_outline, self.check_layers, self.check_pins, self.check_macros,
+        for check in (self.check_outline, self.check_layers, self.check_pins, self.check_pin_table, self.check_macros,
                       self.check_taps, self.check_scan):
             check()
 
@@ -659,6 +686,7 @@ def main():
         cells = read_lef(lefs)
         design = Design(arguments.def_file, cells)
         checker = Checker(arguments.level, design, cells, settings, limits)
+        checker.lane_lef = os.path.join(views, "rdo_lane.lef")
         checker.run()
     except (Failure, OSError, subprocess.SubprocessError, KeyError, ValueError, IndexError) as error:
         print("check_floorplan %s: cannot run: %s: %s" % (arguments.level, type(error).__name__, error))

@@ -4,7 +4,7 @@ set corner $::env(VIEW_CORNER)
 
 if {$corner eq {none}} {
   read_db $::env(BUILD)/final.odb
-  write_abstract_lef -edge_detail $abstract_edge_detail $::env(VIEWS)/rdo_lane.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail $abstract_edge_detail $::env(VIEWS)/rdo_lane.lef
   write_verilog -remove_cells $fill_cells $::env(VIEWS)/rdo_lane.v
   exit
 }

@@ -72,5 +72,6 @@ write_eco_report $::env(BUILD)/reports/eco.rpt [dict create level rdo_lane corne
   setup_margin $eco_setup_margin hold_margin $hold_margin before $before after $after repairs $repairs changes $changes rerouted $rerouted \
   destroyed $destroyed cleared $cleared fillers [count_cells $fill_cells] drc $drc drc_report $drc_report \
   seconds [expr {[clock seconds] - $started}]]
+remove_obstructions [pin_band_rects [read_pin_table $pin_table] $pin_band_depth $pin_band_layers $pin_band_clearance $pin_band_reach]
 save_stage_def final
 write_verilog -remove_cells $fill_cells $::env(BUILD)/final.v

@@ -78,36 +78,15 @@ foreach inst [$block getInsts] {
 add_region north_ports [list $inner_west [expr {$die_height - $north_band}] $inner_east $die_height] $north_region_cells
 
 # pins
-set west {}
-set east {}
-set north {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[matches_any $name $west_ports]} {
-    lappend west $name
-  } elseif {[matches_any $name $east_ports]} {
-    lappend east $name
-  } else {
-    lappend north $name
-  }
+set pin_rows [place_pins_from_table $pin_table]
+
+# no cells under the west and east bands but the end caps, since their M3 is closed to the lane's own wires
+set cap_width [to_micron [[[ord::get_db] findMaster $tap_cell] getWidth]]
+foreach rect [pin_band_rects $pin_rows $pin_band_depth {west M3 east M3} {} $pin_band_reach] {
+  lassign $rect layer x0 y0 x1 y1
+  set x0 [expr {max($x0, $cap_width)}]
+  set x1 [expr {min($x1, $die_width - $cap_width)}]
+  odb::dbBlockage_create $block [micron $x0] [micron $y0] [micron $x1] [micron $y1]
 }
-set side_low 0.0
-set side_high $die_height
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [to_micron [[$inst getBBox] xMin]] > 0} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[to_micron [$box yMin]] < $die_height / 2} {
-    set side_low [expr {max($side_low, [to_micron [$box yMax]] + $macro_halo)}]
-  } else {
-    set side_high [expr {min($side_high, [to_micron [$box yMin]] - $macro_halo)}]
-  }
-}
-set_io_pin_constraint -pin_names $west -region left:$side_low-$side_high
-set_io_pin_constraint -pin_names $east -region right:$side_low-$side_high
-set_io_pin_constraint -pin_names $north -region top:$inner_west-$inner_east
-set north_exclusions [pin_exclusions top [strap_stretches $m5_strap $die_width $strap_pin_margin]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks {*}$north_exclusions
 
 save_stage floorplan

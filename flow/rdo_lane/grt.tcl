@@ -5,6 +5,10 @@ reread_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# the lane's own wires stay out of the band in front of the pins
+set band_rects [pin_band_rects [read_pin_table $pin_table] $pin_band_depth $pin_band_layers $pin_band_clearance $pin_band_reach]
+add_obstructions $band_rects
+
 global_route -congestion_report_file $::env(BUILD)/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing grt_before_repair

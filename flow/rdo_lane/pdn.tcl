@@ -28,7 +28,12 @@ add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitc
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# the straps keep clear of every pin's track through the band
+set pin_rows [read_pin_table $pin_table]
+set track_rects [pin_track_rects $pin_rows $pin_band_depth $pin_band_clearance]
+add_obstructions $track_rects
 pdngen
+remove_obstructions $track_rects
 keep_supply_pins $supply_pin_layer
 check_power_grid -net VDD
 check_power_grid -net VSS

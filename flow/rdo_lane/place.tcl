@@ -9,8 +9,6 @@ global_placement -timing_driven -density $place_density
 # chains by placement
 set plan [plan_chains $scan_chains 0]
 stitch_chains $plan $scan_chain_limit
-set die_width [to_micron [[[ord::get_db_block] getDieArea] xMax]]
-move_scan_pins $::scan_chain_ends $pin_layer_vertical [strap_stretches $m5_strap $die_width $strap_pin_margin]
 
 # spares after the chains, so that their flops stay off them
 add_spares spare $spare_tile $spare_anchors $spare_mix $spare_anchor_mix $spare_tie_low $spare_tie_high $macro_halo

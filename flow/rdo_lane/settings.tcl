@@ -28,13 +28,17 @@ set macro_pin_pitch 0.048
 set north_band 14.0
 set north_region_cells {*u_feed_in*}
 
-# pins
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-# north pins keep this far from the ends of the M5 straps
-set strap_pin_margin 0.1
-set west_ports {ring_in_*}
-set east_ports {ring_out_*}
+# pins, the scan pins among them, from the committed table
+set pin_table [file join [file dirname [file normalize [info script]]] pins.csv]
+
+# clear band in front of the pins, as deep as the abstract's edge detail, on each pin layer and the layers
+# next to it. the clearance is the widest spacing that M4 and M5 ask (72 nm beside a shape over 25 nm
+# wide), so a strap or obstruction that far from a pin's track leaves the top's wire its room
+set pin_band_depth 1.0
+set pin_band_layers {north {M4 M5 M6} west {M3 M4 M5} east {M3 M4 M5}}
+set pin_band_clearance {M4 0.072 M5 0.072}
+# the west and east bands run past the end pins of the ring by this much
+set pin_band_reach 1.0
 
 # power grid
 set supply_pin_layer M6
