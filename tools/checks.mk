@@ -336,5 +336,20 @@ check-frozen-bad:
 eco_checks = $(if $(eco_patches),check-eco-designs check-frozen)
 eco_checks_bad = $(if $(eco_patches),check-eco-designs-bad check-frozen-bad)
 
+# unit benches, where a state that the top's bench cannot reach is driven at a unit's ports
+unit_simulate = $(POPPY) sim --timescale 1ns/1ps -nospecify --top ring_node_tb $(cell_words)
+unit_dir = $(CHECKS_BUILD)/unit
+
+.PHONY: check-unit-benches check-unit-benches-bad
+check-unit-benches: $(cell_copies)
+	@SIMULATE='$(unit_simulate)' UNIT_BUILD=$(unit_dir) tb/unit/run_ring_node.sh rtl
+
+# top 106, applied to a copy, must fail the clock stop step, not the build
+check-unit-benches-bad: $(cell_copies)
+	@SIMULATE='$(unit_simulate)' UNIT_BUILD=$(unit_dir) tb/unit/run_ring_node.sh top106; test $$? -eq 2
+	grep -q '^BENCH FAIL stopped_after_take: 1 table writes not performed' $(unit_dir)/ring_node_top106.log
+
+checks: check-unit-benches
+checks-bad: check-unit-benches-bad
 checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-spares check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift $(eco_checks)
 checks-bad: check-grade-designs-bad $(eco_checks_bad) check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-spares-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
