@@ -105,9 +105,9 @@ power-breakdown:
 # (formal/prove_mutant.sh), and each proof seen to fail with its interface rule dropped. the runs share
 # build/formal, so they go one after another. the lane 9 and lane 25 proofs and top 108's bad case take
 # minutes and stay out of CI
-quick_mutant_proofs = lane99 top99 top99:whole top108 lane20
+quick_mutant_proofs = lane99 top99 top99:whole top108 lane20 top93 top93:single top93:reach top93:feed top93:feed_single top93:feed_reach
 long_mutant_proofs = lane25 lane9:fdct lane9:front0 lane9:back0 lane9:front1 lane9:back1 lane9:sum lane9:pricer lane9:hold
-quick_bad_mutant_proofs = lane99:gap top99:short lane25:range lane20:offset lane9:busy lane9:hold_busy
+quick_bad_mutant_proofs = lane99:gap top99:short lane25:range lane20:offset lane9:busy lane9:hold_busy top93:gap top93:feed_gap
 bad_mutant_proofs = $(quick_bad_mutant_proofs) top108:reset
 
 .PHONY: check-mutant-proofs check-mutant-proofs-quick check-mutant-proofs-bad check-mutant-proofs-bad-quick

@@ -254,8 +254,10 @@ fourth.
 
 Drained covers the pricing work of the core only. Ring packets, a CONTROL write that is crossing to the
 core and a table write held in a lane node or crossing to `clk` do not count. With `clk` stopped such a
-write waits and completes when `clk` runs again. A second table write to the same lane in the meantime is
-dropped and sets overrun, and a second CONTROL write is ignored.
+write waits and completes when `clk` runs again. If `clk` stopped before the clk side took the first write,
+a second table write to the same lane in the meantime is dropped and sets overrun. If it stopped after the
+clk side took the first write, the lane node holds one more write and a third is dropped. A second CONTROL
+write is ignored.
 
 A read shows the core as it was some cycles before its byte 10 passed the node, so a power manager that
 stops `clk` on drained must first hold the west sender, so that no beat is offered from then on, and must

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: formal/prove_mutant.sh lane99|top99|top108|lane25|lane20|lane9 [task]
+# usage: formal/prove_mutant.sh lane99|top99|top108|lane25|lane20|lane9|top93 [task]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 unit=$1
@@ -71,6 +71,13 @@ case $unit in
     changed=0
     grep -q "assign gate_enable = reset | beat_valid | (candidates != 3'd0) | table_write;" rtl/lane/rdo_lane.sv \
       && grep -q "\.enable      (gate_enable)," rtl/lane/rdo_lane.sv && changed=2
+    ;;
+
+  top93)
+    task=${2:-proof}
+    perl -0pe 's/module resid_buf\b/module resid_buf_mutant/; s/if \(strip_done\) begin(\s*meta_last\[)/if (1'"'"'b1) begin$1/' \
+      rtl/lane/resid_buf.sv > $out/mutants/resid_buf_mutant.sv
+    changed=$(diff rtl/lane/resid_buf.sv $out/mutants/resid_buf_mutant.sv | grep -c '^>' || true)
     ;;
 
   *)
