@@ -169,6 +169,15 @@ east        M4     `ring_out_valid`, `ring_out_data[7:0]`              y 44.4 to
 
 The lane has 152 signal pins (134 north, 9 west, 9 east). Its ring pins face each other across the channel
 between two lanes, so a lane's ring output drives the next lane's input with no top-level cell between them.
+Every lane pin is 24 nm wide and 84 nm deep, at the edge, and stands in flow/rdo_lane/pins.csv (name, edge,
+layer, lower left corner and size in um, lane coordinates), from which both grades' lanes are placed and
+against which the top's floorplan check reads the lane's abstract. The lane keeps a band 1.0 um deep in front
+of its pins clear of its own wiring (M4 to M6 along the north edge, M3 to M5 along the ring pins from y 43.0
+to 47.3 on either side), so each pin meets only its own straight stub there, and no strap or other shape on a
+pin's layer comes within 72 nm of it (`make check-pin-band`). A wire of the top may end anywhere on a pin.
+
+.. literalinclude:: ../flow/rdo_lane/pins.csv
+   :lines: 3-
 
 The ring runs west to east through the block:
 

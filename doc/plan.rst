@@ -368,6 +368,17 @@ the lower SRAMs for the datapath. The datapath runs down the centre from `feed_i
 record climbs back to the north pins. The north edge carries 134 pins (48 feed, 57 record, 4 clock and
 reset, 25 scan) on 71 um, and the ring pins sit on the west and east edges.
 
+The lane's pins are its contract with the top, so they stand in a committed table (flow/rdo_lane/pins.csv),
+from which the floorplan places them at both grades, and the grid is cut around their tracks rather than the
+pins placed around the straps. In front of the pins the lane keeps a band clear of its own wiring, as deep
+as the 1.0 um of edge detail that its abstract draws: M4 to M6 along the north edge, and M3 to M5 along the
+ring pins' stretch of the west and east edges. On a pin's own layer each pin keeps a slot of its track
+widened by 72 nm on either side, the spacing that M4 and M5 ask beside a shape wider than 25 nm, so each
+pin's wire leaves it straight through the band. The abstract is drawn exactly, and then holds nothing in the
+band but the pins and their stubs. The top's wires end on the pins, and the end-of-line keep-out of each such
+end (48 nm ahead on M4 and M5) finds no corner of a lane shape, which a lane wire that turned to another
+layer within the band would give (runs/signoff-6.rst).
+
 Top. The top is about 390 x 190 um, with signals on M1 to M7 and M8 and M9 reserved for power. The four
 lanes stand in a row along the south edge, lane 0 at the west, all in the same orientation and at most 12 um
 apart, which takes 4 x 71 + 3 x 12 = 320 um. The four field SRAMs (`fakeram_256x128`, 16.72 x 84 um) form a
@@ -691,8 +702,10 @@ has its supply pins on M6. The top adds M7 straps, 5.4 um apart over the lanes a
 as one point, because a single point per bump concentrates the current, and an estimate with single points
 gave a drop of 2.8 to 3.6% at the top.
 
-The drops of the two levels add, so the static IR drop limit of 3% per rail is shared as 0.5% for the lane
-and 2.5% for the top. Sign-off adds 4 mW to each 256x128, 2.5 mW to each 256x64 and 2 mW to each 128x64
+The drops of the two levels add, so the static IR drop limit of 3% per rail is shared between them, 1.0% for
+the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed the estimate of 2.8 to 3.6% at the
+top. At full load release 1.3's grids drop 0.91% at the top and 0.35% and 0.51% in the lane at 1.1 and
+1.25 GHz (runs/power-1.rst, fl-7 to fl-9), so the lane's SRAM-dense grid got the larger share. Sign-off adds 4 mW to each 256x128, 2.5 mW to each 256x64 and 2 mW to each 128x64
 SRAM beyond what its Liberty states, so each lane carries 2 x 2.5 + 2 x 2 = 9 mW of such macro power and the
 top 4 x 4 = 16 mW of its own.
 
@@ -703,8 +716,8 @@ to fl-4 in runs/power-1.rst):
 =================== ================= ================= ===================== =====================
 level               1.1 GHz           1.25 GHz          drop budget           where it is drawn
 =================== ================= ================= ===================== =====================
-lane                40.5 mW, 58 mA    45.0 mW, 64 mA    0.5%, 3.5 mV          SRAM centres, cells
-top with four lanes 201.5 mW, 288 mA  222.9 mW, 318 mA  2.5%, 17.5 mV         lane centres, cells
+lane                40.5 mW, 58 mA    45.0 mW, 64 mA    1.0%, 7.0 mV          SRAM centres, cells
+top with four lanes 201.5 mW, 288 mA  222.9 mW, 318 mA  2.0%, 14.0 mV         lane centres, cells
 sum, per rail                                           3%, 21.0 mV
 =================== ================= ================= ===================== =====================
 
@@ -838,7 +851,7 @@ Targets
      - scripts/slvt_share.py
    * - idle standard-cell power at most 15% of full load
      - sign-off `power` on each level's workload and idle windows; scripts/idle_power.py
-   * - static IR drop within 3% per rail (0.5% lane, 2.5% top)
+   * - static IR drop within 3% per rail (1.0% lane, 2.0% top)
      - sign-off `ir` at each level; scripts/ir_sum.py
    * - 7,239 samples per 1,000 cycles
      - sign-off `goals` on the workload run

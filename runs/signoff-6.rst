@@ -1,0 +1,141 @@
+signoff-6: the lane's pin contract, and release 1.3 at both grades
+==================================================================
+
+Release 1.3's top failed sign-off's routing check alone in so-12 (signoff-5.rst): with the lane's abstract
+drawn exactly, 346 end-of-line keep-out faults at the lanes' pins, and with its edge shapes grown, four M5
+spacing faults that the router left at `rec_data[3]` of each lane. This record names the lane shapes behind
+both, describes the pin table and the clear band that replaced them, and holds the sign-off runs of
+release 1.3 at both grades.
+
+The shapes at `rec_data[3]`
+---------------------------
+
+scripts/pin_shapes.tcl lists every wire, via pad and strap on M4 to M6 within 0.3 um of named pins in a
+routed database. Run on the lanes of release 1.3 (so-12's build, commit c578d45) and release 1.2 (so-10's
+build, commit fdc5acc) for `rec_data[3]` (x 13.968 to 13.992, y 142.476 to 142.560) and its two neighbours,
+`rec_data[13]` (x 13.872) and `rec_data[20]` (x 14.064), it gives the same pins and, but for the rows
+below, the same shapes. No strap lies within 0.3 um of the three pins in either release. Boxes are in um,
+in the lane's coordinates.
+
+=============== ====================== ===== ================================== ==================================
+net             kind                   layer release 1.2                        release 1.3
+=============== ====================== ===== ================================== ==================================
+`rec_data[19]`  wire                   M4    13.776 142.464 13.917 142.488      13.776 142.464 14.025 142.488
+`rec_data[19]`  via pad (VIA34)        M4    13.885 142.464 13.925 142.488      13.993 142.464 14.033 142.488
+`rec_data[20]`  wire                   M4    14.064 142.272 15.105 142.296      14.064 142.176 15.105 142.200
+`rec_data[6]`   wire                   M4    13.488 142.368 14.349 142.392      13.488 142.320 14.349 142.344
+`rec_data[5]`   wire                   M6    12.908 142.464 15.916 142.496      none in the window
+`rec_data[3]`   wire, from the pin     M5    13.968 127.824 13.992 142.560      13.968 128.352 13.992 142.560
+`rec_data[13]`  wire, from the pin     M5    13.872 128.736 13.896 142.560      the same
+`rec_data[20]`  wire, from the pin     M5    14.064 142.272 14.088 142.560      14.064 142.176 14.088 142.560
+=============== ====================== ===== ================================== ==================================
+
+Written as an abstract with grown edge shapes (`write_abstract_lef -edge_detail 1.0`), both lanes give one
+M5 obstruction over the north band from x 11.04 to 20.52 that covers all these pins. They differ on M4
+(release 1.3: one obstruction from x 11.152 to 15.001 up to y 142.488, under the pin's lowest 12 nm;
+release 1.2: none under the pin) and on M6 (release 1.2 closes the band over the pins, release 1.3 does
+not).
+
+The shape behind the four faults is none of these. Each trial below routed the top of commit c578d45 with
+one lane abstract, from its floorplan through detailed routing, and the router's own check was read.
+
+===== ======================================================================== ===============================
+trial lane abstract                                                            faults left by the router
+===== ======================================================================== ===============================
+a     release 1.3's grown abstract                                             4, M5 spacing, x 13.902 to
+                                                                               13.968 over the pin's height,
+                                                                               at `rec_data[3]` of each lane
+b     as a, with M4 cut back so that nothing lies under the pin                4, the same
+c     as a, with release 1.2's M6 obstruction over the band                    4, the same
+d     as a, without the M5 rectangle from x 13.59 to 13.902, y 0 to 1          0
+===== ======================================================================== ===============================
+
+That rectangle is the grown form of two straps of the lane's SRAM grid (commit 1f6c73f): VDD at x 13.782 to
+13.902 and VSS at x 13.590 to 13.710 over `u_cost_tables.u_cost_copy0.u_macro`, which stands in the lane's
+south-west corner, so the straps run to the south edge and the abstract draws their last micron in its edge
+band. They abut the closed interior at y 1.0, which abuts the north band's obstruction at y 141.56, so the
+strap ends at the south edge and the obstruction over the north pins form one polygon. The router keeps an
+edge of that polygon beside a pin that the polygon covers wherever the polygon has a vertical edge, and the
+strap's right edge, 142 um from the pin, lies at x 13.902, 66 nm left of `rec_data[3]` and short of the 72 nm
+that M5 needs beside a shape wider than 25 nm. Release 1.2's lane has no M5 strap in that window. The same
+check, run on trial a's wires with the strap's edge moved, confirms the relation: moved to x 13.80 it left no
+fault, moved to 13.93 the fault narrowed to 38 nm, and with the VSS strap alone (edge at 13.71) the fault
+moved to `rec_data[19]` (13.710 to 13.776). These probes reran the router's check on trial a's wires and are
+not routes. One detail is not explained: `rec_data[13]` (x 13.872 to 13.896) lies 6 nm from the same edge and
+is not flagged.
+
+Two of so-12's 346 end-of-line keep-out faults, converted to lane 3's coordinates (origin x 312.768), and
+the exact abstract's shapes at their corners:
+
+================================================ ====================================== ======================================
+fault                                            abstract shape at the corners          lane wire behind it
+================================================ ====================================== ======================================
+`Lef58EolKeepOut/M4`, `_0059_` at 312.852,       M4 obstruction 0.0 45.84 0.084 45.864, `ring_in_valid`'s own M4 wire, 0 to
+45.840 and 45.864 (`u_lane2/ring_out_valid` to   drawn over the pin `ring_in_valid`;    0.084 on the pin's track, ending in a
+`u_lane3/ring_in_valid`)                         the points are its east line end       VIA34 down to M3 at x 0.025 to 0.065;
+                                                                                        the top's wire ends at x 0.024, inside
+                                                                                        the pin
+`Lef58EolKeepOut/M5`, `_0008_` at 325.488 and    M5 obstruction 12.72 142.453 12.744    `rec_data[7]`'s VIA45 at the end of
+325.512, 142.464 (to `u_lane3/rec_data[7]`)      142.56; the points are its sides in    its M4 wire 12.720 to 12.801 at y
+                                                 the 23 nm below the pin                142.464, whose M5 pad hangs 23 nm
+                                                                                        below the pin; the top's wire ends
+                                                                                        at y 142.532
+================================================ ====================================== ======================================
+
+In both, the lane's own wire leaves its pin in under 0.1 um and turns to another layer, so the exact
+abstract has a line end or a pad just inside the pin, within the end-of-line keep-out of the top's wire,
+which ends on the pin. The router does not weigh that rule against a block's obstructions, and sign-off's
+checker does.
+
+Pin table and clear band
+------------------------
+
+flow/rdo_lane/pins.csv holds the lane's 152 signal pins (name, edge, layer, lower left corner, size),
+written by scripts/pin_table.py from so-12's routed lane at 1.1 GHz; the floorplan places every pin from it
+at both grades, and the scan pins no longer move above their chain ends after placement. Before the grid is
+built, an obstruction over each pin's track through the band, widened by the clearance, makes the grid
+generator cut any strap there (release 1.3's straps already keep clear, so none was cut). From global
+routing to the end of the ECO stage, routing obstructions close a band 1.0 um deep, the abstract's edge
+detail, on M4, M5 and M6 along the north edge and on M3, M4 and M5 along the west and east edges from 1 um
+below the lowest ring pin to 1 um above the highest. On a pin's own layer each pin keeps a slot of its track
+widened by 72 nm on either side, the spacing that M4 and M5 ask beside a shape wider than 25 nm, so its wire
+leaves it straight through the band. No cell stands under the west and east bands, whose M3 is closed, but
+the end caps. The obstructions are removed before the final database is written. The abstract is now drawn
+exactly (`-bloat_factor 0`).
+
+`make check-pin-band` (scripts/check_pin_band.py) reads the lane's abstract, the table and the settings. It
+fails where a pin differs from the table, where a pin has not exactly one stub on its track through the
+whole band, where a shape on a pin's layer lies nearer the pin than the clearance, where the band is shallower
+than the abstract's edge detail, or where a clearance is below the technology LEF's widest spacing for its
+layer. On so-12's exact abstract it failed 180 times at 89 of the 152 pins (short stubs, and 95 shapes nearer
+a pin than 72 nm), and on release 1.3's grown abstract 365 times at every pin (the band obstruction over the
+pins). The cases in tests/cases/pin_band
+(a short stub, the grown band, a copy of the pin as an obstruction, a shape 48 nm away and a moved pin, each
+typed from these abstracts) fail it and a good case passes (`make check-pin-band-bad`, in CI). The floorplan
+check holds the placed lane and, at the top, the lane abstract that the top reads to the same table; with
+release 1.3's 1.25 GHz working lane, whose pins the pin placer had put elsewhere, it failed on 151 of 152.
+
+Working builds of commit 2a82de3
+--------------------------------
+
+pin-1 (1.1 GHz) and pin-2 (1.25 GHz) are working builds of the lane and top of commit 2a82de3, at 6 threads.
+
+================================== ====================== ======================
+figure                             pin-1, 1.1 GHz         pin-2, 1.25 GHz
+================================== ====================== ======================
+lane router faults                 0                      0
+lane ECO setup / hold at SS and FF +13.5 / +8.2 ps        +23.6 / +8.4 ps
+top router faults                  0                      0
+top ECO setup / hold               +35.0 / +4.0 ps        +16.8 / +4.2 ps
+sign-off routing, top              passed, no fault       passed, no fault
+flat `func` setup / hold           +13.5 / +4.0 ps        +16.8 / +4.2 ps
+lane IR drop at full load          0.55% (VDD)            0.45% (VDD)
+================================== ====================== ======================
+
+Sign-off's routing check (`signoff run --only routing`) passed every item at both tops but the pending row of
+release 1.3's fault itself, which then had nothing left to hold. The lane's IR figure is from `signoff run
+--only power,ir`. Flat timing's worst `func` path at 1.1 GHz is the lanes' quantizer product,
+`u_lane0/u_quantizer.g_lane[1].quant1[14]` to `product2[86]` (+13.5 ps, the lane's own worst path at its
+ECO stage), and at 1.25 GHz the top's blend path from `u_blend2.g_sample[0].u_wedge_mask.mask[3]` to
+`u_blend2.g_sample[0].product_3[14]` (+16.8 ps); release 1.3's earlier working build at 1.25 GHz had +3.9 ps
+on the `in_data` family, which now keeps +20.5 ps (`u_in_port.main_data[26]`).
