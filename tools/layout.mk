@@ -323,6 +323,15 @@ layout-images: $(LANE_B)/place.png $(TOP_BASE_B)/place.png
 	cp $(LANE_B)/place.png doc/img/rdo_lane_placed.png
 	cp $(TOP_BASE_B)/place.png doc/img/orford_rdo_placed.png
 
+# the lane's north pins and the band in front of them, routed
+$(LANE_B)/pin_band.png: $(LANE_B)/final.def scripts/layout_image.tcl
+	LEVEL=rdo_lane STAGE=final IMAGE_AREA='10.0 139.0 20.0 142.56' IMAGE_RESOLUTION=0.005 BUILD=$(CURDIR)/$(LANE_B) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) IMAGE=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/layout_image.tcl > $(LANE_B)/logs/image_pin_band.log
+
+.PHONY: pin-band-image
+pin-band-image: $(LANE_B)/pin_band.png
+	cp $(LANE_B)/pin_band.png doc/img/rdo_lane_pin_band.png
+
 # the README's picture of the assembled design: cells and macros of the routed top, without wires
 $(TOP_B)/overview.png: $(TOP_B)/final.def scripts/layout_image.tcl
 	LEVEL=orford_rdo STAGE=final IMAGE_CELLS_ONLY=1 IMAGE_RESOLUTION=0.2 BUILD=$(CURDIR)/$(TOP_B) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) IMAGE=$(realpath $(dir $@))/$(notdir $@) \
