@@ -28,4 +28,8 @@ set resolution 0.2
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
 }
+# a window in um, such as the band in front of the lane's pins
+if {[info exists ::env(IMAGE_AREA)]} {
+  lappend options -area $::env(IMAGE_AREA)
+}
 save_image -resolution $resolution {*}$options $::env(IMAGE)
