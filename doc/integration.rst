@@ -10,9 +10,10 @@ built in ASAP7 at SS (0.63 V, 100 C) in two speed grades from one RTL: 1.1 GHz (
 netlists, the layouts, the lane's budget set and the period of `clk` in `func`. Ports, formats, registers and
 the reset rules are specified in the interface chapter, and the sizes and budgets are derived in the plan.
 
-The outline, floorplan, macro placement and pins are the same in every build since release 1.0. The tables
-of this chapter come from the layouts of release 1.2, built from commit fdc5acc, unless a table names
-another source. These are the lane of the base design and the top after its metal-only ECO, in
+The outline, floorplan and macro placement are the same in every build since release 1.0. From release 1.3
+the lane's pins come from a committed table and are the same at both grades, while the top's pins are placed
+in each build. The tables of this chapter come from the layouts of release 1.3, built from commit a23547a by
+sign-off runs so-13 (1.1 GHz) and so-14 (1.25 GHz), unless a table names another source, in
 build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the 1.25 GHz grade.
 A table that does not name a grade gives the 1.1 GHz layouts.
 Figures that rest on the SRAMs' typical-only models are marked as estimates. The kit's SRAMs
@@ -135,21 +136,23 @@ Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north edge. Positions are the pin centres in
-the routed DEFs, in um from the level's origin.
+the routed DEFs of so-13 (1.1 GHz) and so-14 (1.25 GHz), in um from the level's origin. The pin placer puts
+the top's pins in each build, so they differ between the grades, while the lane's come from its pin table.
 
-=========== ====== =================================================== ==============================================
-edge        layer  top pins                                            position
-=========== ====== =================================================== ==============================================
-west        M4     `in_valid`, `in_ready`, `in_data[63:0]`             y 160.2 to 170.7, except `in_data[60:41]`
-east        M4     `out_valid`, `out_ready`, `out_data[63:0]`          y 157.5 to 173.0
-north       M5     `ring_in_valid`, `ring_in_data[7:0]`                x 86.2 to 88.1
-north       M5     `ring_rst_n`, `scan_en`, `ring_clk`                 x 91.3 to 100.0
-north       M5     `clk`                                               x 157.3
-north       M5     `rst_n`                                             x 229.0
-north       M5     `ring_out_valid`                                    x 222.2
-north       M5     `ring_out_data[7:0]`                                x 383.4 to 384.5
-north       M5     `scan_in[67:0]`, `scan_out[67:0]`                   x 4.4 to 379.8, above the ends of each chain
-=========== ====== =================================================== ==============================================
+=========== ====== =================================================== ======================= =======================
+edge        layer  top pins                                            1.1 GHz                 1.25 GHz
+=========== ====== =================================================== ======================= =======================
+west        M4     `in_valid`, `in_ready`, `in_data[63:0]`             y 162.7 to 171.1,       y 160.0 to 169.0,
+                                                                       except `in_data[60:41]` except `in_data[60:41]`
+east        M4     `out_valid`, `out_ready`, `out_data[63:0]`          y 156.7 to 175.5        y 157.5 to 177.6
+north       M5     `ring_in_valid`, `ring_in_data[7:0]`                x 79.6 to 81.8          x 76.3 to 78.6
+north       M5     `ring_rst_n`, `scan_en`, `ring_clk`                 x 93.3 to 100.2         x 91.0 to 99.9
+north       M5     `clk`                                               x 156.7                 x 158.5
+north       M5     `rst_n`                                             x 224.2                 x 189.1
+north       M5     `ring_out_valid`                                    x 217.9                 x 236.2
+north       M5     `ring_out_data[7:0]`                                x 383.4 to 384.5        x 383.4 to 384.5
+north       M5     `scan_in[67:0]`, `scan_out[67:0]`                   x 6.3 to 379.2          x 4.0 to 380.0
+=========== ====== =================================================== ======================= =======================
 
 The block has 291 signal pins (66 west, 66 east, 159 north). `in_data[60:41]` carry no field in any beat
 format and are not connected inside the block. The pin placer put them at the ends of the west edge (y 0.7 to
@@ -214,68 +217,68 @@ input hold needs. Each lane's clock pin sits behind a buffer of its own, and the
 late insertion delay of the lane's view.
 
 The insertion delays below were measured by scripts/clock_arrivals.tcl (`make clock-tables`, with
-`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of release 1.2, with the parasitics that their
-last ECO stage extracted, one corner a session. An arrival is taken midway between its early and late
-values, which is how the port budgets count it. The registers are those whose mean the port budgets count
-from: every flip-flop clocked on the rising edge, and the SRAMs. At the top the lanes are their Liberty
-views, so the top's registers do not include the lanes' registers. The register counts are the same in
-both grades.
+`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of release 1.3, the builds of sign-off runs
+so-13 (1.1 GHz) and so-14 (1.25 GHz), with the parasitics that their last ECO stage extracted, one corner a
+session. An arrival is taken midway between its early and late values, which is how the port budgets count
+it. The registers are those whose mean the port budgets count from: every flip-flop clocked on the rising
+edge, and the SRAMs. At the top the lanes are their Liberty views, so the top's registers do not include the
+lanes' registers. The register counts are the same in both grades.
 
 ============================================================== ============== ============== ============== ==============
 from the top's clock pins (ps)                                 1.1 GHz, SS    1.1 GHz, FF    1.25 GHz, SS   1.25 GHz, FF
 ============================================================== ============== ============== ============== ==============
-`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          256.8 to 265.3 134.8 to 137.8 285.6 to 290.8 145.4 to 147.9
-`ring_clk` at the lane pins                                    229.5 to 238.2 122.7 to 131.8 229.8 to 236.6 119.4 to 128.5
-`clk` at the top's 9,537 registers                             519.8 to 635.1 265.1 to 328.4 496.7 to 613.7 253.0 to 315.9
-mean of the same                                               602.8          309.9          587.5          299.9
-`clk` at the 157 registers of the west and east ports          577.1 to 622.1 298.5 to 317.1 572.6 to 588.5 294.8 to 301.9
-same, from the mean of the top's registers                     -25.7 to +19.3 -11.4 to +7.1  -14.9 to +1.1  -5.1 to +1.9
-`clk` at the field SRAM pins                                   519.8 to 554.1 265.1 to 288.5 496.7 to 520.0 253.0 to 264.2
-`ring_clk` at the top's 43 registers                           426.0 to 428.2 222.4 to 224.1 435.4 to 445.0 225.5 to 231.8
-mean of the same                                               426.9          223.2          437.8          227.3
-`ring_clk` at the 34 ring port registers, from their mean      -0.9 to +1.0   -0.8 to +0.7   -2.4 to +5.3   -1.8 to +2.6
+`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          312.2 to 322.1 165.0 to 172.0 250.7 to 265.9 129.5 to 139.8
+`ring_clk` at the lane pins                                    230.5 to 237.6 123.4 to 132.6 308.3 to 309.4 157.0 to 158.7
+`clk` at the top's 9,537 registers                             517.7 to 625.2 275.2 to 331.2 527.3 to 628.2 270.5 to 324.6
+mean of the same                                               599.8          318.2          591.1          305.6
+`clk` at the 157 registers of the west and east ports          590.9 to 606.1 313.0 to 322.9 573.8 to 597.3 296.3 to 310.8
+same, from the mean of the top's registers                     -8.9 to +6.3   -5.2 to +4.6   -17.2 to +6.3  -9.3 to +5.3
+`clk` at the field SRAM pins                                   517.7 to 538.2 275.2 to 289.5 527.3 to 547.2 270.5 to 280.0
+`ring_clk` at the top's 43 registers                           428.5 to 430.0 223.2 to 225.1 508.9 to 510.3 259.9 to 261.4
+mean of the same                                               429.5          224.7          509.7          260.8
+`ring_clk` at the 34 ring port registers, from their mean      -1.1 to +0.4   -1.5 to +0.4   -0.8 to +0.6   -0.9 to +0.6
 ============================================================== ============== ============== ============== ==============
 
 ============================================================== ============== ============== ============== ==============
 from the lane's clock pins (ps)                                1.1 GHz, SS    1.1 GHz, FF    1.25 GHz, SS   1.25 GHz, FF
 ============================================================== ============== ============== ============== ==============
-`clk` at the lane's 5,425 registers                            351.5 to 403.7 179.4 to 207.8 316.4 to 352.0 164.6 to 191.1
-mean of the same                                               360.1          185.1          321.0          169.7
-`clk` at the 106 registers of the feed, reset and record ports 357.7 to 369.0 183.6 to 188.9 323.1 to 336.5 167.9 to 174.3
-same, from the mean of the lane's registers                    -2.4 to +8.9   -1.5 to +3.8   +2.0 to +15.5  -1.8 to +4.6
-`clk` at the lane's SRAM pins                                  364.0 to 403.7 188.3 to 207.8 325.6 to 352.0 171.3 to 191.1
-`ring_clk` at the lane's 166 registers                         200.8 to 205.9 109.4 to 111.2 215.4 to 219.3 114.1 to 117.3
-mean of the same                                               204.5          110.3          217.5          115.6
-`ring_clk` at the 50 ring port registers, from their mean      -3.7 to +1.4   -0.6 to +1.0   -2.1 to +1.7   -1.2 to +1.7
+`clk` at the lane's 5,425 registers                            298.7 to 330.7 158.6 to 179.0 328.9 to 365.4 174.7 to 203.0
+mean of the same                                               303.9          161.9          334.6          181.8
+`clk` at the 106 registers of the feed, reset and record ports 307.1 to 321.0 159.9 to 166.9 333.4 to 348.4 175.7 to 185.1
+same, from the mean of the lane's registers                    +3.2 to +17.1  -2.0 to +5.0   -1.2 to +13.8  -6.1 to +3.3
+`clk` at the lane's SRAM pins                                  309.0 to 330.7 163.4 to 179.0 340.1 to 365.4 184.3 to 203.0
+`ring_clk` at the lane's 166 registers                         206.3 to 209.6 110.3 to 115.1 205.5 to 213.0 112.3 to 115.6
+mean of the same                                               208.0          111.8          211.1          114.4
+`ring_clk` at the 50 ring port registers, from their mean      -1.1 to +1.6   -0.8 to +3.3   -5.6 to +1.9   -2.1 to +1.2
 ============================================================== ============== ============== ============== ==============
 
-On average a lane's registers are therefore reached 617 to 625 ps after the top's `clk` pin at SS and 320 to
-323 ps at FF, which is 14 to 23 ps after the mean of the top's own registers at SS and 10 to 13 ps after it at
-FF. Lane 3 is the earliest and lane 1 the latest at both corners. At 1.25 GHz they are reached 607 to 612 ps
-and 315 to 318 ps after the pin, 19 to 24 ps and 15 to 18 ps after the top's mean. Sign-off's clock check
-holds port registers within 5% of the period of the mean arrival (45 ps at 1.1 GHz, 40 ps at 1.25 GHz). At
-SS the top's port registers lie from 25.7 ps before the mean (`u_reset_sync.u_sync.q`, the output stage of
-the core reset synchronizer, which holds `in_ready` and `out_valid` low) to 19.3 ps after it
-(`u_in_port.main_data[6]`, a bit of the west input slice's main register). At 1.25 GHz they lie from 14.9 ps
-before it (`u_in_port.skid_data[1]`, the skid register of the same slice) to 1.1 ps after it
-(`u_out_port.main_valid`, in the east output slice).
+On average a lane's registers are therefore reached 616 to 626 ps after the top's `clk` pin at SS and 327 to
+334 ps at FF, which is 16 to 26 ps after the mean of the top's own registers at SS and 9 to 16 ps after it at
+FF. At SS lane 3 is the earliest and lane 1 the latest, and at FF lane 2 and lane 1. At 1.25 GHz they are
+reached 585 to 601 ps and 311 to 322 ps after the pin, from 6 ps before to 9 ps after the top's mean at SS
+and 6 to 16 ps after it at FF, lane 0 the earliest and lane 3 the latest at both corners. Sign-off's clock
+check holds port registers within 5% of the period of the mean arrival (45 ps at 1.1 GHz, 40 ps at
+1.25 GHz). At SS the top's port registers lie from 8.9 ps before the mean (`u_out_port.out_data[37]`, in the
+east output slice) to 6.3 ps after it (`u_in_port.main_valid`, the west input slice's main register). At
+1.25 GHz they lie from 17.2 ps before it (`u_reset_sync.u_sync.q`, the output stage of the core reset
+synchronizer, which holds `in_ready` and `out_valid` low) to 6.3 ps after it (`u_in_port.main_data[38]`).
 
 A tool that reads the Liberty views sees these insertion delays as clock tree paths. The values below are
 for an input transition of 0 ps, from the minimum to the maximum path, and are estimates because the views
-are. The same script reads them from the views of release 1.2 (build/LEVEL/views and
-build/g1250/LEVEL/views).
+are. The same script reads them from the views of release 1.3 (build/LEVEL/views and
+build/g1250/LEVEL/views of so-13 and so-14).
 
 =============================== =============== =============== ===============
 Liberty view                    SS (ps)         TT (ps)         FF (ps)
 =============================== =============== =============== ===============
-`rdo_lane` clk                  318.1 to 390.2  220.7 to 269.4  165.6 to 202.6
-`rdo_lane` ring_clk             177.4 to 191.3  128.1 to 136.4  98.6 to 104.9
-`orford_rdo` clk                506.4 to 664.0  350.3 to 458.5  258.9 to 343.2
-`orford_rdo` ring_clk           402.8 to 430.5  286.9 to 306.2  215.9 to 236.4
-`rdo_lane` clk, 1.25 GHz        286.5 to 341.6  200.2 to 242.6  150.6 to 187.2
-`rdo_lane` ring_clk, 1.25 GHz   186.6 to 202.2  132.8 to 143.5  101.9 to 109.8
-`orford_rdo` clk, 1.25 GHz      461.7 to 618.3  319.6 to 433.1  238.8 to 329.4
-`orford_rdo` ring_clk, 1.25 GHz 407.1 to 435.2  288.3 to 308.3  216.6 to 236.1
+`rdo_lane` clk                  260.3 to 315.2  184.6 to 223.5  142.4 to 172.8
+`rdo_lane` ring_clk             181.9 to 195.4  129.6 to 140.2  99.6 to 109.0
+`orford_rdo` clk                492.8 to 635.6  347.6 to 449.0  264.3 to 343.7
+`orford_rdo` ring_clk           408.0 to 431.6  289.5 to 310.6  216.9 to 241.3
+`rdo_lane` clk, 1.25 GHz        300.3 to 357.8  213.9 to 256.5  163.1 to 200.2
+`rdo_lane` ring_clk, 1.25 GHz   183.4 to 199.8  132.3 to 142.8  102.7 to 110.3
+`orford_rdo` clk, 1.25 GHz      512.8 to 630.4  354.2 to 446.2  263.8 to 342.4
+`orford_rdo` ring_clk, 1.25 GHz 480.4 to 504.4  337.9 to 353.3  250.9 to 266.6
 =============================== =============== =============== ===============
 
 Clock gating is described in the plan (Clocks and gating). In short, each lane gates its pipeline at the root
@@ -483,11 +486,15 @@ left the top no share, which shows as the negative top margins of `ring_in_*` an
 
 
 
-The 1.1 GHz layouts of release 1.1 (sign-off run so-7, commit 54e1174) keep v2 and pass flat timing with
-+14.6 ps of setup and +4.1 ps of hold in `func` (flat-15), and +6,587 ps and +4.1 ps in `shift`, with every
-lane port timed.
+Release 1.3's layouts (commit a23547a) keep v2 at 1.1 GHz and the 1.25 GHz set at 1.25 GHz, and pass flat
+timing in both modes with all 596 lane ports timed on their budget's clock. At 1.1 GHz (so-13, flat-21) the
+worst slack is +13.5 ps of setup and +4.0 ps of hold in `func`, and +6,509.7 ps and +4.0 ps in `shift`. At
+1.25 GHz (so-14, flat-22) it is +16.8 ps and +4.2 ps in `func`, and +6,676.9 ps and +4.2 ps in `shift`. In
+`shift` the scan ends get margins as well. The top's margin at the `ring_clk` chain's `scan_in` is negative,
+because the top's own constraint gives that scan pin the whole 2.5 ns of the ring budget and the lane's set
+25% of the 10 ns period. The path itself meets by over 7 ns.
 
-.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of sign-off run so-7 (flat-15)
+.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.3, sign-off run so-13 (flat-21)
    :header-rows: 1
 
    * - ports
@@ -496,54 +503,47 @@ lane port timed.
      - lane 2
      - lane 3
    * - `feed_*`
-     - 366.5 / 71.5 (198, 131)
-     - 372.2 / 72.3 (200, 129)
-     - 379.8 / 58.1 (189, 132)
-     - 401.7 / 63.8 (184, 126)
+     - 474.4 / 60.0 (209, 206)
+     - 492.8 / 49.0 (226, 212)
+     - 482.1 / 40.2 (241, 198)
+     - 469.9 / 50.6 (211, 212)
    * - `rst_n`
-     - 512.4 / 74.4 (258, 255)
-     - 521.1 / 75.8 (266, 256)
-     - 515.9 / 75.9 (263, 253)
-     - 560.3 / 54.5 (307, 253)
+     - 553.5 / 60.0 (292, 262)
+     - 544.4 / 64.3 (282, 263)
+     - 503.5 / 69.9 (256, 248)
+     - 562.0 / 56.9 (300, 262)
    * - `rec_*`
-     - 337.2 / 19.2 (91, 231)
-     - 377.3 / 35.1 (122, 224)
-     - 427.6 / 24.7 (178, 231)
-     - 443.3 / 20.0 (194, 228)
+     - 362.8 / 24.8 (113, 238)
+     - 273.0 / 20.7 (21, 240)
+     - 394.9 / 35.9 (149, 230)
+     - 416.2 / 11.0 (170, 230)
    * - `ring_in_*`
-     - 4228.5 / 124.9 (855, 3298)
-     - 4424.1 / 59.8 (252, 3301)
-     - 4420.8 / 57.0 (256, 3293)
-     - 4419.7 / 57.4 (247, 3301)
+     - 4255.4 / 117.5 (849, 3292)
+     - 4412.1 / 63.3 (250, 3296)
+     - 4410.3 / 56.9 (256, 3288)
+     - 4412.5 / 58.2 (250, 3296)
    * - `ring_rst_n`
-     - 4611.8 / 94.6 (1030, 3582)
-     - 4476.4 / 155.2 (894, 3582)
-     - 4306.7 / 230.5 (730, 3577)
-     - 4072.8 / 335.0 (494, 3579)
+     - 4574.0 / 100.0 (1050, 3524)
+     - 4366.4 / 189.1 (840, 3526)
+     - 4172.2 / 268.6 (654, 3518)
+     - 3987.5 / 343.3 (471, 3516)
    * - `ring_out_*`
-     - 4424.1 / 59.8 (252, 846)
-     - 4420.8 / 57.0 (256, 846)
-     - 4419.7 / 57.4 (247, 846)
-     - 1904.3 / 110.4 (1037, 844)
+     - 4412.1 / 63.3 (250, 852)
+     - 4410.3 / 56.9 (256, 852)
+     - 4412.5 / 58.2 (250, 852)
+     - 1820.2 / 111.9 (963, 850)
    * - `scan_in*`
-     - 137.4 / 24.4
-     - 138.6 / 27.7
-     - 154.2 / 13.1
-     - 143.0 / 8.9
+     - 87.1 / 9.6
+     - 107.3 / 10.8
+     - 114.8 / 14.1
+     - 97.8 / 12.1
    * - `scan_out*`
-     - 160.5 / 81.7
-     - 106.0 / 64.3
-     - 95.7 / 73.8
-     - 94.4 / 76.9
+     - 125.9 / 76.8
+     - 63.1 / 58.8
+     - 76.1 / 53.6
+     - 79.0 / 56.4
 
-The 1.25 GHz grade is timed flat in both modes on the layouts of its sign-off run so-6 (flat-14). In `func`
-the worst setup slack is +14.5 ps and the worst hold slack +4.6 ps, and in `shift` +6,493 ps and +4.6 ps,
-with all 596 lane ports timed on their budget's clock in both. In `shift` the scan ends get margins as well.
-The top's margin at the `ring_clk` chain's `scan_in` is negative, because the top's own constraint gives
-that scan pin the whole 2.5 ns of the ring budget and the lane's set 25% of the 10 ns period. The path
-itself meets by over 7 ns.
-
-.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of sign-off run so-6 (flat-14)
+.. list-table:: Lane ports in shift mode under v2, on the layouts of so-13 (flat-21)
    :header-rows: 1
 
    * - ports
@@ -552,47 +552,47 @@ itself meets by over 7 ns.
      - lane 2
      - lane 3
    * - `feed_*`
-     - 335.7 / 56.3 (133, 142)
-     - 331.2 / 50.7 (142, 141)
-     - 351.0 / 48.1 (158, 153)
-     - 343.6 / 50.9 (150, 153)
+     - 9565.4 / 60.0 (4300, 5206)
+     - 9583.8 / 49.0 (4317, 5212)
+     - 9573.1 / 40.2 (4332, 5198)
+     - 9560.9 / 50.6 (4302, 5212)
    * - `rst_n`
-     - 323.8 / 99.2 (145, 178)
-     - 423.2 / 56.1 (242, 181)
-     - 359.7 / 88.2 (168, 191)
-     - 289.7 / 119.6 (98, 192)
+     - 9644.5 / 60.0 (4383, 5262)
+     - 9635.4 / 64.3 (4373, 5263)
+     - 9594.5 / 69.9 (4346, 5248)
+     - 9653.0 / 56.9 (4391, 5262)
    * - `rec_*`
-     - 291.2 / 12.8 (96, 160)
-     - 276.9 / 26.3 (89, 156)
-     - 365.0 / 18.8 (183, 155)
-     - 346.8 / 19.1 (164, 158)
+     - 9453.8 / 24.8 (5386, 4057)
+     - 9364.0 / 20.7 (5294, 4058)
+     - 9485.9 / 35.9 (5422, 4049)
+     - 9507.2 / 11.0 (5443, 4049)
    * - `ring_in_*`
-     - 4160.5 / 134.9 (850, 3311)
-     - 4435.6 / 59.2 (250, 3315)
-     - 4428.2 / 56.1 (250, 3308)
-     - 4433.5 / 55.6 (248, 3315)
+     - 9255.4 / 117.5 (2099, 7042)
+     - 9412.1 / 63.3 (500, 7046)
+     - 9410.3 / 56.9 (506, 7038)
+     - 9412.5 / 58.2 (500, 7046)
    * - `ring_rst_n`
-     - 4605.3 / 90.6 (1030, 3575)
-     - 4407.9 / 173.6 (831, 3577)
-     - 4246.2 / 244.0 (671, 3576)
-     - 4088.8 / 312.9 (510, 3578)
+     - 9574.0 / 100.0 (2300, 7274)
+     - 9366.4 / 189.1 (2090, 7276)
+     - 9172.2 / 268.6 (1904, 7268)
+     - 8987.5 / 343.3 (1721, 7266)
    * - `ring_out_*`
-     - 4435.6 / 59.2 (250, 854)
-     - 4428.2 / 56.1 (250, 854)
-     - 4433.5 / 55.6 (248, 854)
-     - 1832.0 / 98.2 (971, 850)
+     - 9412.1 / 63.3 (500, 1852)
+     - 9410.3 / 56.9 (506, 1852)
+     - 9412.5 / 58.2 (500, 1852)
+     - 6820.2 / 111.9 (4963, 1850)
    * - `scan_in*`
-     - 59.3 / 11.9
-     - 52.6 / 15.2
-     - 61.2 / 14.3
-     - 61.1 / 14.0
+     - 7209.8 / 9.6 (-78, 5170)
+     - 7216.3 / 10.8 (-76, 5165)
+     - 7235.0 / 14.1 (-61, 5167)
+     - 7205.7 / 12.1 (-96, 5166)
    * - `scan_out*`
-     - 60.7 / 66.1
-     - 67.9 / 56.8
-     - 59.9 / 54.3
-     - 60.9 / 54.0
+     - 7175.1 / 76.8 (5250, 1809)
+     - 7158.5 / 58.8 (5186, 1810)
+     - 7177.5 / 53.6 (5199, 1810)
+     - 7159.8 / 56.4 (5198, 1810)
 
-.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-6 (flat-14)
+.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.3, sign-off run so-14 (flat-22)
    :header-rows: 1
 
    * - ports
@@ -601,45 +601,94 @@ itself meets by over 7 ns.
      - lane 2
      - lane 3
    * - `feed_*`
-     - 9535.7 / 56.3 (4273, 5202)
-     - 9531.2 / 50.7 (4282, 5201)
-     - 9551.0 / 48.1 (4298, 5213)
-     - 9543.6 / 50.9 (4290, 5213)
+     - 359.3 / 47.8 (163, 131)
+     - 353.9 / 43.3 (172, 124)
+     - 353.5 / 52.7 (180, 129)
+     - 349.1 / 43.8 (159, 127)
    * - `rst_n`
-     - 9523.8 / 99.2 (4285, 5238)
-     - 9623.2 / 56.1 (4382, 5241)
-     - 9559.7 / 88.2 (4308, 5251)
-     - 9489.7 / 119.6 (4238, 5252)
+     - 426.9 / 61.2 (228, 198)
+     - 431.6 / 51.9 (249, 183)
+     - 435.7 / 60.5 (246, 190)
+     - 304.6 / 104.2 (116, 188)
    * - `rec_*`
-     - 9491.2 / 12.8 (5432, 4024)
-     - 9476.9 / 26.3 (5425, 4020)
-     - 9565.0 / 18.8 (5519, 4019)
-     - 9546.8 / 19.1 (5500, 4022)
+     - 286.8 / 31.3 (85, 172)
+     - 265.3 / 24.9 (71, 172)
+     - 330.6 / 14.4 (137, 165)
+     - 327.8 / 19.5 (132, 166)
    * - `ring_in_*`
-     - 9160.5 / 134.9 (2100, 7061)
-     - 9435.6 / 59.2 (500, 7065)
-     - 9428.2 / 56.1 (500, 7058)
-     - 9433.5 / 55.6 (498, 7065)
+     - 4314.6 / 107.4 (933, 3298)
+     - 4422.2 / 60.1 (250, 3307)
+     - 4416.4 / 57.6 (252, 3300)
+     - 4422.3 / 59.6 (251, 3307)
    * - `ring_rst_n`
-     - 9605.3 / 90.6 (2280, 7325)
-     - 9407.9 / 173.6 (2081, 7327)
-     - 9246.2 / 244.0 (1921, 7326)
-     - 9088.8 / 312.9 (1760, 7328)
+     - 4585.8 / 90.7 (1061, 3525)
+     - 4435.5 / 159.2 (899, 3537)
+     - 4299.1 / 215.2 (760, 3539)
+     - 4238.5 / 240.8 (697, 3542)
    * - `ring_out_*`
-     - 9435.6 / 59.2 (500, 1854)
-     - 9428.2 / 56.1 (500, 1854)
-     - 9433.5 / 55.6 (498, 1854)
-     - 6832.0 / 98.2 (4971, 1850)
+     - 4422.2 / 60.1 (250, 859)
+     - 4416.4 / 57.6 (252, 859)
+     - 4422.3 / 59.6 (251, 859)
+     - 1915.6 / 101.4 (1053, 853)
    * - `scan_in*`
-     - 7210.3 / 11.9 (-89, 5226)
-     - 7232.3 / 15.2 (-66, 5227)
-     - 7245.2 / 14.3 (-54, 5226)
-     - 7214.4 / 14.0 (-85, 5224)
+     - 48.7 / 12.5
+     - 59.3 / 11.0
+     - 69.1 / 10.3
+     - 62.3 / 8.3
    * - `scan_out*`
-     - 7153.5 / 66.1 (5244, 1802)
-     - 7171.9 / 56.8 (5250, 1802)
-     - 7145.1 / 54.3 (5241, 1801)
-     - 7151.7 / 54.0 (5244, 1803)
+     - 75.9 / 51.0
+     - 79.0 / 52.2
+     - 123.8 / 67.3
+     - 69.1 / 64.0
+
+.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-14 (flat-22)
+   :header-rows: 1
+
+   * - ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - `feed_*`
+     - 9559.3 / 47.8 (4303, 5191)
+     - 9553.9 / 43.3 (4312, 5184)
+     - 9553.5 / 52.7 (4320, 5189)
+     - 9549.1 / 43.8 (4299, 5187)
+   * - `rst_n`
+     - 9626.9 / 61.2 (4368, 5258)
+     - 9631.6 / 51.9 (4389, 5243)
+     - 9635.7 / 60.5 (4386, 5250)
+     - 9504.6 / 104.2 (4256, 5248)
+   * - `rec_*`
+     - 9486.8 / 31.3 (5421, 4036)
+     - 9465.3 / 24.9 (5407, 4036)
+     - 9530.6 / 14.4 (5473, 4029)
+     - 9527.8 / 19.5 (5468, 4030)
+   * - `ring_in_*`
+     - 9314.6 / 107.4 (2183, 7048)
+     - 9422.2 / 60.1 (500, 7057)
+     - 9416.4 / 57.6 (502, 7050)
+     - 9422.3 / 59.6 (501, 7057)
+   * - `ring_rst_n`
+     - 9585.8 / 90.7 (2311, 7275)
+     - 9435.5 / 159.2 (2149, 7287)
+     - 9299.1 / 215.2 (2010, 7289)
+     - 9238.5 / 240.8 (1947, 7292)
+   * - `ring_out_*`
+     - 9422.2 / 60.1 (500, 1859)
+     - 9416.4 / 57.6 (502, 1859)
+     - 9422.3 / 59.6 (501, 1859)
+     - 6915.6 / 101.4 (5053, 1853)
+   * - `scan_in*`
+     - 7182.0 / 12.5 (-94, 5220)
+     - 7210.6 / 11.0 (-69, 5224)
+     - 7230.5 / 10.3 (-48, 5224)
+     - 7219.5 / 8.3 (-57, 5220)
+   * - `scan_out*`
+     - 7127.3 / 51.0 (5272, 1766)
+     - 7127.5 / 52.2 (5266, 1767)
+     - 7152.1 / 67.3 (5293, 1767)
+     - 7132.3 / 64.0 (5263, 1767)
 
 Power grid and IR drop
 ----------------------
@@ -660,20 +709,24 @@ straps                          M5 (0.12 um on a 5.4 um   M5 and M6 as in the
 supply pins                     M6                        M9
 SRAM power assumed              2 x 2.5 mW + 2 x 2 mW     4 x 4 mW = 16 mW
                                 = 9 mW
-static IR drop limit per rail   0.5% (3.5 mV)             2.5% (17.5 mV)            3% (21 mV)
-full-load power, 1.1 GHz        40.52 mW                  201.83 mW with the lanes
-IR drop at full load, 1.1 GHz   0.35% (2.4 mV)            0.91% (6.4 mV)            1.26% (8.81 mV), worst rail
-IR drop at full load, 1.25 GHz  0.506% (3.54 mV), open    not measured
+static IR drop limit per rail   1.0% (7.0 mV)             2.0% (14.0 mV)            3% (21 mV)
+full-load power, 1.1 GHz        40.47 mW                  201.41 mW with the lanes
+IR drop at full load, 1.1 GHz   0.55% (3.85 mV, VDD)      0.96% (6.73 mV, VSS)      1.51% (10.59 mV)
+full-load power, 1.25 GHz       45.11 mW                  222.67 mW with the lanes
+IR drop at full load, 1.25 GHz  0.45% (3.15 mV, VDD)      1.02% (7.11 mV, VSS)      1.47% (10.27 mV)
 =============================== ========================= ========================= =========================
 
 Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at release 1.3. The IR drop is taken
-over the lanes' full-load window. The 1.1 GHz figures come from so-12 (runs/signoff-5.rst), and the
-1.25 GHz lane's from fl-9 (runs/power-1.rst). Release 1.2's grid, at full load, dropped 0.66% in the lane and
-2.34% at the top at 1.1 GHz (runs/power-1.rst).
+over the lanes' full-load window, and the figures come from sign-off runs so-13 and so-14
+(runs/signoff-6.rst). The lane's worst drop is at the clock buffer of a cost table SRAM at the end of its row
+(19.3, 41.9 um), and the top's at a lane's centre or, at 1.1 GHz on VDD, at a field SRAM. Release 1.2's grid,
+at full load, dropped 0.66% in the lane and 2.34% at the top at 1.1 GHz (runs/power-1.rst).
 
-The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 0.5% for
-the lane and 2.5% for the top. The sum is taken by `make check-ir-sum` (scripts/ir_sum.py) from the two
-sign-off reports. The IR figures are estimates because the SRAMs' power is assumed rather than taken from
+The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 1.0% for
+the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed an estimate of 2.8 to 3.6% at the top;
+release 1.3's grids drop about 1% at the top and up to 0.55% in the lane. The sum is taken by
+`make check-ir-sum` (scripts/ir_sum.py) from the two sign-off reports, as the lane's worst drop on either rail
+plus the top's. The IR figures are estimates because the SRAMs' power is assumed rather than taken from
 their models. At the top, M7 straps run over the lanes and meet the lanes' M6 supply pins, and the field
 SRAMs' M4 supply pins meet the M5 straps.
 
@@ -723,7 +776,7 @@ Spare cells and metal-only changes
 
 Both levels hold spare cells for changes in the metal layers alone (plan, Floorplan). Their instances,
 types and places are listed in doc/spares/LEVEL.csv for each level of each grade, with the state of each
-cell in the released layout (free, or used by release 1.2's change). `make spare-tables` writes these
+cell in the released layout (every one is free in release 1.3). `make spare-tables` writes these
 files from the final DEFs with scripts/spare_cells.py, and `make check-spares` checks the distance bound.
 
 ================= ======== ========================================================================

@@ -705,9 +705,9 @@ gave a drop of 2.8 to 3.6% at the top.
 The drops of the two levels add, so the static IR drop limit of 3% per rail is shared between them, 1.0% for
 the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed the estimate of 2.8 to 3.6% at the
 top. At full load release 1.3's grids drop 0.91% at the top and 0.35% and 0.51% in the lane at 1.1 and
-1.25 GHz (runs/power-1.rst, fl-7 to fl-9), so the lane's SRAM-dense grid got the larger share. Sign-off adds 4 mW to each 256x128, 2.5 mW to each 256x64 and 2 mW to each 128x64
-SRAM beyond what its Liberty states, so each lane carries 2 x 2.5 + 2 x 2 = 9 mW of such macro power and the
-top 4 x 4 = 16 mW of its own.
+1.25 GHz (runs/power-1.rst, fl-7 to fl-9), so the lane's SRAM-dense grid got the larger share. Sign-off adds
+4 mW to each 256x128, 2.5 mW to each 256x64 and 2 mW to each 128x64 SRAM beyond what its Liberty states, so
+each lane carries 2 x 2.5 + 2 x 2 = 9 mW of such macro power and the top 4 x 4 = 16 mW of its own.
 
 IR drop is judged at full load, over the lanes' stream of feed beats and the top's stream of blocks. The
 currents and budgets of each level at 0.7 V are these (full-load power of release 1.2's layouts, runs fl-1
@@ -727,8 +727,9 @@ of its M6 grid. Each SRAM of the lane therefore has its own M5 straps, 1.35 um a
 its pin edge, joined to its M4 supply pins and to the lane's M6 straps, so that no point of an SRAM lies
 more than 0.7 um of M4 from a strap. The core straps stop 0.5 um from each SRAM, which leaves the rails
 beside it their vias up. A row beside a cost table SRAM still runs up to 3 um of rail to the next core
-strap, and at 1.25 GHz the SRAM's clock buffer at the end of such a row drops 0.51%, which is open
-(runs/power-1.rst).
+strap, and the SRAM's clock buffer at the end of such a row is where the lane drops most: 0.55% at 1.1 GHz and
+0.45% at 1.25 GHz in release 1.3 (so-13 and so-14, runs/signoff-6.rst), within the lane's 1.0%. The top then
+drops 0.96% and 1.02%, and the sum is 1.51% and 1.47% on the worst rail.
 
 At the top, sign-off draws each lane's current onto the middle of the lane's M6 grid, and two thirds of the
 top's drop at full load lay in the M8 and M9 mesh between the bumps and the lanes (runs/power-1.rst). M8

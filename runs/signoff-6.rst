@@ -139,3 +139,75 @@ release 1.3's fault itself, which then had nothing left to hold. The lane's IR f
 ECO stage), and at 1.25 GHz the top's blend path from `u_blend2.g_sample[0].u_wedge_mask.mask[3]` to
 `u_blend2.g_sample[0].product_3[14]` (+16.8 ps); release 1.3's earlier working build at 1.25 GHz had +3.9 ps
 on the `in_data` family, which now keeps +20.5 ps (`u_in_port.main_data[26]`).
+
+Sign-off of release 1.3
+-----------------------
+
+so-13 and so-14 are `make signoff SIGNOFF_JOBS=8 LAYOUT_THREADS=4 SIGNOFF_FLAGS=--record` from clean
+checkouts of commit a23547a with empty build folders and the locked files beside them, so-13 at 1.1 GHz and
+so-14 with `GRADE=g1250`. so-14's checkout built its levels first with the targets that make signoff calls
+(`synth-lane synth-top views` and both final SPEFs, 5.3 min) while so-13 ran, and the sign-offs ran one after
+the other. Each ended "signed off: both levels pass and every check passes".
+
+====== ======= ========= ===================================================================================
+run    grade   commit    outcome
+====== ======= ========= ===================================================================================
+so-13  1.1     a23547a   `rdo_lane` SIGNOFF PASS (28 passed), `orford_rdo` SIGNOFF PASS (29 passed), every
+                         project check passed; 71 min from an empty build folder
+so-14  1.25    a23547a   `rdo_lane_g1250` SIGNOFF PASS (28 passed), `orford_rdo_g1250` SIGNOFF PASS (29
+                         passed), every project check passed; 66 min with the layouts built beforehand
+====== ======= ========= ===================================================================================
+
+============================== ===================== ===================== ===================== =====================
+figure                         rdo_lane              orford_rdo            rdo_lane_g1250        orford_rdo_g1250
+============================== ===================== ===================== ===================== =====================
+period                         0.909 ns              0.909 ns              0.800 ns              0.800 ns
+setup / hold slack             +18.1 / +5.7 ps       +38.1 / +3.7 ps       +28.1 / +7.8 ps       +20.0 / +3.9 ps
+clock latency / skew           303 / 22.2 ps         604 / 46.9 ps         333 / 18.8 ps         594 / 59.3 ps
+port skew                      15.2 ps               26.0 ps               11.1 ps               26.7 ps
+power over full load           40.47 mW              201.41 mW             45.11 mW              222.67 mW
+IR drop over full load         0.55% (VDD, 3.85 mV)  0.96% (VSS, 6.73 mV)  0.45% (VDD, 3.15 mV)  1.02% (VSS, 7.11 mV)
+cells                          22,621 synthesized    24,345 synthesized,   23,117 synthesized    24,456 synthesized,
+                                                     114,748 all levels                          116,828 all levels
+utilization by sign-off        59.5%                 69.9%                 60.2%                 69.5%
+coverage, lines / branches     100.0% / 97.9%        99.7% / 98.2%         100.0% / 97.9%        99.7% / 98.2%
+mutants, all / control         27 of 30, 19 of 20    30 of 30, 16 of 20    27 of 30, 19 of 20    30 of 30, 16 of 20
+router and rule faults         0                     0                     0                     0
+============================== ===================== ===================== ===================== =====================
+
+The project's checks at each grade (1.1 GHz, then 1.25 GHz): the four-state reset check of both levels and
+netlists, the lane at one coefficient per cycle, the ring node's unit bench, scan shift of 12 lane and 68 top
+chains, utilization 52.6% and 53.2% synthesized, 57.9% and 58.4% placed, channels 11.664 um, spare cells
+within 19.3 and 19.5 um (lane, bound 24) and 25.2 and 25.0 um (top, bound 30), the IR sum 1.51% (10.59 mV)
+and 1.47% (10.27 mV) against 3%, the idle share 3.9% and 4.2% for the whole design (the top's own cells
+14.1% and 15.0%, a lane 1.7% and 2.1%, not judged alone), flat timing in `func` +13.5 / +4.0 ps (flat-21) and
++16.8 / +4.2 ps (flat-22) and in `shift` +6,509.7 / +4.0 ps and +6,676.9 / +4.2 ps with all 596 lane ports
+timed, every mutant proof with the new top 93 tasks, and the pin band check. The top's mutant draws still list
+top 93, 99, 106 and 108 as survivors, since sign-off runs the top's bench alone; the proofs and the ring
+node's bench decide them (tests-4.rst, tests-5.rst).
+
+Flat timing's worst `func` path at 1.1 GHz is the lanes' quantizer product, `u_laneN/u_quantizer.g_lane[1]`
+from `quant1[14]` to `product2[86]` (+13.5 ps, equal in lanes 0 and 3, and the lane's own worst path in its
+sign-off). The lane's ECO stage repairs setup only where it misses, so a setup margin there, or the
+multiplier's partial products split over the stage before, would raise it. At 1.25 GHz it is the top's blend
+path from `u_blend2.g_sample[0].u_wedge_mask.mask[3]` to `u_blend2.g_sample[0].product_3[14]` (+16.8 ps),
+which the top's ECO stage repairs within its 15 ps margin only; a larger margin there would raise it. The
+`in_data` family that limited release 1.3's earlier working build at 1.25 GHz (+3.9 ps) keeps +20.5 ps.
+
+The lane's worst IR drop lies at the clock buffer of the west cost table SRAM at the end of its row (19.3,
+41.9 um) at both grades, the spot that fl-9 named. With this build's placement the 1.1 GHz lane went from
+0.35% (so-12) to 0.55% and the 1.25 GHz lane from 0.51% (fl-9) to 0.45%; the pin table and band changed the
+placement, and the grid is unchanged (no strap was cut at the pins). Both lie within the lane's 1.0%, so
+release 1.3's grids are kept.
+
+Release runs
+------------
+
+On the builds of so-13 and so-14, `signoff run signoff/NAME.toml --release -j 10`, one level at a time:
+
+RELEASE-RUNS
+
+The hand-off tables of doc/integration.rst (clock arrivals and Liberty insertion delays from `make
+clock-tables`, the top's pin positions, per-port slack in all four positions under each grade's budget set,
+and the grid and IR figures) and the spare tables in doc/spares/ were measured again on these builds. The
+README's layout pictures come from so-13's build.

@@ -79,6 +79,12 @@ flat-19  both             flat       +0.8      0        +3.9      n/a      n/a  
 so-12-l  rdo_lane         sign-off   +20.8     0        +6.6      0        0       4,048 (59.6%)
 so-12-t  orford_rdo       sign-off   +29.6     0        +5.2      0        346     6,338 (70.0%)
 flat-20  both             flat       +16.1   0        +4.5   n/a      n/a     n/a
+so-13-l  rdo_lane         sign-off   +18.1     0        +5.7      0        0       4,032 (59.5%)
+so-13-t  orford_rdo       sign-off   +38.1     0        +3.7      0        0       6,272 (69.9%)
+flat-21  both             flat       +13.5     0        +4.0      n/a      n/a     n/a
+so-14-l  rdo_lane_g1250   sign-off   +28.1     0        +7.8      0        0       4,106 (60.2%)
+so-14-t  orford_rdo_g1250 sign-off   +20.0     0        +3.9      0        0       5,995 (69.5%)
+flat-22  both             flat       +16.8     0        +4.2      n/a      n/a     n/a
 ======== ================ ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
@@ -97,4 +103,6 @@ WNS at SS and hold at FF). signoff-4.rst holds so-10 and so-11, the sign-off of 
 and flat-19. power-1.rst holds the power and IR runs fl-1 to fl-11 over the
 full-load window, which are not timing runs. signoff-5.rst holds so-12, release 1.3 at 1.1 GHz from commit
 c578d45, whose top failed sign-off's routing check on 346 end-of-line keep-out faults at the lanes' pins
-(counted in the DRC column), with flat-20 on its build.
+(counted in the DRC column), with flat-20 on its build. signoff-6.rst holds so-13 and so-14, release 1.3 at
+1.1 and 1.25 GHz from commit a23547a with the lane's pin table and band, with flat-21 and flat-22 on their
+builds, and the working builds pin-1 and pin-2 of commit 2a82de3.
