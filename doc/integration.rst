@@ -711,9 +711,11 @@ SRAM power assumed              2 x 2.5 mW + 2 x 2 mW     4 x 4 mW = 16 mW
                                 = 9 mW
 static IR drop limit per rail   1.0% (7.0 mV)             2.0% (14.0 mV)            3% (21 mV)
 full-load power, 1.1 GHz        40.47 mW                  201.41 mW with the lanes
-IR drop at full load, 1.1 GHz   0.55% (3.85 mV, VDD)      0.96% (6.73 mV, VSS)      1.51% (10.59 mV)
+IR drop at full load, 1.1 GHz   VDD 0.55% (3.85 mV),      VDD 0.90% (6.29 mV),      VDD 1.45% (10.14 mV),
+                                VSS 0.40% (2.77 mV)       VSS 0.96% (6.73 mV)       VSS 1.36% (9.50 mV)
 full-load power, 1.25 GHz       45.11 mW                  222.67 mW with the lanes
-IR drop at full load, 1.25 GHz  0.45% (3.15 mV, VDD)      1.02% (7.11 mV, VSS)      1.47% (10.27 mV)
+IR drop at full load, 1.25 GHz  VDD 0.45% (3.15 mV),      VDD 1.00% (7.00 mV),      VDD 1.45% (10.15 mV),
+                                VSS 0.42% (2.97 mV)       VSS 1.02% (7.11 mV)       VSS 1.44% (10.08 mV)
 =============================== ========================= ========================= =========================
 
 Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at release 1.3. The IR drop is taken
@@ -726,7 +728,8 @@ The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V
 the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed an estimate of 2.8 to 3.6% at the top;
 release 1.3's grids drop about 1% at the top and up to 0.55% in the lane. The sum is taken by
 `make check-ir-sum` (scripts/ir_sum.py) from the two sign-off reports, as the lane's worst drop on either rail
-plus the top's. The IR figures are estimates because the SRAMs' power is assumed rather than taken from
+plus the top's, which gave 1.51% (10.59 mV) at 1.1 GHz and 1.47% (10.27 mV) at 1.25 GHz; the sums per rail
+in the table add each rail's own drops. The IR figures are estimates because the SRAMs' power is assumed rather than taken from
 their models. At the top, M7 straps run over the lanes and meet the lanes' M6 supply pins, and the field
 SRAMs' M4 supply pins meet the M5 straps.
 

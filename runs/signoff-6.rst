@@ -13,9 +13,43 @@ The shapes at `rec_data[3]`
 scripts/pin_shapes.tcl lists every wire, via pad and strap on M4 to M6 within 0.3 um of named pins in a
 routed database. Run on the lanes of release 1.3 (so-12's build, commit c578d45) and release 1.2 (so-10's
 build, commit fdc5acc) for `rec_data[3]` (x 13.968 to 13.992, y 142.476 to 142.560) and its two neighbours,
-`rec_data[13]` (x 13.872) and `rec_data[20]` (x 14.064), it gives the same pins and, but for the rows
-below, the same shapes. No strap lies within 0.3 um of the three pins in either release. Boxes are in um,
+`rec_data[13]` (x 13.872) and `rec_data[20]` (x 14.064), it gives the same pins in both releases. No strap
+lies within 0.3 um of the three pins in either release. Boxes are in um,
 in the lane's coordinates.
+
+Every shape of release 1.3's lane within 0.3 um of the three pins (so-12's build), with the obstruction it
+became in the grown abstract and in the exact one (so-12's). In the grown abstract every M5 shape of the band
+falls in the one rectangle from (11.04, 141.56) to (20.52, 142.56) and every M4 shape in the rectangles from
+(11.152, 0) to (15.001, 142.488) and from (15.001, 0) to (15.973, 142.44); a wire that runs on below the
+band also joins the closed interior. The exact
+abstract draws the part of each shape inside the 1 um band as it is.
+
+=============== ================== ===== ================================= ===================================
+net             kind               layer box                               exact abstract
+=============== ================== ===== ================================= ===================================
+`rec_data[3]`   wire               M5    13.968 128.352 13.992 142.560     13.968 141.56 13.992 142.56
+`rec_data[13]`  wire               M5    13.872 128.736 13.896 142.560     13.872 141.56 13.896 142.56
+`rec_data[20]`  wire               M5    14.064 142.176 14.088 142.560     14.064 142.165 14.088 142.56
+`rec_data[20]`  via pad (VIA45)    M5    14.064 142.165 14.088 142.211     the same rectangle
+`rec_data[20]`  wire               M4    14.064 142.176 15.105 142.200     14.053 142.176 15.113 142.2
+`rec_data[20]`  via pad (VIA45)    M4    14.053 142.176 14.099 142.200     the same rectangle
+`rec_data[19]`  wire               M5    13.776 142.464 13.800 142.560     13.776 142.453 13.8 142.56
+`rec_data[19]`  via pad (VIA45)    M5    13.776 142.453 13.800 142.499     the same rectangle
+`rec_data[19]`  wire               M4    13.776 142.464 14.025 142.488     13.765 142.464 14.033 142.488
+`rec_data[19]`  via pads (VIA45,   M4    13.765 142.464 13.811 142.488,    the same rectangle
+                VIA34)                   13.993 142.464 14.033 142.488
+`rec_data[12]`  wire               M5    14.256 142.416 14.280 142.560     14.256 142.405 14.28 142.56
+`rec_data[12]`  via pad (VIA45)    M5    14.256 142.405 14.280 142.451     the same rectangle
+`rec_data[12]`  wire, via pad      M4    14.256 142.416 15.465 142.440,    14.245 142.416 15.473 142.44
+                (VIA45)                  14.245 142.416 14.291 142.440
+`rec_data[0]`   wire               M5    14.352 127.392 14.376 142.560     14.352 141.56 14.376 142.56
+`rec_data[6]`   wire, via pad      M4    13.488 142.320 14.349 142.344,    13.477 142.32 14.357 142.344
+                (VIA34)                  14.317 142.320 14.357 142.344
+`rec_data[5]`   wire               M4    12.912 142.224 17.481 142.248     12.901 142.224 17.489 142.248
+=============== ================== ===== ================================= ===================================
+
+Release 1.2's lane, in the same window, differs in the rows of the next table.
+
 
 =============== ====================== ===== ================================== ==================================
 net             kind                   layer release 1.2                        release 1.3
