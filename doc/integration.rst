@@ -884,3 +884,5 @@ Open items
 ----------
 
 - `COEFFS_PER_CYCLE` = 1 has no layout, and runs only in the lane's own simulation.
+- The top's pins are placed by the pin placer in each build, so they differ between the grades (Pins) and may
+  move with a change to the top. The lane's pins come from its table.
