@@ -239,7 +239,19 @@ Release runs
 
 On the builds of so-13 and so-14, `signoff run signoff/NAME.toml --release -j 10`, one level at a time:
 
-RELEASE-RUNS
+========================= ====================== ========================= ============= ==========
+level                     build                  outcome                   lock, record  time
+========================= ====================== ========================= ============= ==========
+`rdo_lane`                so-13                  SIGNOFF PASS, 29 passed   passed        12.4 min
+`orford_rdo`              so-13                  SIGNOFF PASS, 30 passed   passed        33.5 min
+`rdo_lane_g1250`          so-14                  SIGNOFF PASS, 29 passed   passed        9.6 min
+`orford_rdo_g1250`        so-14                  SIGNOFF PASS, 30 passed   passed        27.7 min
+========================= ====================== ========================= ============= ==========
+
+Each top's run also passed the levels check, which reads its lane's release run. Release 1.3 is the commit
+that records these runs; its build inputs are those of a23547a, and the commits after a23547a changed only
+documents, run records, pictures, tools/README.rst, the picture script with a make target for the pin band
+picture and the pin shape listing script, none of which make signoff reads.
 
 The hand-off tables of doc/integration.rst (clock arrivals and Liberty insertion delays from `make
 clock-tables`, the top's pin positions, per-port slack in all four positions under each grade's budget set,

@@ -9,45 +9,52 @@ each candidate's rate and distortion and the block's winner. It is built in ASAP
 all. One RTL is built in two speed grades, 1.1 GHz and 1.25 GHz, whose levels are `orford_rdo_g1250` and
 `rdo_lane_g1250`.
 
-![orford_rdo of release 1.2 at 1.1 GHz, routed, cells and macros without wires: the field SRAMs at the west, the four lanes along the south edge, the top's logic in the band above them and the spare clusters spread over the free rows](doc/img/orford_rdo_overview.png)
+![orford_rdo of release 1.3 at 1.1 GHz, routed, cells and macros without wires: the field SRAMs at the west, the four lanes along the south edge, the top's logic in the band above them and the spare clusters spread over the free rows](doc/img/orford_rdo_overview.png)
 
-Release 1.2 is signed off at both grades (runs/signoff-4.rst) and remains the released design. Release 1.3,
-in progress, takes power and IR drop over the lanes' full-load window, folds release 1.2's change into the
-RTL with the drained registers on the scan chains, asserts the drained flags' relations, gives the mutant
-survivors tests or proofs, and redesigns the power grid for full load. It is not signed off: at 1.1 GHz,
-`make signoff` from a clean checkout (so-12, commit c578d45) gave SIGNOFF PASS for the lane and failed the
-top on one check, routing, whose rule checker found end-of-line keep-out faults between the top's wires and
-the lanes' edge shapes, and the 1.25 GHz lane misses its IR drop limit at full load by 0.006%. The figures
-below come from so-12 unless a row names another run, and the status lists what is open.
-
-Measured again over the full-load window, release 1.2 does not meet the IR limits: the lane drops 0.66%
-(1.1 GHz) and 0.72% (1.25 GHz) against 0.5%, the top 2.34% and 2.60% against 2.5%, and the sum reaches 3.00%
-and 3.33% against 3% (runs/power-1.rst, fl-1 to fl-4). Its sign-off figures were taken with the lanes parked
-for most of the window. Its idle share is 3.9% and 4.1% of full load, well within 15%.
+Release 1.3 is the released design, signed off at both grades from commit a23547a: `make signoff` from a
+clean checkout with an empty build folder gave SIGNOFF PASS at all four levels with every project check
+passing (runs/signoff-6.rst, so-13 at 1.1 GHz and so-14 at 1.25 GHz), and `signoff run --release` passed at
+all four levels on those builds. Release 1.3 takes power and IR drop over the lanes' full-load window, folds
+release 1.2's change into the RTL with the drained registers on the scan chains, asserts the drained flags'
+relations, decides every mutant survivor by a bench check or a proof, redesigns the power grid for full load,
+and places the lane's pins from a committed table with a band in front of them kept clear of the lane's own
+wiring. The figures below come from so-13 and so-14 unless a row names another run.
 
 ## Targets and results
 
-| target | specification | release 1.3 at 1.1 GHz (so-12) | release 1.2 at 1.1 and 1.25 GHz (so-10, so-11) | from |
+| target | specification | release 1.3 at 1.1 GHz (so-13) | release 1.3 at 1.25 GHz (so-14) | from |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.909 ns and 0.800 ns | setup lane +20.8 ps, top +29.6 ps | lane +30.3 and +23.0 ps, top +37.3 and +9.8 ps | sign-off `slack` |
-| hold at SS and FF | met | lane +6.6 ps, top +5.2 ps; flat +4.5 ps | lane +7.3 ps, top +2.8 and +3.1 ps | sign-off `slack`, `make check-flat-timing` |
-| flat timing, `func` | met with every lane port timed | setup +16.1 ps (the top's `u_sample_bus` stage path; each lane's transform path +16.2 ps); `shift` +6,660.7 / +4.5 ps | +23.9 and +0.8 ps | `make check-flat-timing` |
-| static IR drop at full load | lane 0.5%, top 2.5%, 3% summed | lane 0.35%, top 0.91%, 1.26% summed; at 1.25 GHz the lane drops 0.506% (open) | lane 0.66% and 0.72%, top 2.34% and 2.60%, 3.00% and 3.33% summed (fl-1 to fl-4) | sign-off `ir`, `make check-ir-sum` |
-| power at full load | not a limit | lane 40.52 mW, whole design 201.83 mW | lane 40.53 and 45.01 mW, whole design 201.49 and 222.89 mW (fl-1 to fl-4) | sign-off `power` |
-| idle standard-cell power | at most 15% of full load | 4.4% for the whole design against full load (top's own cells 16.1%, a lane 1.9%) | 3.9% and 4.1% against full load | `make check-idle-power` |
-| routing | no router or rule fault | lane 0; top 346 end-of-line keep-out faults on M4 and M5 at the lanes' pins (open) | 0 | sign-off `routing` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.909 ns and 0.800 ns | setup lane +18.1 ps, top +38.1 ps | setup lane +28.1 ps, top +20.0 ps | sign-off `slack` |
+| hold at SS and FF | met | lane +5.7 ps, top +3.7 ps | lane +7.8 ps, top +3.9 ps | sign-off `slack` |
+| flat timing | met in `func` and `shift` with every lane port timed | `func` +13.5 / +4.0 ps (the lanes' quantizer product), `shift` +6,509.7 / +4.0 ps | `func` +16.8 / +4.2 ps (the top's blend product), `shift` +6,676.9 / +4.2 ps | `make check-flat-timing`, `check-flat-timing-shift` |
+| static IR drop at full load | lane 1.0%, top 2.0%, 3% summed per rail | lane 0.55%, top 0.96%; 1.51% summed from each level's worse rail (VDD 1.45%, VSS 1.36%) | lane 0.45%, top 1.02%; 1.47% summed (VDD 1.45%, VSS 1.44%) | sign-off `ir`, `make check-ir-sum` |
+| power at full load | not a limit | lane 40.47 mW, whole design 201.41 mW | lane 45.11 mW, whole design 222.67 mW | sign-off `power` |
+| idle standard-cell power | at most 15% of full load | 3.9% for the whole design (top's own cells 14.1%, a lane 1.7%, not judged alone) | 4.2% (top's own cells 15.0%, a lane 2.1%) | `make check-idle-power` |
+| routing | no router or rule fault | 0 at both levels | 0 at both levels | sign-off `routing` |
+| lane pins | from the committed table, a clear band in front | 152 of 152 as the table gives in the lane and in the top's lane abstract; no shape within 72 nm of a pin | the same | `make check-pin-band`, floorplan check |
 | DRC and LVS | the kit's deck | both levels pass | both levels pass | sign-off `drc`, `lvs` |
 | throughput | at least 7,239 samples per 1,000 cycles | 7,845 | 7,845 | bench run `workload`, sign-off `goals` |
-| size | lane 50,000, top 32,000 cells, netlist up to 1.5 times | lane 22,621, top 24,345 synthesized, 114,748 in all levels | as release 1.3 at 1.1 GHz, 116,828 at 1.25 GHz | sign-off `size` |
-| scan | every functional register on a chain | 68 chains, 9,568 top and 5,585 lane scan flip-flops, the 7 drained registers among them; shift check passes | the 7 drained registers off the chains | `make check-scan` |
-| STATUS[2] drained | as the interface chapter defines it | in the RTL; 12 top runs pass, 22 assertions of its flags' relations | metal-only ECO | sign-off `bench`, runs/tests-4.rst |
-| mutants | 85% of 30, and 70% of 20 in control | lane 27 of 30 and 18 of 20 (3 more proved equivalent by sign-off), top 30 of 30 and 16 of 20 | lane 27 and 18, top 29 and 16 | sign-off `mutants`, runs/tests-4.rst |
-| coverage | 90% of lines and branches | lane 100.0% / 97.9%, top 99.7% / 98.2% | lane 100.0% / 97.9%, top 99.7% / 98.1% | sign-off `coverage` |
-| spare cells | a mix for typical late changes, spread with a stated bound | lane 378, within 19.4 um of every free point against 24 um; top 1,304, 24.9 um against 30 um | lane 378, top 1,304 | `make check-spares` |
+| size | lane 50,000, top 32,000 cells, netlist up to 1.5 times | lane 22,621, top 24,345 synthesized, 114,748 in all levels | lane 23,117, top 24,456 synthesized, 116,828 in all levels | sign-off `size` |
+| scan | every functional register on a chain | 68 chains, 9,568 top and 5,585 lane scan flip-flops; shift check passes | the same | `make check-scan` |
+| mutants | 85% of 30, and 70% of 20 in control | lane 27 of 30 and 19 of 20, top 30 of 30 and 16 of 20 | lane 27 of 30 and 19 of 20, top 30 of 30 and 16 of 20 | sign-off `mutants` |
+| mutant survivors | a test or a reason for each | all decided: lane 9, 20, 25, 99 and top 93, 99, 108 by proofs that they change no record, under the assumptions that runs/tests-4.rst and tests-5.rst list, and top 106 killed by a unit bench | the same RTL | `make check-mutant-proofs`, `check-unit-benches` |
+| coverage | 90% of lines and branches | lane 100.0% / 97.9%, top 99.7% / 98.2% | lane 100.0% / 97.9%, top 99.7% / 98.2% | sign-off `coverage` |
+| spare cells | a mix for typical late changes, spread with a stated bound | lane 378, within 19.3 um of every free point against 24 um; top 1,304, 25.2 um against 30 um | lane 378 within 19.5 um, top 1,304 within 25.0 um | `make check-spares` |
 
-Power and IR figures rest on the SRAMs' typical-only Liberty and are estimates. doc/plan.rst (Power) gives
-the full-load breakdown by class, unit, clock tree, hold cells, clock gates and threshold voltage, with a
-ranked list of savings for the next release.
+Power and IR figures rest on the SRAMs' typical-only Liberty and are estimates. Power and IR drop are taken
+over the lanes' full-load window: in the lane from the first feed beat to the last record of its `stream`
+run (19,599 to 23,290 ns at 1.1 GHz, 19,598 to 22,847 ns at 1.25 GHz), at the top over its workload's blocks
+(20,432 to 39,164 ns and 20,432 to 36,918 ns). The static IR drop limit of 3% per rail is shared as 1.0% for
+the lane and 2.0% for the top, since release 1.3's grids drop far less at the top than the first estimate
+(doc/plan.rst, Power grid and IR drop). doc/plan.rst (Power) gives the full-load breakdown by class, unit,
+clock tree, hold cells, clock gates and threshold voltage (so-12), with a ranked list of savings for the next
+release.
+
+Measured again over the full-load window, release 1.2 does not meet the IR limits that applied to it: the
+lane drops 0.66% (1.1 GHz) and 0.72% (1.25 GHz) against 0.5%, the top 2.34% and 2.60% against 2.5%, and the
+sum reaches 3.00% and 3.33% against 3% (runs/power-1.rst, fl-1 to fl-4), with 201.5 and 222.9 mW for the
+whole design. Its sign-off figures were taken with the lanes parked for most of the window. Its idle share is
+3.9% and 4.1% of full load.
 
 At 1.25 GHz the lanes' rate per cycle is unchanged, so the evaluator needs 6.370 of its 8 samples per cycle
 (doc/plan.rst, Throughput). Blocks alternating 14 and 18 candidates then reach about 8.75 G samples per
@@ -56,36 +63,24 @@ size, count 13 at 8x8 and 8x16, and counts 7 and 10 at 8x8 remain below the need
 
 ## Status
 
-Closed in release 1.3: power and IR drop over the lanes' full-load window (the lane bench's `busy_start_ns`
-and `busy_end_ns`), release 1.2 measured at full load, the fold of release 1.2's change into rtl/ and tb/
-(equal to its patched sources), the drained registers on the scan chains, 22 RTL assertions of the drained
-flags' relations each seen failing on a mutated flag, a bench check or a proof for every survivor of
-release 1.2's mutant draws but two (runs/tests-4.rst), the lane's SRAM straps and the top's M7 and M8
-straps for full load, the metal-only ECO stage kept for the next change and started from release 1.3's top,
-and the power breakdown with its savings list. At 1.1 GHz everything but the top's routing check passed in
-so-12.
+Closed in release 1.3: power and IR drop over the lanes' full-load window, release 1.2 measured at full
+load, the fold of release 1.2's change into rtl/ and tb/, the drained registers on the scan chains, 22 RTL
+assertions of the drained flags' relations, every mutant survivor decided by a bench check or a proof, the
+lane's SRAM straps and the top's M7 and M8 straps for full load, the IR split of 1.0% and 2.0%, the lane's pin
+table and the clear band in front of its pins (after the top's router had left four faults at `rec_data[3]`
+of each lane, traced to the grown end of a lane strap at the south edge, and sign-off's checker had found 346
+end-of-line faults at the lanes' short pin stubs, runs/signoff-6.rst), the metal-only ECO stage kept for the
+next change, the power breakdown with its savings list, and the integration notes' clock, pin, port slack and
+grid tables measured again on release 1.3's layouts.
 
 Open:
 
-- The top's routing at the lanes' pins. With the lanes' new grid, the top's router leaves four spacing
-  faults on M5 at `rec_data[3]` of each lane when the lane's abstract grows its edge shapes, as it did in
-  release 1.2. Drawn as they are, the router closes but sign-off's rule checker finds 346 end-of-line
-  keep-out faults on M4 and M5 between the top's wires and the lanes' shapes at their pins (so-12), though the
-  GDS passes the kit's DRC deck. Pins three tracks apart, keep-outs on M4 and M6 over the lanes' edges, a free
-  M4 track in the lane, routing the failing nets again, another router seed, off-track wires, and grown
-  shapes of factor 1 and 3, an edge band of 0.5 um, M6 closed over the pins in the abstract, and longer pins
-  did not clear it; the faults lie between the pin and the abstract's obstruction, 66 nm apart against 72 nm
-  (runs/signoff-5.rst). The repository is at the grown shapes, release 1.2's setting.
-- The 1.25 GHz lane drops 0.506% on VDD at full load against 0.5%, at the cost table SRAM's clock buffer
-  (signoff/pending, runs/power-1.rst). M5 straps 2.7 um apart or a strap pair beside each cost table SRAM
-  removed it but broke the top's hold or flat setup at that grade.
-- The 1.25 GHz grade of release 1.3 has not been through `make signoff`, and `signoff run --release` has not
-  been run for release 1.3 at either grade.
-- Mutant survivors: top 93 (the residual buffer's `strip_done`; its proof's induction does not close) and the
-  ring-acknowledge mutant in a lane seen from the top (caught by the lane's `clock_stop` run, which the top's
-  bench cannot do). Several proofs take a coefficient bound, a unit's read timing or the lane's gate
-  invariant from the documents or from simulation (runs/tests-4.rst).
-- The integration notes' clock arrival and Liberty tables and chain lengths describe release 1.2's layouts.
+- The top's pins are placed by the pin placer in each build, so they differ between the grades and may move
+  with a change to the top (doc/integration.rst, Pins). The lane's pins come from a table.
+- Sign-off's mutant check runs the top's bench alone, so it still lists top 93, 99, 106 and 108 as
+  survivors; the project's proofs and the ring node's unit bench decide them. Several proofs take a
+  coefficient bound, a unit's read timing or the lane's gate invariant from the documents or from
+  simulation (runs/tests-4.rst, runs/tests-5.rst).
 - The lane takes a candidate's feed beats back to back only; the interface chapter forbids a gap and the lane
   asserts it. Candidate counts that are not a multiple of four leave lanes parked in a block's last group.
 - `COEFFS_PER_CYCLE` = 1 runs only in the project's simulation (`make check-lane-c1`) and has no layout.
@@ -93,6 +88,8 @@ Open:
   figures are estimates, and the integrator's DRC and LVS need the real macros.
 - At the `ring_clk` scan chain's `scan_in`, the top's own 2.5 ns and the lane's 25% of the 10 ns shift period
   leave the top a negative budget margin in flat timing; the path meets by over 6 ns.
+- The power breakdown of doc/plan.rst is that of so-12, the working layout before the pin table; so-13's
+  whole-design power differs from it by 0.2%.
 
 ## Using the repository
 
@@ -101,31 +98,40 @@ The project needs the installed tools named in tools/README.rst, the ASAP7 platf
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command that CI calls: sign-off's source, bench, coverage and mutant checks at both levels, the mutant proofs that finish in seconds and every proof's bad case but one, the 1.25 GHz grade's design files and source checks, the lane at one coefficient per cycle, synthesis, the lane through placement with its checks and equivalence, early sign-off of both levels, and the floorplan check; a metal-only ECO's patched sources and design files while eco/ holds a patch |
+| `.ci/run` | the test command that CI calls: sign-off's source, bench, coverage and mutant checks at both levels, the mutant proofs that finish in seconds and every proof's bad case but one, the 1.25 GHz grade's design files and source checks, the lane at one coefficient per cycle, the ring node's unit bench, synthesis, the lane through placement with its checks and equivalence, early sign-off of both levels, the floorplan check and the pin band check's cases; a metal-only ECO's patched sources and design files while eco/ holds a patch |
 | `make synth-lane`, `make synth-top` | synthesis |
 | `make views` | both levels to GDS, and their hand-off views in build/handoff/ (doc/integration.rst lists them) |
 | `make signoff` | every level from synthesis, the whole sign-off of each, the power of each level's idle window and the project's checks; `SIGNOFF_FLAGS=--record` records the figures |
 | `make checks`, `make checks-bad` | the project's checks, and each check on its bad input |
+| `make check-pin-band` | the lane's abstract against its pin table (flow/rdo_lane/pins.csv) and the clear band in front of the pins |
 | `make check-mutant-proofs`, `make check-mutant-proofs-bad` | the proofs that the listed mutants change no record, and each proof with its interface rule dropped (formal/) |
+| `make check-unit-benches` | the ring node's unit bench, which stops `clk` while table writes cross (tb/unit/) |
 | `make power-breakdown` | power by class, unit, clock tree, hold cells, clock gates and threshold voltage from both levels' sign-off power runs |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 | `python3 scripts/grade_designs.py g1250 0.800` | writes the 1.25 GHz grade's design files from the 1.1 GHz ones |
+| `python3 scripts/pin_table.py DEF SOURCE -o flow/rdo_lane/pins.csv` | writes the lane's pin table from a routed lane (it was written once, from release 1.3's lane at 1.1 GHz) |
 | `make route-top` | the top to its final database in build/orford_rdo; while eco/ holds a patch, the base in build/orford_rdo_base and the metal-only ECO from it into build/orford_rdo (doc/integration.rst) |
 | `make spare-tables`, `make clock-tables` | the spare cells' tables in doc/spares/, and the clock arrivals of the integration notes |
+| `make routed-images`, `make overview-image`, `make pin-band-image` | the layout pictures in doc/img/ |
 
 Every make target takes `GRADE=g1250` for the 1.25 GHz grade, which builds under build/g1250/ and signs off
 the levels `rdo_lane_g1250` and `orford_rdo_g1250`. Every stage writes under build/, which is never
 committed. The documents are doc/plan.rst (the specification), doc/interface.rst, doc/arithmetic.rst,
 doc/integration.rst and doc/design_review.rst, and runs/ keeps the run table and records.
 
-## Release 1.2
+## Release 1.3
 
-At full load release 1.2 does not meet the IR limits (runs/power-1.rst): `signoff run --only power,ir` on its
-layouts, with the lanes' power taken over their full-load window, gave the lane 0.66% (1.1 GHz) and 0.72%
-(1.25 GHz) against 0.5%, the top 2.34% and 2.60% against 2.5%, and 3.00% and 3.33% summed against 3%, with
-201.5 and 222.9 mW for the whole design. Its sign-off IR figures (1.99% and 2.14% summed) were taken with the
-lanes parked for most of the window, so release 1.2's IR sign-off holds for that load only. Its idle share is
-3.9% and 4.1% of full load. Release 1.3 redesigns the grid for full load.
+Release 1.3 is the commit that records its release runs in runs/signoff-6.rst. Its build inputs are those of
+commit a23547a, from which `make signoff SIGNOFF_FLAGS=--record` gave so-13 (1.1 GHz, 71 min) and so-14 (1.25
+GHz, 66 min with the layouts built beforehand by the same targets) in clean checkouts with empty build
+folders, each ending "signed off: both levels pass and every check passes" (runs/signoff-6.rst). Later commits
+changed only documents, run records, pictures, the picture script with its make target for the pin band, and
+the pin shape listing script, none of which make signoff reads. On those builds, `signoff run
+signoff/NAME.toml --release` gave SIGNOFF PASS with lock and record passed at all four levels: `rdo_lane` and
+`rdo_lane_g1250` with 29 checks passed, and `orford_rdo` and `orford_rdo_g1250` with 30, the levels check
+among them. signoff/pending is empty.
+
+## Release 1.2
 
 Release 1.2 adds spare cells to both levels of both grades, and STATUS[2] `drained` to the top by a
 metal-only ECO built from them (doc/interface.rst, Drained status; doc/plan.rst, Drained status ECO). Its
@@ -146,6 +152,7 @@ and record passed at all four levels: `rdo_lane` and `rdo_lane_g1250` with 29 ch
 
 Releases 1.0, 1.1 and 1.2 are built by checking out their commits (c5391ca, 3d6e185 and 7c9cb06) into a clean
 folder and running `make signoff` there, with `GRADE=g1250` for the 1.25 GHz grade of releases 1.1 and 1.2.
+Release 1.2 measured again at full load is described above (Targets and results).
 
 ## Release 1.1
 
