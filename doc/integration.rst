@@ -179,8 +179,9 @@ of its pins clear of its own wiring (M4 to M6 along the north edge, M3 to M5 alo
 to 47.3 on either side), so each pin meets only its own straight stub there, and no strap or other shape on a
 pin's layer comes within 72 nm of it (`make check-pin-band`). A wire of the top may end anywhere on a pin.
 
-.. literalinclude:: ../flow/rdo_lane/pins.csv
-   :lines: 3-
+.. include:: ../flow/rdo_lane/pins.csv
+   :literal:
+   :start-line: 2
 
 The ring runs west to east through the block:
 

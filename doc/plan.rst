@@ -780,7 +780,7 @@ Savings for the next release, ranked by their estimate for the whole design at f
 is built in release 1.3.
 
 ==== ============================================================ ======= ======== ==============================================
-rank saving                                                        kind    estimate basis
+rank saving                                                       kind    estimate basis
 ==== ============================================================ ======= ======== ==============================================
 1    gate each SRAM's clock with its access enables in the         RTL     53.5 mW  the models charge every clock edge: lane
      SRAM wrappers                                                                  11.3 mW (enables 24% to 62%), x 4, and top
@@ -792,7 +792,7 @@ rank saving                                                        kind    estim
 3    clock gates inferred by synthesis for the lane's other       flow    2.4 mW   clock pins of enable registers on unchanged
      enable registers (transform and quantizer stages)                              cycles 1.2 mW a lane, half taken
 4    smaller clock trees (larger leaf clusters, fewer BUFx12f)    flow    2.3 mW   15% of the trees' 15.5 mW
-5    operand isolation in the quantizer and the transform        RTL     0.9 mW   10% of the lanes' 9.3 mW of combinational
+5    operand isolation in the quantizer and the transform         RTL     0.9 mW   10% of the lanes' 9.3 mW of combinational
                                                                                     power; glitch power is not in these figures
 6    fewer repair buffers at the top                               flow    0.7 mW   25% of the 2.9 mW of repair buffers
 7    fewer hold cells, by hold margin and useful skew              flow    0.4 mW   half of the hold cells' 0.83 mW

@@ -78,7 +78,7 @@ so-11-t  orford_rdo_g1250 sign-off   +9.8      0        +3.1      0        0    
 flat-19  both             flat       +0.8      0        +3.9      n/a      n/a     n/a
 so-12-l  rdo_lane         sign-off   +20.8     0        +6.6      0        0       4,048 (59.6%)
 so-12-t  orford_rdo       sign-off   +29.6     0        +5.2      0        346     6,338 (70.0%)
-flat-20  both             flat       +16.1   0        +4.5   n/a      n/a     n/a
+flat-20  both             flat       +16.1     0        +4.5      n/a      n/a     n/a
 so-13-l  rdo_lane         sign-off   +18.1     0        +5.7      0        0       4,032 (59.5%)
 so-13-t  orford_rdo       sign-off   +38.1     0        +3.7      0        0       6,272 (69.9%)
 flat-21  both             flat       +13.5     0        +4.0      n/a      n/a     n/a
