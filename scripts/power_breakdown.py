@@ -240,7 +240,9 @@ def read_table(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 fail(f"{path}:{number}: a power column is not a number: {fields[2:]}")
-            if not all(math.isfinite(value) and value >= 0 for value in values):
+            # a cell's internal power may be slightly negative (Liberty's internal energy tables
+            # hold negative entries); switching, leakage and the cell's total may not
+            if not all(math.isfinite(value) for value in values) or min(values[1:]) < 0:
                 fail(f"{path}:{number}: power out of range: {fields[2:]}")
             if abs(sum(values[:3]) - values[3]) > 1e-9 + 1e-6 * values[3]:
                 fail(f"{path}:{number}: total_w is not the sum of its parts")
