@@ -231,6 +231,27 @@ clock-tables:
 	$(call clock_arrivals,orford_rdo,$(top_env),$(TOP_ARRIVAL_SPEF),$(TOP_VIEWS))
 	cat $(foreach level,rdo_lane orford_rdo,$(foreach corner,$(clock_corners),$(CLOCK_TABLES_DIR)/$(level)_$(corner).txt))
 
+# worst slack into and out of each SRAM of both levels, with its clock arrival and the hold cells in
+# front of its inputs, one level and corner a session, on the parasitics that the last ECO stage extracted
+MACRO_TABLES_DIR ?= $(B)/macro_tables
+macro_corners = ss ff
+
+# level, environment, parasitics
+define macro_timing
+for corner in $(macro_corners); do \
+  $(2) LEVEL=$(1) CORNER=$$corner SPEF=$(abspath $(3)) REPORT=$(abspath $(MACRO_TABLES_DIR))/$(1)_$$corner.txt \
+    $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(MACRO_TABLES_DIR)/$(1)_$$corner.log \
+    scripts/macro_timing.tcl > /dev/null || { tail -n 2 $(MACRO_TABLES_DIR)/$(1)_$$corner.log; exit 1; }; \
+done
+endef
+
+.PHONY: macro-tables
+macro-tables:
+	mkdir -p $(MACRO_TABLES_DIR)
+	$(call macro_timing,rdo_lane,$(lane_env),$(LANE_ARRIVAL_SPEF))
+	$(call macro_timing,orford_rdo,$(top_env),$(TOP_ARRIVAL_SPEF))
+	cat $(foreach level,rdo_lane orford_rdo,$(foreach corner,$(macro_corners),$(MACRO_TABLES_DIR)/$(level)_$(corner).txt))
+
 # GDS merge
 # the SRAMs stay empty because the kit draws none
 kit_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
