@@ -20,13 +20,13 @@ module lane9_fdct_miter (
   clock_gate u_gate (.clk, .enable, .test_enable (1'b0), .gated_clk (pipe_clk));
 
   fdct4x4 u_original (
-    .clk (pipe_clk), .reset, .row_valid, .row_index, .row_data, .row_cand_end, .row_cand_id,
+    .clk (pipe_clk), .scan_en (1'b0), .reset, .row_valid, .row_index, .row_data, .row_cand_end, .row_cand_id,
     .coef_valid (coef_valid[0]), .coef (coef[0]), .coef_scan (coef_scan[0]),
     .coef_cand_end (coef_cand_end[0]), .coef_cand_id (coef_cand_id[0])
   );
 
   fdct4x4 u_mutant (
-    .clk, .reset, .row_valid, .row_index, .row_data, .row_cand_end, .row_cand_id,
+    .clk, .scan_en (1'b0), .reset, .row_valid, .row_index, .row_data, .row_cand_end, .row_cand_id,
     .coef_valid (coef_valid[1]), .coef (coef[1]), .coef_scan (coef_scan[1]),
     .coef_cand_end (coef_cand_end[1]), .coef_cand_id (coef_cand_id[1])
   );
@@ -432,7 +432,7 @@ module lane9_hold_miter (
   );
 
   cost_tables u_cost_tables (
-    .clk, .write_valid, .write_address, .write_data, .read_enable0, .read_address0, .read_data0,
+    .clk, .scan_en (1'b0), .write_valid, .write_address, .write_data, .read_enable0, .read_address0, .read_data0,
     .read_enable1, .read_address1, .read_data1, .range_cost, .eob_cost, .skip_cost, .dcsign_cost
   );
 

@@ -1,5 +1,6 @@
 module cost_tables (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 write_valid,
   input  logic [8:0]           write_address,
   input  logic [63:0]          write_data,
@@ -49,18 +50,28 @@ module cost_tables (
     read_data1 <= macro_data1;
   end
 
-  // register table
-  always_ff @(posedge clk) begin
-    if (write_valid & write_address[8]) begin
-      if (write_address[7:0] < 8'h30) begin
-        range_cost[write_address[5:0]] <= write_data[15:0];
-      end else if (write_address[7:4] == 4'h3) begin
-        eob_cost[write_address[3:0]] <= write_data[15:0];
-      end else if (write_address[7:1] == 7'h20) begin
-        skip_cost[write_address[0]] <= write_data[15:0];
-      end else if (write_address[7:1] == 7'h21) begin
-        dcsign_cost[write_address[0]] <= write_data[15:0];
-      end
+  // register table, clocked only on a write to it; the address picks the word
+  logic table_write;
+  logic table_clk;
+
+  assign table_write = write_valid & write_address[8];
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_write),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    if (write_address[7:0] < 8'h30) begin
+      range_cost[write_address[5:0]] <= write_data[15:0];
+    end else if (write_address[7:4] == 4'h3) begin
+      eob_cost[write_address[3:0]] <= write_data[15:0];
+    end else if (write_address[7:1] == 7'h20) begin
+      skip_cost[write_address[0]] <= write_data[15:0];
+    end else if (write_address[7:1] == 7'h21) begin
+      dcsign_cost[write_address[0]] <= write_data[15:0];
     end
   end
 

@@ -2,6 +2,7 @@ module fdct4x4 #(
   parameter int COEFFS_PER_CYCLE = 2
 ) (
   input  logic                                  clk,
+  input  logic                                  scan_en,
   input  logic                                  reset,
   input  logic                                  row_valid,
   input  logic [1:0]                            row_index,
@@ -55,10 +56,27 @@ module fdct4x4 #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_valid & (row_index != 2'd3)) begin
-      tile_rows[row_index] <= row_data;
+  // each stored row, each column of the transposed tile and each row of coefficients is clocked
+  // only on the cycle that loads it
+  for (genvar k = 0; k < 3; k++) begin : g_tile_row
+    logic row_clk;
+    logic [3:0][10:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_valid & (row_index == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      stored <= row_data;
     end
+
+    assign tile_rows[k] = stored;
+  end
+
+  always_ff @(posedge clk) begin
     if (stage[0]) begin
       meta_x_end <= row_cand_end;
       meta_x_id <= row_cand_id;
@@ -98,13 +116,25 @@ module fdct4x4 #(
     .y3  (column_y[3])
   );
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (stage[3 + j]) begin
-        for (int u = 0; u < 4; u++) begin
-          transposed[u][j] <= column_y[u];
-        end
+  for (genvar j = 0; j < 4; j++) begin : g_column
+    logic column_clk;
+    logic [3:0][14:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage[3 + j]),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      for (int u = 0; u < 4; u++) begin
+        stored[u] <= column_y[u];
       end
+    end
+
+    for (genvar u = 0; u < 4; u++) begin : g_entry
+      assign transposed[u][j] = stored[u];
     end
   end
 
@@ -130,14 +160,24 @@ module fdct4x4 #(
     .y3  (row_y[3])
   );
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (stage[10 + m]) begin
-        for (int v = 0; v < 4; v++) begin
-          coefficients[3 - m][v] <= row_y[v];
-        end
+  for (genvar m = 0; m < 4; m++) begin : g_coefficient_row
+    logic coefficient_clk;
+    logic [3:0][17:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage[10 + m]),
+      .test_enable (scan_en),
+      .gated_clk   (coefficient_clk)
+    );
+
+    always_ff @(posedge coefficient_clk) begin
+      for (int v = 0; v < 4; v++) begin
+        stored[v] <= row_y[v];
       end
     end
+
+    assign coefficients[3 - m] = stored;
   end
 
   // reverse scan emission

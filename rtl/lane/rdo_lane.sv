@@ -129,6 +129,7 @@ module rdo_lane #(
 
   fdct4x4 #(.COEFFS_PER_CYCLE(C)) u_fdct4x4 (
     .clk           (pipe_clk),
+    .scan_en       (scan_en),
     .reset         (reset),
     .row_valid     (row_valid),
     .row_index     (row_index),
@@ -221,6 +222,7 @@ module rdo_lane #(
 
   cost_tables u_cost_tables (
     .clk           (pipe_clk),
+    .scan_en       (scan_en),
     .write_valid   (table_write),
     .write_address (table_address),
     .write_data    (table_data),
