@@ -119,16 +119,22 @@ proc find_instances {pattern} {
   return $found
 }
 
-proc find_one_instance {pattern} {
-  set found [find_instances $pattern]
+# the one macro or block whose name matches, whatever cells share its wrapper's name
+proc find_one_block {pattern} {
+  set found {}
+  foreach inst [find_instances $pattern] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
   if {[llength $found] != 1} {
-    error "$pattern matches [llength $found] instances, expected one"
+    error "$pattern matches [llength $found] macros or blocks, expected one"
   }
   return [lindex $found 0]
 }
 
 proc place_block {pattern x y orient} {
-  set inst [find_one_instance $pattern]
+  set inst [find_one_block $pattern]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   return $inst
@@ -898,6 +904,34 @@ proc save_stage_def {stage} {
 
 # the tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers,
 # so their clock pins leave the net while it runs and join the tree at their nearest register after
+# the clock gate of an SRAM's own port: an ICG whose output reaches nothing but that SRAM's clock pins.
+# the gate and its SRAM are one sink of the tree, so the gate stands where a buffer of the SRAM's own
+# would stand
+proc macro_port_gate {iterm} {
+  set net [$iterm getNet]
+  set driver {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq {} || ![string match ICG* [[$driver getMaster] getName]]} {
+    return {}
+  }
+  foreach other [$net getITerms] {
+    if {[$other getInst] ne $driver && [$other getInst] ne [$iterm getInst]} {
+      return {}
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return {}
+  }
+  return $driver
+}
+
+# each SRAM clock pin, or the clock pin of the SRAM port's own gate, is taken off the clock net before
+# the tree is built, with the register nearest the SRAM on that net. each entry is the detached pin,
+# that register and the SRAM's clock pin
 proc detach_macro_clocks {masters pins} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -908,10 +942,18 @@ proc detach_macro_clocks {masters pins} {
       if {[[$iterm getMTerm] getName] ni $pins || [none [$iterm getNet]]} {
         continue
       }
+      set sink $iterm
+      set gate [macro_port_gate $iterm]
+      if {$gate ne {}} {
+        set sink [$gate findITerm CLK]
+        if {[none [$sink getNet]]} {
+          error "clock gate [$gate getName] of [$inst getName] has no clock net"
+        }
+      }
       lassign [$iterm getAvgXY] found x y
       set nearest {}
       set best {}
-      foreach other [[$iterm getNet] getITerms] {
+      foreach other [[$sink getNet] getITerms] {
         set master [[$other getInst] getMaster]
         if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
           continue
@@ -924,26 +966,51 @@ proc detach_macro_clocks {masters pins} {
         }
       }
       if {$nearest eq {}} {
-        error "clock net [[$iterm getNet] getName] of [$inst getName] has no register"
+        error "clock net [[$sink getNet] getName] of [$inst getName] has no register"
       }
-      puts "clock of [$inst getName]/[[$iterm getMTerm] getName] follows [$nearest getName]"
-      $iterm disconnect
-      lappend detached [list $iterm $nearest]
+      puts "clock of [$inst getName]/[[$iterm getMTerm] getName] follows [$nearest getName][expr {$gate eq {} ? {} : " through [$gate getName]"}]"
+      $sink disconnect
+      lappend detached [list $sink $nearest $iterm]
     }
   }
   return $detached
 }
 
-# each SRAM gets a buffer of its own at its clock pin, driven from the net that feeds the leaf buffer
-# of its nearest register, so it sees the registers' latency without loading their leaf
+# the detached pins of one SRAM onto the net source: its port gates are moved to the SRAM's clock pin,
+# sized up and driven from source, where a buffer of its own would stand; pins with no gate get that buffer
+proc attach_macro_entries {name entries source cell} {
+  set pins {}
+  foreach entry $entries {
+    lassign $entry sink register iterm
+    $sink connect $source
+    if {$sink eq $iterm} {
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+      continue
+    }
+    set gate [$sink getInst]
+    $gate swapMaster [[ord::get_db] findMaster $::macro_gate_cell]
+    lassign [$iterm getAvgXY] found x y
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    puts "$name/[[$iterm getMTerm] getName] through its gate [$gate getName] from [$source getName]"
+  }
+  if {[llength $pins]} {
+    lassign [[lindex $entries 0 2] getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -buffer_name ${name}_clock -net_name ${name}_clock -location [list [to_micron $x] [to_micron $y]]
+    puts "$name on its own $cell from [$source getName]"
+  }
+}
+
+# each SRAM, or each of its port gates, is driven from the net that feeds the leaf buffer of its nearest
+# register, so it sees the registers' latency without loading their leaf
 proc attach_macro_clocks {detached} {
   set groups {}
   foreach entry $detached {
-    lassign $entry iterm register
-    dict lappend groups [[$iterm getInst] getName] $entry
+    dict lappend groups [[[lindex $entry 2] getInst] getName] $entry
   }
   dict for {name entries} $groups {
-    lassign [lindex $entries 0] iterm register
+    lassign [lindex $entries 0] sink register iterm
     set leaf [[$register findITerm CLK] getNet]
     set leaf_buffer {}
     foreach other [$leaf getITerms] {
@@ -958,17 +1025,7 @@ proc attach_macro_clocks {detached} {
       puts "$name on [$leaf getName]"
       continue
     }
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set pins {}
-    foreach entry $entries {
-      set iterm [lindex $entry 0]
-      $iterm connect $parent
-      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
-    }
-    lassign [[lindex $entries 0 0] getAvgXY] found x y
-    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pins \
-      -buffer_name ${name}_clock -net_name ${name}_clock -location [list [to_micron $x] [to_micron $y]]
-    puts "$name on its own [[$leaf_buffer getMaster] getName] from [$parent getName]"
+    attach_macro_entries $name $entries [[$leaf_buffer findITerm A] getNet] [[$leaf_buffer getMaster] getName]
   }
 }
 
@@ -1035,7 +1092,7 @@ proc macro_input_gate {inst clock_pins} {
 proc attach_macro_clocks_ahead {detached clock_pins cell levels} {
   set groups {}
   foreach entry $detached {
-    dict lappend groups [[[lindex $entry 0] getInst] getName] $entry
+    dict lappend groups [[[lindex $entry 2] getInst] getName] $entry
   }
   set rest {}
   dict for {name entries} $groups {
@@ -1057,16 +1114,8 @@ proc attach_macro_clocks_ahead {detached clock_pins cell levels} {
       }
       set source [[$driver findITerm A] getNet]
     }
-    set pins {}
-    foreach entry $entries {
-      set iterm [lindex $entry 0]
-      $iterm connect $source
-      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
-    }
-    lassign [[lindex $entries 0 0] getAvgXY] found x y
-    insert_buffer -buffer_cell $cell -load_pins $pins \
-      -buffer_name ${name}_clock -net_name ${name}_clock -location [list [to_micron $x] [to_micron $y]]
-    puts "$name on its own $cell from [$source getName], above [$gate getName]"
+    puts "$name from [$source getName], above [$gate getName]"
+    attach_macro_entries $name $entries $source $cell
   }
   if {[llength $rest]} {
     attach_macro_clocks $rest

@@ -36,7 +36,7 @@ puts [format "outline: %.3f x %.3f um, utilization %.1f%%" $die_width $die_heigh
 # macros flush with the edges, pins towards the centre
 foreach place $macro_places {
   lassign $place pattern side level
-  set inst [find_one_instance $pattern]
+  set inst [find_one_block $pattern]
   set width [to_micron [[$inst getMaster] getWidth]]
   set height [to_micron [[$inst getMaster] getHeight]]
   if {$side eq {west}} {

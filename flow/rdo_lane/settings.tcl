@@ -98,6 +98,9 @@ set spare_anchors {
 # clock tree
 set repair_corners {ss ff}
 set macro_clock_pins {clk rclk wclk}
+# each SRAM port's own clock gate drives 25 fF of clock pin, which an ICGx1 takes to 220 ps at TT
+# against sign-off's 60 ps. this size gives about 30 ps
+set macro_gate_cell ICGx8DC_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 20
 # sign-off bounds the edge at register clock pins at the typical corner
