@@ -338,16 +338,22 @@ eco_checks_bad = $(if $(eco_patches),check-eco-designs-bad check-frozen-bad)
 
 # unit benches, where a state that the top's bench cannot reach is driven at a unit's ports
 unit_simulate = $(POPPY) sim --timescale 1ns/1ps -nospecify --top ring_node_tb $(cell_words)
+unit_simulate_cost_tables = $(POPPY) sim --timescale 1ns/1ps -nospecify --top cost_tables_tb $(cell_words)
 unit_dir = $(CHECKS_BUILD)/unit
 
 .PHONY: check-unit-benches check-unit-benches-bad
 check-unit-benches: $(cell_copies)
 	@SIMULATE='$(unit_simulate)' UNIT_BUILD=$(unit_dir) tb/unit/run_ring_node.sh rtl
+	@SIMULATE='$(unit_simulate_cost_tables)' UNIT_BUILD=$(unit_dir) tb/unit/run_cost_tables.sh rtl
 
-# top 106, applied to a copy, must fail the clock stop step, not the build
+# top 106, lane 8 and lane 105, each applied to a copy, must fail their own bench steps, not the build
 check-unit-benches-bad: $(cell_copies)
 	@SIMULATE='$(unit_simulate)' UNIT_BUILD=$(unit_dir) tb/unit/run_ring_node.sh top106; test $$? -eq 2
 	grep -q '^BENCH FAIL stopped_after_take: 1 table writes not performed' $(unit_dir)/ring_node_top106.log
+	@SIMULATE='$(unit_simulate_cost_tables)' UNIT_BUILD=$(unit_dir) tb/unit/run_cost_tables.sh lane8; test $$? -eq 2
+	grep -q '^BENCH FAIL eob_after_skip: SKIP\[0\] reads ' $(unit_dir)/cost_tables_lane8.log
+	@SIMULATE='$(unit_simulate_cost_tables)' UNIT_BUILD=$(unit_dir) tb/unit/run_cost_tables.sh lane105; test $$? -eq 2
+	grep -q '^BENCH FAIL unmapped: DCSIGN\[0\] reads .* at 0x144 ' $(unit_dir)/cost_tables_lane105.log
 
 checks: check-unit-benches
 checks-bad: check-unit-benches-bad
