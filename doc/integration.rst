@@ -212,9 +212,9 @@ clock       `func`         `shift`        source
 The two clocks need no phase or frequency relation. Setup is timed with 30 ps and hold with 8 ps of
 uncertainty, and every cell and wire with a 5% derate (0.95 early, 1.05 late). `clk` is balanced from its pin
 to the four lane clock pins and the top's registers, and the top's tree absorbs each lane's own insertion
-delay from the lane's timing views. Each field SRAM takes its clock from a buffer of its own, one level
-above the clock gate of the registers that write it, so that it is clocked ahead of them as its 50 ps of
-input hold needs. Each lane's clock pin sits behind a buffer of its own, and the tree meets that pin by the
+delay from the lane's timing views. Each field SRAM takes its clock from a clock gate of its own (ICGx8DC),
+opened by the SRAM's enable and driven from one level above the clock gate of the registers that write it, so
+that it is clocked ahead of them as its 50 ps of input hold needs. Each lane's clock pin sits behind a buffer of its own, and the tree meets that pin by the
 late insertion delay of the lane's view.
 
 The insertion delays below were measured by scripts/clock_arrivals.tcl (`make clock-tables`, with

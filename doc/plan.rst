@@ -162,7 +162,19 @@ gate's enable logic. The enable comes from flip-flops and is high in reset, whil
 `u_port_gate`, the registers that hold data rather than state have gates of their own: the feed beat
 registers open on `feed_valid`, each candidate slot's parameters on its own header beat, the residual
 registers behind a valid beat, the record output register on the record, and the table write register on
-an accepted write. Every gate takes `scan_en` on its test enable.
+an accepted write. Behind `u_clock_gate`, the register cost table (`range_cost`, `eob_cost`, `skip_cost` and
+`dcsign_cost`, 1,088 registers) is clocked only on a table write with address bit 8 set, and in the
+transform each stored row of `tile_rows` opens on `row_valid` with that row's index, each column of
+`transposed` on `stage[3 + j]` and each row of `coefficients` on `stage[10 + m]`. These registers have no
+hold multiplexer, so an enable stuck high corrupts them and shows in the records. Every register gate takes
+`scan_en` on its test enable.
+
+Each SRAM port has a gate of its own in its wrapper (`sram_sp_256x64`, `sram_sp_256x128` and both ports of
+`rf_2c_128x64`), opened by that port's enable, which also stays on the macro's enable pin. The gate stands
+where the macro's own clock buffer stood, so the macro keeps its place on the tree. Its test enable is tied
+low. No chain passes through a macro and scan observes no macro contents, so in `shift` a macro is clocked
+only on the cycles on which its enable, driven by shifting registers, happens to be high. The enable paths
+into these gates are timed in `shift` against the 10 ns shift clock.
 
 Throughput
 ----------
@@ -814,8 +826,8 @@ registers of one clock only, so each domain needs its own chains. The first synt
 registers on `clk` (runs/lane-p3.rst), which need ten chains of 600, and the lane has eleven on `clk` (about
 493 each) and one on `ring_clk`, on `scan_in[11:0]` and `scan_out[11:0]`. The top's first synthesis gave about
 9,400 registers on `clk`, and the top has 19 chains of its own on `clk` and one on `ring_clk` (bits 19 to 0).
-It brings the 12 chains of lane k out on bits 20 + 12k to 31 + 12k, 68 pins each way in all. Clock gates take
-`scan_en` on their test enable.
+It brings the 12 chains of lane k out on bits 20 + 12k to 31 + 12k, 68 pins each way in all. Register clock gates
+take `scan_en` on their test enable, and the SRAM port gates tie theirs low.
 
 Threshold voltage
 -----------------

@@ -902,8 +902,6 @@ proc save_stage_def {stage} {
   write_def $::env(BUILD)/$stage.def
 }
 
-# the tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers,
-# so their clock pins leave the net while it runs and join the tree at their nearest register after
 # the clock gate of an SRAM's own port: an ICG whose output reaches nothing but that SRAM's clock pins.
 # the gate and its SRAM are one sink of the tree, so the gate stands where a buffer of the SRAM's own
 # would stand
@@ -929,7 +927,8 @@ proc macro_port_gate {iterm} {
   return $driver
 }
 
-# each SRAM clock pin, or the clock pin of the SRAM port's own gate, is taken off the clock net before
+# the tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers.
+# so each SRAM clock pin, or the clock pin of the SRAM port's own gate, is taken off the clock net before
 # the tree is built, with the register nearest the SRAM on that net. each entry is the detached pin,
 # that register and the SRAM's clock pin
 proc detach_macro_clocks {masters pins} {

@@ -114,7 +114,9 @@ set spare_anchors {
 }
 
 # clock tree
-set repair_corners {ss ff}
+# sign-off judges hold at TT as well, where the lanes' views left up to seven top endpoints a few ps short
+# while SS and FF passed
+set repair_corners {ss tt ff}
 set macro_clock_pins {clk}
 # each SRAM port's own clock gate drives 25 fF of clock pin, which an ICGx1 takes to 220 ps at TT
 # against sign-off's 60 ps. this size gives about 30 ps
