@@ -449,6 +449,10 @@ module lane9_hold_miter (
 `endif
   end
 
+  // the SRAM and table gates make derived clocks, so the model steps on a global clock and clk must
+  // toggle on every step, or induction finds paths on which clk stands still
+  clock_toggles u_toggles (.clk);
+
   // every register keeps its value, but for the read stage registers, which are loaded again before use
   logic start = 1'b1;
 
