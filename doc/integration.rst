@@ -12,8 +12,11 @@ the reset rules are specified in the interface chapter, and the sizes and budget
 
 The outline, floorplan and macro placement are the same in every build since release 1.0. From release 1.3
 the lane's pins come from a committed table and are the same at both grades, while the top's pins are placed
-in each build. The tables of this chapter come from the layouts of release 1.3, built from commit a23547a by
-sign-off runs so-13 (1.1 GHz) and so-14 (1.25 GHz), unless a table names another source, in
+in each build. The per-port slack tables and the spare cell tables come from release 1.4's layouts (sign-off
+runs so-17 at 1.1 GHz and so-18 at 1.25 GHz, from commit 23b9e79, which repeat so-15 and so-16 of b108bdd
+figure for figure). The other tables of this chapter come from the layouts of release 1.3, built from commit
+a23547a by sign-off runs so-13 (1.1 GHz) and so-14 (1.25 GHz), unless a table names another source; they
+were not measured again on release 1.4's layouts, except where a table says so. The layouts are in
 build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the 1.25 GHz grade.
 A table that does not name a grade gives the 1.1 GHz layouts.
 Figures that rest on the SRAMs' typical-only models are marked as estimates. The kit's SRAMs
@@ -495,7 +498,13 @@ worst slack is +13.5 ps of setup and +4.0 ps of hold in `func`, and +6,509.7 ps 
 because the top's own constraint gives that scan pin the whole 2.5 ns of the ring budget and the lane's set
 25% of the 10 ns period. The path itself meets by over 7 ns.
 
-.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.3, sign-off run so-13 (flat-21)
+Release 1.4's layouts keep the same budget sets and pass flat timing in both modes with all 596 lane ports
+timed. At 1.1 GHz (so-15, flat-23; so-17 gave the same report) the worst slack is +20.1 ps of setup and +4.0
+ps of hold in `func`, and +6,871.4 ps and +4.0 ps in `shift`. At 1.25 GHz (so-18, flat-24; so-16 gave the
+same figures) it is +2.4 ps and +3.9 ps in `func`, and +6,357.2 ps and +3.9 ps in `shift`. The tables below
+give release 1.4.
+
+.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.4, sign-off run so-15 (flat-23)
    :header-rows: 1
 
    * - ports
@@ -504,47 +513,47 @@ because the top's own constraint gives that scan pin the whole 2.5 ns of the rin
      - lane 2
      - lane 3
    * - `feed_*`
-     - 474.4 / 60.0 (209, 206)
-     - 492.8 / 49.0 (226, 212)
-     - 482.1 / 40.2 (241, 198)
-     - 469.9 / 50.6 (211, 212)
+     - 468.4 / 57.4 (210, 214)
+     - 469.6 / 50.2 (216, 214)
+     - 440.8 / 48.0 (214, 205)
+     - 482.0 / 49.8 (221, 213)
    * - `rst_n`
-     - 553.5 / 60.0 (292, 262)
-     - 544.4 / 64.3 (282, 263)
-     - 503.5 / 69.9 (256, 248)
-     - 562.0 / 56.9 (300, 262)
+     - 534.1 / 61.2 (293, 241)
+     - 563.7 / 50.5 (325, 239)
+     - 552.2 / 47.2 (320, 232)
+     - 544.4 / 59.0 (304, 240)
    * - `rec_*`
-     - 362.8 / 24.8 (113, 238)
-     - 273.0 / 20.7 (21, 240)
-     - 394.9 / 35.9 (149, 230)
-     - 416.2 / 11.0 (170, 230)
+     - 448.7 / 21.8 (188, 193)
+     - 407.6 / 36.3 (143, 188)
+     - 423.3 / 25.5 (154, 184)
+     - 459.2 / 15.4 (195, 186)
    * - `ring_in_*`
-     - 4255.4 / 117.5 (849, 3292)
-     - 4412.1 / 63.3 (250, 3296)
-     - 4410.3 / 56.9 (256, 3288)
-     - 4412.5 / 58.2 (250, 3296)
+     - 4234.7 / 143.0 (915, 3297)
+     - 4402.6 / 58.9 (253, 3291)
+     - 4385.2 / 67.3 (242, 3285)
+     - 4405.4 / 56.3 (256, 3291)
    * - `ring_rst_n`
-     - 4574.0 / 100.0 (1050, 3524)
-     - 4366.4 / 189.1 (840, 3526)
-     - 4172.2 / 268.6 (654, 3518)
-     - 3987.5 / 343.3 (471, 3516)
+     - 4481.2 / 149.4 (909, 3572)
+     - 4660.5 / 67.7 (1087, 3573)
+     - 4541.4 / 117.7 (971, 3571)
+     - 4342.6 / 199.6 (767, 3576)
    * - `ring_out_*`
-     - 4412.1 / 63.3 (250, 852)
-     - 4410.3 / 56.9 (256, 852)
-     - 4412.5 / 58.2 (250, 852)
-     - 1820.2 / 111.9 (963, 850)
+     - 4402.6 / 58.9 (253, 847)
+     - 4385.2 / 67.3 (242, 847)
+     - 4405.4 / 56.3 (256, 847)
+     - 1986.3 / 105.7 (1145, 841)
    * - `scan_in*`
-     - 87.1 / 9.6
-     - 107.3 / 10.8
-     - 114.8 / 14.1
-     - 97.8 / 12.1
+     - 66.3 / 17.3
+     - 59.6 / 13.4
+     - 65.6 / 15.8
+     - 94.0 / 14.3
    * - `scan_out*`
-     - 125.9 / 76.8
-     - 63.1 / 58.8
-     - 76.1 / 53.6
-     - 79.0 / 56.4
+     - 130.6 / 65.8
+     - 127.0 / 64.3
+     - 192.7 / 83.4
+     - 158.1 / 66.8
 
-.. list-table:: Lane ports in shift mode under v2, on the layouts of so-13 (flat-21)
+.. list-table:: Lane ports in shift mode under v2, on the layouts of so-15 (flat-23)
    :header-rows: 1
 
    * - ports
@@ -553,47 +562,47 @@ because the top's own constraint gives that scan pin the whole 2.5 ns of the rin
      - lane 2
      - lane 3
    * - `feed_*`
-     - 9565.4 / 60.0 (4300, 5206)
-     - 9583.8 / 49.0 (4317, 5212)
-     - 9573.1 / 40.2 (4332, 5198)
-     - 9560.9 / 50.6 (4302, 5212)
+     - 9559.4 / 57.4 (4301, 5214)
+     - 9560.6 / 50.2 (4308, 5214)
+     - 9531.8 / 48.0 (4305, 5205)
+     - 9573.0 / 49.8 (4312, 5213)
    * - `rst_n`
-     - 9644.5 / 60.0 (4383, 5262)
-     - 9635.4 / 64.3 (4373, 5263)
-     - 9594.5 / 69.9 (4346, 5248)
-     - 9653.0 / 56.9 (4391, 5262)
+     - 9625.1 / 61.2 (4384, 5241)
+     - 9654.7 / 50.5 (4416, 5239)
+     - 9643.2 / 47.2 (4411, 5232)
+     - 9635.4 / 59.0 (4395, 5240)
    * - `rec_*`
-     - 9453.8 / 24.8 (5386, 4057)
-     - 9364.0 / 20.7 (5294, 4058)
-     - 9485.9 / 35.9 (5422, 4049)
-     - 9507.2 / 11.0 (5443, 4049)
+     - 9539.7 / 21.8 (5461, 4011)
+     - 9498.6 / 36.3 (5416, 4007)
+     - 9514.3 / 25.5 (5427, 4002)
+     - 9550.2 / 15.4 (5468, 4004)
    * - `ring_in_*`
-     - 9255.4 / 117.5 (2099, 7042)
-     - 9412.1 / 63.3 (500, 7046)
-     - 9410.3 / 56.9 (506, 7038)
-     - 9412.5 / 58.2 (500, 7046)
+     - 9234.7 / 143.0 (2165, 7047)
+     - 9402.6 / 58.9 (503, 7041)
+     - 9385.2 / 67.3 (492, 7035)
+     - 9405.3 / 56.3 (506, 7041)
    * - `ring_rst_n`
-     - 9574.0 / 100.0 (2300, 7274)
-     - 9366.4 / 189.1 (2090, 7276)
-     - 9172.2 / 268.6 (1904, 7268)
-     - 8987.5 / 343.3 (1721, 7266)
+     - 9481.2 / 149.4 (2159, 7322)
+     - 9660.5 / 67.7 (2337, 7323)
+     - 9541.4 / 117.7 (2221, 7321)
+     - 9342.6 / 199.6 (2017, 7326)
    * - `ring_out_*`
-     - 9412.1 / 63.3 (500, 1852)
-     - 9410.3 / 56.9 (506, 1852)
-     - 9412.5 / 58.2 (500, 1852)
-     - 6820.2 / 111.9 (4963, 1850)
+     - 9402.6 / 58.9 (503, 1847)
+     - 9385.2 / 67.3 (492, 1847)
+     - 9405.3 / 56.3 (506, 1847)
+     - 6986.3 / 105.7 (5145, 1841)
    * - `scan_in*`
-     - 7209.8 / 9.6 (-78, 5170)
-     - 7216.3 / 10.8 (-76, 5165)
-     - 7235.0 / 14.1 (-61, 5167)
-     - 7205.7 / 12.1 (-96, 5166)
+     - 7210.0 / 17.3 (-66, 5141)
+     - 7217.6 / 13.4 (-63, 5139)
+     - 7203.9 / 15.8 (-73, 5141)
+     - 7211.8 / 14.3 (-63, 5139)
    * - `scan_out*`
-     - 7175.1 / 76.8 (5250, 1809)
-     - 7158.5 / 58.8 (5186, 1810)
-     - 7177.5 / 53.6 (5199, 1810)
-     - 7159.8 / 56.4 (5198, 1810)
+     - 7162.3 / 65.8 (5242, 1793)
+     - 7142.4 / 64.3 (5241, 1794)
+     - 7142.2 / 83.4 (5272, 1793)
+     - 7137.8 / 66.8 (5249, 1794)
 
-.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.3, sign-off run so-14 (flat-22)
+.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.4, sign-off run so-18 (flat-24)
    :header-rows: 1
 
    * - ports
@@ -602,47 +611,47 @@ because the top's own constraint gives that scan pin the whole 2.5 ns of the rin
      - lane 2
      - lane 3
    * - `feed_*`
-     - 359.3 / 47.8 (163, 131)
-     - 353.9 / 43.3 (172, 124)
-     - 353.5 / 52.7 (180, 129)
-     - 349.1 / 43.8 (159, 127)
+     - 342.0 / 60.4 (177, 118)
+     - 330.2 / 66.7 (179, 120)
+     - 338.7 / 55.3 (185, 117)
+     - 354.8 / 50.4 (177, 116)
    * - `rst_n`
-     - 426.9 / 61.2 (228, 198)
-     - 431.6 / 51.9 (249, 183)
-     - 435.7 / 60.5 (246, 190)
-     - 304.6 / 104.2 (116, 188)
+     - 340.9 / 95.1 (155, 186)
+     - 431.2 / 60.0 (231, 200)
+     - 454.7 / 49.1 (258, 197)
+     - 346.8 / 100.4 (148, 199)
    * - `rec_*`
-     - 286.8 / 31.3 (85, 172)
-     - 265.3 / 24.9 (71, 172)
-     - 330.6 / 14.4 (137, 165)
-     - 327.8 / 19.5 (132, 166)
+     - 302.1 / 28.7 (94, 169)
+     - 241.9 / 22.2 (29, 172)
+     - 249.7 / 23.8 (43, 172)
+     - 275.1 / 27.6 (72, 173)
    * - `ring_in_*`
-     - 4314.6 / 107.4 (933, 3298)
-     - 4422.2 / 60.1 (250, 3307)
-     - 4416.4 / 57.6 (252, 3300)
-     - 4422.3 / 59.6 (251, 3307)
+     - 4176.5 / 142.4 (844, 3271)
+     - 4355.5 / 60.3 (254, 3272)
+     - 4345.5 / 64.6 (250, 3266)
+     - 4351.6 / 57.6 (250, 3272)
    * - `ring_rst_n`
-     - 4585.8 / 90.7 (1061, 3525)
-     - 4435.5 / 159.2 (899, 3537)
-     - 4299.1 / 215.2 (760, 3539)
-     - 4238.5 / 240.8 (697, 3542)
+     - 4564.5 / 105.1 (1010, 3555)
+     - 4346.0 / 197.1 (785, 3561)
+     - 4123.0 / 297.6 (562, 3561)
+     - 4035.6 / 334.8 (475, 3561)
    * - `ring_out_*`
-     - 4422.2 / 60.1 (250, 859)
-     - 4416.4 / 57.6 (252, 859)
-     - 4422.3 / 59.6 (251, 859)
-     - 1915.6 / 101.4 (1053, 853)
+     - 4355.5 / 60.3 (254, 830)
+     - 4345.5 / 64.6 (250, 830)
+     - 4351.6 / 57.6 (250, 830)
+     - 1692.4 / 119.8 (864, 828)
    * - `scan_in*`
-     - 48.7 / 12.5
-     - 59.3 / 11.0
-     - 69.1 / 10.3
-     - 62.3 / 8.3
+     - 39.9 / 18.2
+     - 39.8 / 18.0
+     - 34.5 / 11.5
+     - 16.7 / 15.3
    * - `scan_out*`
-     - 75.9 / 51.0
-     - 79.0 / 52.2
-     - 123.8 / 67.3
-     - 69.1 / 64.0
+     - 22.8 / 58.8
+     - 102.3 / 77.0
+     - 29.2 / 58.5
+     - 39.3 / 56.2
 
-.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-14 (flat-22)
+.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-18 (flat-24)
    :header-rows: 1
 
    * - ports
@@ -651,45 +660,46 @@ because the top's own constraint gives that scan pin the whole 2.5 ns of the rin
      - lane 2
      - lane 3
    * - `feed_*`
-     - 9559.3 / 47.8 (4303, 5191)
-     - 9553.9 / 43.3 (4312, 5184)
-     - 9553.5 / 52.7 (4320, 5189)
-     - 9549.1 / 43.8 (4299, 5187)
+     - 9542.0 / 60.4 (4317, 5178)
+     - 9530.2 / 66.7 (4319, 5180)
+     - 9538.7 / 55.3 (4325, 5177)
+     - 9554.8 / 50.4 (4317, 5176)
    * - `rst_n`
-     - 9626.9 / 61.2 (4368, 5258)
-     - 9631.6 / 51.9 (4389, 5243)
-     - 9635.7 / 60.5 (4386, 5250)
-     - 9504.6 / 104.2 (4256, 5248)
+     - 9540.9 / 95.1 (4295, 5246)
+     - 9631.2 / 60.0 (4371, 5260)
+     - 9654.7 / 49.1 (4398, 5257)
+     - 9546.8 / 100.4 (4288, 5259)
    * - `rec_*`
-     - 9486.8 / 31.3 (5421, 4036)
-     - 9465.3 / 24.9 (5407, 4036)
-     - 9530.6 / 14.4 (5473, 4029)
-     - 9527.8 / 19.5 (5468, 4030)
+     - 9502.1 / 28.7 (5430, 4033)
+     - 9441.9 / 22.2 (5365, 4036)
+     - 9449.7 / 23.8 (5379, 4036)
+     - 9475.1 / 27.6 (5408, 4037)
    * - `ring_in_*`
-     - 9314.6 / 107.4 (2183, 7048)
-     - 9422.2 / 60.1 (500, 7057)
-     - 9416.4 / 57.6 (502, 7050)
-     - 9422.3 / 59.6 (501, 7057)
+     - 9176.5 / 142.4 (2094, 7021)
+     - 9355.5 / 60.3 (504, 7022)
+     - 9345.5 / 64.6 (500, 7016)
+     - 9351.6 / 57.6 (500, 7022)
    * - `ring_rst_n`
-     - 9585.8 / 90.7 (2311, 7275)
-     - 9435.5 / 159.2 (2149, 7287)
-     - 9299.1 / 215.2 (2010, 7289)
-     - 9238.5 / 240.8 (1947, 7292)
+     - 9564.5 / 105.1 (2260, 7305)
+     - 9346.0 / 197.1 (2035, 7311)
+     - 9123.0 / 297.6 (1812, 7311)
+     - 9035.6 / 334.8 (1725, 7311)
    * - `ring_out_*`
-     - 9422.2 / 60.1 (500, 1859)
-     - 9416.4 / 57.6 (502, 1859)
-     - 9422.3 / 59.6 (501, 1859)
-     - 6915.6 / 101.4 (5053, 1853)
+     - 9355.5 / 60.3 (504, 1830)
+     - 9345.5 / 64.6 (500, 1830)
+     - 9351.6 / 57.6 (500, 1830)
+     - 6692.4 / 119.8 (4864, 1828)
    * - `scan_in*`
-     - 7182.0 / 12.5 (-94, 5220)
-     - 7210.6 / 11.0 (-69, 5224)
-     - 7230.5 / 10.3 (-48, 5224)
-     - 7219.5 / 8.3 (-57, 5220)
+     - 7186.7 / 18.2 (-99, 5206)
+     - 7215.4 / 18.0 (-69, 5206)
+     - 7227.2 / 11.5 (-62, 5205)
+     - 7223.2 / 15.3 (-61, 5203)
    * - `scan_out*`
-     - 7127.3 / 51.0 (5272, 1766)
-     - 7127.5 / 52.2 (5266, 1767)
-     - 7152.1 / 67.3 (5293, 1767)
-     - 7132.3 / 64.0 (5263, 1767)
+     - 7105.8 / 58.8 (5204, 1797)
+     - 7170.9 / 77.0 (5266, 1793)
+     - 7093.1 / 58.5 (5216, 1795)
+     - 7105.8 / 56.2 (5220, 1799)
+
 
 Power grid and IR drop
 ----------------------
@@ -768,8 +778,8 @@ top pins                       chains             clock      flops          pola
 `scan_out[31+12k]`
 ============================== ================== ========== ============== ====================
 
-The block holds 68 chains and 31,908 scan flip-flops, 9,568 in the top and 5,585 in each lane (release 1.3;
-9,561 in the top of releases 1.0 to 1.2). The longest
+The block holds 68 chains and 31,908 scan flip-flops, 9,568 in the top and 5,585 in each lane (releases 1.3
+and 1.4; 9,561 in the top of releases 1.0 to 1.2). The longest
 chain of 502 shifts in 5.02 us at 100 MHz. The five `ring_clk` chains follow the ring from west to east, bit
 19 in the top's node and then bits 31, 43, 55 and 67 in lanes 0 to 3. Chain lengths are the "scan chain" lines
 of build/LEVEL/logs/place.log of the e314bd9 build, and the polarities come from walking the routed DEFs from
@@ -780,7 +790,7 @@ Spare cells and metal-only changes
 
 Both levels hold spare cells for changes in the metal layers alone (plan, Floorplan). Their instances,
 types and places are listed in doc/spares/LEVEL.csv for each level of each grade, with the state of each
-cell in the released layout (every one is free in release 1.3). `make spare-tables` writes these
+cell in the released layout (every one is free in release 1.4). `make spare-tables` writes these
 files from the final DEFs with scripts/spare_cells.py, and `make check-spares` checks the distance bound.
 
 ================= ======== ========================================================================

@@ -752,68 +752,85 @@ Power
 -----
 
 Power is taken at TT over each level's full-load window, with the lanes counted at their own runs' power
-(`make power-breakdown`, scripts/power_breakdown.py, from sign-off's power runs). The figures below are
-those of so-12, release 1.3's layout at 1.1 GHz (runs/signoff-5.rst). SRAM power rests on the models'
-typical Liberty and the added figures of the limits, so it is an estimate.
+(`make power-breakdown`, scripts/power_breakdown.py, from sign-off's power runs). SRAM power rests on the
+models' typical Liberty and the added figures of the limits, so it is an estimate. The table compares
+release 1.3 (so-13) with release 1.4 (so-15) at 1.1 GHz. The top's columns are its own cells and SRAMs, and
+the whole design counts four lanes.
 
-========================== ========== ========== ========= ========= ========= =========
-class (mW)                 internal   switching  leakage   lane      top       whole
-========================== ========== ========== ========= ========= ========= =========
-clock tree and gates       1.12, 1.32 1.97, 1.78 0, 0      3.10      3.10      15.49
-register clock pins        6.43, 3.29                      6.43      3.29      29.03
-registers, the rest        0.83, 1.19 0.54, 0.29 0.00      1.37      1.48      6.94
-combinational              0.91, 1.29 1.39, 2.15 0.02,0.03 2.32      3.46      12.76
-SRAMs, Liberty             17.8, 11.9 0.02, 0.02 0.52,0.52 18.30     12.41     85.62
-SRAMs, added in the limits                                 9.00      16.00     52.00
-total                                                      40.52     39.74     201.83
-========================== ========== ========== ========= ========= ========= =========
+============================== ======== ======== ======== ======== ======== ======== =======
+release                             1.3                        1.4                          
+class (mW)                         lane      top    whole     lane      top    whole  change
+============================== ======== ======== ======== ======== ======== ======== =======
+clock tree and gates               3.09     2.96    15.31     2.28     2.82    11.95  -22.0%
+register clock pins                6.44     3.30    29.08     4.23     3.30    20.21  -30.5%
+registers, the rest                1.34     1.46     6.83     1.49     1.47     7.44   +9.0%
+combinational                      2.29     3.42    12.58     2.12     3.31    11.80   -6.1%
+standard cells                    13.16    11.14    63.79    10.13    10.90    51.41  -19.4%
+SRAMs, Liberty                    18.30    12.42    85.62     7.02     4.13    32.22  -62.4%
+SRAMs, added in the limits         9.00    16.00    52.00     9.00    16.00    52.00   +0.0%
+total                             40.47    39.55   201.41    26.15    31.03   135.62  -32.7%
+============================== ======== ======== ======== ======== ======== ======== =======
 
-Internal, switching and leakage are given as lane, top. At 1.25 GHz, on the same commit's layouts (runs
-fl-12 and fl-13 of runs/power-1.rst, the top with the lanes at their 45.05 mW), a lane draws 45.05 mW
-(clock tree 3.71, register clock pins 7.27, other register power 1.61, combinational 2.74, SRAMs 29.73) and
-the whole design 223.09 mW, with the top's own clock 3.52, sequential 5.42 and combinational 3.91 mW. The register clock pins are estimated from the
-registers whose data stood still in the window (0.60 fJ a clock edge for SDFHx1 in RVT). By unit, the
-lane's residual buffer (16.7 mW) and cost tables (13.6 mW) hold its SRAMs, then come the transform
-(5.1 mW), the quantizer (3.0 mW) and the pricer (1.4 mW). The top's field store holds its SRAMs (29.3 mW),
-and its largest logic unit is the sample bus (2.4 mW).
+At 1.25 GHz (release 1.3 so-14, release 1.4 so-18, by the same breakdown):
 
-The clock tree is 377 cells in a lane (360 buffers, 17 gates, 7.6% of the lane) and 1,545 at the top
-(1,288 buffers, 257 gates), 15.5 mW or 7.7% of the whole design. Hold cells are 709 in a lane and 1,414 at
-the top and draw 0.83 mW in all (0.4%). In the lane 5,566 of 5,587 registers sit behind a clock gate, but
-the root gate (4,811 registers) is enabled through the whole window at full load. At the top 9,259 of 9,576
-registers are gated. The blend, feed, source and sample-bus gates are enabled 98% of the window, the
-record edge gates of `rd_select` 98.6% while those registers change on 0.2% of the cycles, the field
-store's slot gates 3%, and the candidate word gates 0.4 to 87% (12.5% mean). Of the 317 ungated registers
-of the top, 301 change on fewer than one cycle in ten. Standard-cell leakage at TT is 0.021 mW a lane and
-0.031 mW at the top; SLVT cells, 6.5% and 4.8% of the cells, leak 71% and 67% of it. Each level's SRAMs
-leak a further 0.52 mW.
+============================== ======== ======== ======== ======== ======== ======== =======
+release                             1.3                        1.4                          
+class (mW)                         lane      top    whole     lane      top    whole  change
+============================== ======== ======== ======== ======== ======== ======== =======
+clock tree and gates               3.79     3.28    18.44     2.52     3.58    13.67  -25.9%
+register clock pins                7.27     3.75    32.83     4.83     3.76    23.09  -29.7%
+registers, the rest                1.61     1.73     8.17     1.68     1.67     8.38   +2.6%
+combinational                      2.72     3.44    14.32     2.55     3.81    14.01   -2.2%
+standard cells                    15.38    12.19    73.72    11.58    12.82    59.15  -19.8%
+SRAMs, Liberty                    20.73    14.04    96.96     7.91     4.63    36.27  -62.6%
+SRAMs, added in the limits         9.00    16.00    52.00     9.00    16.00    52.00   +0.0%
+total                             45.11    42.23   222.67    28.49    33.45   147.42  -33.8%
+============================== ======== ======== ======== ======== ======== ======== =======
 
-Savings for the next release, ranked by their estimate for the whole design at full load at 1.1 GHz. None
-is built in release 1.3.
+The whole design is four lanes and the top's own cells and SRAMs; its release 1.3 rows at 1.25 GHz are sums
+of the rounded lane and top figures, so they may differ from sign-off's total in the last digit.
+
+Release 1.4's savings are its clock gates (Lane, Clock gates). The SRAMs' Liberty charges every clock edge
+whatever the enable, so clocking each SRAM port only on its enabled cycles takes 53.4 mW off the models'
+figure at 1.1 GHz. A compiled SRAM draws little on a deselected edge, so on silicon that part would be far
+smaller, and the target is set on standard cells alone. Among standard cells the register cost table's gate
+saves 2.1 mW a lane and the transform's gates 1.0 mW, each with the clock tree below it, and the lane's
+clock tree falls from 3.09 to 2.28 mW. runs/power-2.rst gives each saving beside its estimate.
+
+In release 1.4 at 1.1 GHz the lane's units draw, with their SRAMs, 9.2 mW in the cost tables, 7.6 mW in the
+residual buffer, 4.1 mW in the transform, 3.1 mW in the quantizer and 1.4 mW in the pricer. The clock tree is
+479 cells in a lane (444 buffers, 35 gates) and 1,238 at the top (977 buffers, 261 gates). Hold cells are 628
+in a lane and 985 at the top. In the lane 3,063 registers still sit behind the root gate alone, enabled
+through the whole window at full load. Of the top's 317 ungated registers, 301 change on fewer than one
+cycle in ten. Standard-cell leakage at TT stays near 0.02 mW a lane and 0.03 mW at the top, and each level's
+SRAMs leak a further 0.52 mW.
+
+Savings left for a later release, ranked by their estimate for the whole design at full load at 1.1 GHz
+from so-15's breakdown. A gate's estimate is the idle clock pin power of its registers times 1.5, the ratio
+that the cost table's gate gave between its measured saving (2.07 mW a lane) and its registers' clock pins
+(1.36 mW), since the tree below a gate stops too.
 
 ==== ============================================================ ======= ======== ==============================================
 rank saving                                                       kind    estimate basis
 ==== ============================================================ ======= ======== ==============================================
-1    gate each SRAM's clock with its access enables in the         RTL     53.5 mW  the models charge every clock edge: lane
-     SRAM wrappers                                                                  11.3 mW (enables 24% to 62%), x 4, and top
-                                                                                    8.3 mW (enable 30%); a compiled SRAM draws
-                                                                                    little when deselected, so on silicon far less
-2    gate the lane's register cost table with its table write     RTL     5.4 mW   `range_cost` and `eob_cost`, 1,024 registers
-                                                                                    unchanged through the window, 1.36 mW of clock
-                                                                                    pins a lane
-3    clock gates inferred by synthesis for the lane's other       flow    2.4 mW   clock pins of enable registers on unchanged
-     enable registers (transform and quantizer stages)                              cycles 1.2 mW a lane, half taken
-4    smaller clock trees (larger leaf clusters, fewer BUFx12f)    flow    2.3 mW   15% of the trees' 15.5 mW
-5    operand isolation in the quantizer and the transform         RTL     0.9 mW   10% of the lanes' 9.3 mW of combinational
+1    gates for the quantizer's pipeline stages, opened by the      RTL     4.0 mW   `dequant5`, `product2` and four later groups
+     stage's valid bit                                                              change on 1% to 17% of cycles, 0.67 mW of
+                                                                                    idle clock pins a lane
+2    gates for the transform's butterfly registers, opened by      RTL     2.7 mW   the registers of `u_row` and `u_column`
+     the stage bits                                                                 change on 23% to 28% of cycles, 0.45 mW of
+                                                                                    idle clock pins a lane
+3    smaller clock trees (larger leaf clusters, fewer BUFx12f)    flow    1.8 mW   15% of the trees' 11.95 mW
+4    operand isolation in the quantizer and the transform         RTL     0.8 mW   10% of the lanes' 8.5 mW of combinational
                                                                                     power; glitch power is not in these figures
-6    fewer repair buffers at the top                               flow    0.7 mW   25% of the 2.9 mW of repair buffers
-7    fewer hold cells, by hold margin and useful skew              flow    0.4 mW   half of the hold cells' 0.83 mW
-8    clock gates for the top's ungated registers                   RTL     0.36 mW  clock pins of the 301 that change on fewer
-                                                                                    than one cycle in ten
-9    enable the record edge gates of `rd_select` on arrival        RTL     0.28 mW  224 registers clocked 98.6% of the window,
-                                                                                    changing on 0.2% of cycles
-10   swap LVT and SLVT cells with slack to RVT                     flow    0.10 mW  leakage of those cells over their RVT twins
-                                                                                    at TT; far more at a hot corner
+5    clock gates for the top's ungated registers                   RTL     0.5 mW   0.34 mW of idle clock pins of the 301 that
+                                                                                    change on fewer than one cycle in ten; no
+                                                                                    synchronizer or reset copy may be gated
+6    enable the record edge gates of `rd_select` on arrival        RTL     0.28 mW  224 registers clocked 98.6% of the window,
+                                                                                    changing on 0.2% of cycles; it spends the
+                                                                                    record ports' margin
+7    swap LVT and SLVT cells with slack to RVT                     flow    0.10 mW  leakage of those cells over their RVT twins
+                                                                                    at TT (0.020 mW a lane, 0.022 mW at the top);
+                                                                                    far more at a hot corner
 ==== ============================================================ ======= ======== ==============================================
 
 Scan
