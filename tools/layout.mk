@@ -345,8 +345,10 @@ layout-images: $(LANE_B)/place.png $(TOP_BASE_B)/place.png
 	cp $(TOP_BASE_B)/place.png doc/img/orford_rdo_placed.png
 
 # the lane's north pins and the band in front of them, routed
+lane_die_height := $(shell sed -n 's/^set die_height \([0-9.]*\)$$/\1/p' flow/rdo_lane/settings.tcl)
+pin_band_area := $(shell awk 'BEGIN {printf "10.0 %.2f 20.0 %.2f", $(lane_die_height) - 3.56, $(lane_die_height)}')
 $(LANE_B)/pin_band.png: $(LANE_B)/final.def scripts/layout_image.tcl
-	LEVEL=rdo_lane STAGE=final IMAGE_AREA='10.0 139.0 20.0 142.56' IMAGE_RESOLUTION=0.005 BUILD=$(CURDIR)/$(LANE_B) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) IMAGE=$(abspath $@) \
+	LEVEL=rdo_lane STAGE=final IMAGE_AREA='$(pin_band_area)' IMAGE_RESOLUTION=0.005 BUILD=$(CURDIR)/$(LANE_B) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CURDIR)/$(LANE_VIEWS) IMAGE=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/layout_image.tcl > $(LANE_B)/logs/image_pin_band.log
 
 .PHONY: pin-band-image
