@@ -45,18 +45,51 @@ def read_pins(path):
     return pins
 
 
+# an earlier table moved onto a new outline. each pin keeps its edge, layer, size and its place along the
+# edge, so the order and the tracks stay as they were, and only its distance from the origin across the
+# edge changes
+def refit_pins(path, width, height):
+    pins = []
+    with open(path) as handle:
+        rows = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != "name,edge,layer,x,y,width,height":
+        raise ValueError("%s has no pin table header" % path)
+    for row in rows[1:]:
+        fields = row.split(",")
+        if len(fields) != 7:
+            raise ValueError("%s: cannot read '%s'" % (path, row))
+        name, edge, layer = fields[:3]
+        x, y, pin_width, pin_height = (float(value) for value in fields[3:])
+        if edge == "north":
+            y = height - pin_height
+        elif edge == "south":
+            y = 0.0
+        elif edge == "east":
+            x = width - pin_width
+        elif edge == "west":
+            x = 0.0
+        else:
+            raise ValueError("%s: edge %s" % (path, edge))
+        if x < 0 or y < 0 or x + pin_width > width + 1e-6 or y + pin_height > height + 1e-6:
+            raise ValueError("pin %s falls outside the %.3f x %.3f um outline" % (name, width, height))
+        pins.append((name, edge, layer, x, y, pin_width, pin_height))
+    return pins
+
+
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
-    parser.add_argument("source", help="what the DEF is, for the header")
+    parser.add_argument("def_file", help="placed DEF, or with --refit the earlier pin table")
+    parser.add_argument("source", help="what the DEF or table is, for the header")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--refit", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="move the pins of an earlier table onto an outline of this size in um")
     args = parser.parse_args()
     try:
-        pins = read_pins(args.def_file)
+        pins = refit_pins(args.def_file, *args.refit) if args.refit else read_pins(args.def_file)
     except (OSError, ValueError, AttributeError) as error:
         print("pin_table: cannot run: %s" % error)
         return 2

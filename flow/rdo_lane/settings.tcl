@@ -5,11 +5,12 @@ set blocks {}
 # floorplan
 set core_utilization 0.54
 set aspect_ratio 2.0
-# outline from the first synthesis (runs/lane-p3.rst), cells and macros at 54% and twice as tall as wide
-# the height is a multiple of 2.16 um, of the rows and the M4 tracks alike, so the SRAMs flush with the
-# north edge have their pins on tracks (runs/lane-r1.rst)
-set die_width 71.28
-set die_height 142.56
+# outline from release 1.4's synthesis (doc/plan.rst, Floorplan), cells and macros near 54% and twice as
+# tall as wide. the height is a multiple of 2.16 um, of the rows and the M4 tracks alike, so the SRAMs
+# flush with the north edge have their pins on tracks (runs/lane-r1.rst). the next step down, 138.24 um,
+# would place the lane over its 60% bound
+set die_width 70.20
+set die_height 140.40
 set site asap7sc7p5t
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
