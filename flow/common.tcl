@@ -1139,6 +1139,45 @@ proc delay_block_clocks {pin cell} {
   }
 }
 
+# the tree treats the lanes as single sinks and may leave one lane's pin a few buffers ahead of the others,
+# which that lane's inputs then lose. each pin that the late arrival finds more than the tolerance ahead of
+# the latest lane gets one more cell in front of it, until none does
+proc balance_block_clocks {pin cell tolerance rounds} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::blocks} {
+      lappend pins [$inst getName]/$pin
+    }
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach name $pins {
+      dict set arrivals $name [get_property [get_pins $name] arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set early {}
+    dict for {name arrival} $arrivals {
+      puts [format "clock balance round %d: %s at %.1f ps, %.1f ps ahead of the latest lane" $round $name $arrival [expr {$latest - $arrival}]]
+      if {$latest - $arrival > $tolerance} {
+        lappend early $name
+      }
+    }
+    if {$early eq {}} {
+      return
+    }
+    foreach name $early {
+      set iterm [[[ord::get_db_block] findInst [file dirname $name]] findITerm $pin]
+      lassign [$iterm getAvgXY] found x y
+      set base [string map {/ _} $name]_balance$round
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name $base -net_name $base \
+        -location [list [to_micron $x] [to_micron $y]]
+      puts "$name behind one more $cell"
+    }
+  }
+  error "lane clock pins still more than $tolerance ps apart after $rounds rounds"
+}
+
 # the SDC again once the tree stands, so the port budgets count from the mean clock arrival
 proc reread_constraints {} {
   set ::clock_tree_built 1

@@ -13,6 +13,7 @@ clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 attach_macro_clocks_ahead $detached $macro_clock_pins $macro_clock_buffer $macro_clock_lead
 delay_block_clocks clk $block_clock_delay
 set_propagated_clock [all_clocks]
+balance_block_clocks clk $block_clock_delay $block_clock_tolerance $block_clock_rounds
 report_cts
 
 # repair against the budgets as counted from the built tree

@@ -140,6 +140,12 @@ set macro_clock_lead 1
 # bits fell short of hold at the top's edge registers. this cell in front of each pin adds 25 to 32 ps at
 # SS and 10 to 15 at FF, which the lanes' inputs can spare
 set block_clock_delay BUFx2_ASAP7_75t_R
+# the tree left lane 2 30 ps and lane 3 18 ps ahead of lane 1 at SS on the 70.20 um lanes at 1.25 GHz, which
+# took 29 ps from the scan inputs of lane 2 against the top's mean. a further cell adds about 25 ps, so a
+# lane gets one only when it is more than 20 ps ahead, where the cell leaves it at most 5 ps behind the
+# others. each cell also moves the lanes' share of the mean clock arrival that flat timing counts from
+set block_clock_tolerance 20
+set block_clock_rounds 3
 # hold is repaired 4 ps beyond the constraints' 8 ps of uncertainty. on the west and east inputs every ps
 # of hold at FF costs about 2 ps of setup at SS through the hold cells, and at 0.800 ns those paths kept
 # 1 ps with a margin of 8
