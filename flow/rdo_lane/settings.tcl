@@ -46,7 +46,9 @@ set supply_pin_layer M6
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
-set macro_m5_strap {0.12 0.072 1.35 1.5}
+# the straps start 1.45 um from each SRAM's west edge. at 1.5 um the last strap across a west register file
+# stood 0.11 um from its pin edge, and its M4 via pads came 34 nm from the wire ends on the pins (M4 asks 40)
+set macro_m5_strap {0.12 0.072 1.35 1.45}
 set macro_grid_halo 0.5
 
 # scan
