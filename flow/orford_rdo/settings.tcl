@@ -42,7 +42,9 @@ set column_regions {
   {record {{*u_rd_select.column\\\[%d\\\].*} {*u_rd_select.hold_valid\\\[%d\\\]*} {*u_dispatch.owed\\\[%d\\\]*}}}
 }
 set column_gap 0.54
-set column_density 0.45
+# the regions leave room for the hold cells at the feed registers' inputs. at 0.45, above the 70.20 um lanes
+# at 1.25 GHz, the ECO could not place them in lane 2's feed column
+set column_density 0.40
 
 # pins
 set pin_layer_horizontal M4
