@@ -10,15 +10,14 @@ built in ASAP7 at SS (0.63 V, 100 C) in two speed grades from one RTL: 1.1 GHz (
 netlists, the layouts, the lane's budget set and the period of `clk` in `func`. Ports, formats, registers and
 the reset rules are specified in the interface chapter, and the sizes and budgets are derived in the plan.
 
-The outline, floorplan and macro placement are the same in every build since release 1.0. From release 1.3
-the lane's pins come from a committed table and are the same at both grades, while the top's pins are placed
-in each build. The per-port slack tables and the spare cell tables come from release 1.4's layouts (sign-off
-runs so-17 at 1.1 GHz and so-18 at 1.25 GHz, from commit 23b9e79, which repeat so-15 and so-16 of b108bdd
-figure for figure). The other tables of this chapter come from the layouts of release 1.3, built from commit
-a23547a by sign-off runs so-13 (1.1 GHz) and so-14 (1.25 GHz), unless a table names another source; they
-were not measured again on release 1.4's layouts, except where a table says so. The layouts are in
-build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the 1.25 GHz grade.
-A table that does not name a grade gives the 1.1 GHz layouts.
+In release 1.4 the lane's outline was derived again from the synthesized netlist (plan, Floorplan). The lane
+is now 70.20 x 140.40 um and the top 389.88 x 188.46 um, against 71.28 x 142.56 um and 396.144 x 190.62 um in
+releases 1.0 to 1.3 and in release 1.4's first layouts (so-15 to so-18). The lane's pins come from a committed
+table, which was refitted to the new edges, and are the same at both grades, while the top's pins are placed
+in each build. The tables of this chapter come from release 1.4's final layouts, built from commit 18bfbf7 by
+sign-off runs so-20 (1.1 GHz) and so-21 (1.25 GHz), unless a table names another source. The layouts are in
+build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the 1.25 GHz grade. A
+table that does not name a grade gives the 1.1 GHz layouts.
 Figures that rest on the SRAMs' typical-only models are marked as estimates. The kit's SRAMs
 (`fakeram_256x128`, `fakeram_256x64`, `fakeregfile_128x64`) have one typical Liberty view that serves every
 corner, with twice the cells' derate (0.90 early, 1.10 late), and abstract LEF views without layout.
@@ -95,71 +94,78 @@ Outline and placement
 ====================== ======================= ======================= =============================================
 item                   `rdo_lane`              `orford_rdo`            notes
 ====================== ======================= ======================= =============================================
-die                    71.28 x 142.56 um       396.144 x 190.62 um     DIEAREA of each routed DEF
+die                    70.20 x 140.40 um       389.88 x 188.46 um      DIEAREA of each routed DEF
 signal layers          M1 to M6                M1 to M7                the top's LEF obstructs M1 to M9
 supply pins            M6                      M9                      VDD and VSS
 SRAMs                  four, below             four, below
 ====================== ======================= ======================= =============================================
 
+After synthesis, cells and macros fill 53.1% of the lane at 1.1 GHz and 53.8% at 1.25 GHz, and once placed
+58.5% and 59.2% (runs ol-1 and ol-2). The plan (Floorplan) derives the outline from these figures. The top's
+outline follows from the lane row, the SRAM block and the channels.
+
 The four lanes stand in a row along the south edge, all in the same orientation (N, never mirrored), with
-origins on a pitch of 82.944 um, a multiple of the site and track pitches, so every lane meets the tracks
-alike. That leaves 11.664 um between lanes. The four field SRAMs form a 2 x 2 block at the west end, and a band
+origins on a pitch of 81.216 um, a multiple of the site and track pitches, so every lane meets the tracks
+alike. That leaves 11.016 um between lanes. The four field SRAMs form a 2 x 2 block at the west end, and a band
 48.06 um tall above the lanes carries the sample bus, the blend and feed registers of each lane column, the
-record path and the port slices.
+record path and the port slices. The origins below are those of the routed DEFs of so-20 and so-21, which
+agree.
 
 ========================================== ========================= ==================== ===========
 instance                                   master                    origin (um)          orientation
 ========================================== ========================= ==================== ===========
 `u_lane0`                                  `rdo_lane`                (63.936, 0)          N
-`u_lane1`                                  `rdo_lane`                (146.880, 0)         N
-`u_lane2`                                  `rdo_lane`                (229.824, 0)         N
-`u_lane3`                                  `rdo_lane`                (312.768, 0)         N
-`u_field_store.u_field_src.u_macro`        `fakeram_256x128`         (14.000, 95.280)     N
-`u_field_store.u_field_p0.u_macro`         `fakeram_256x128`         (30.720, 95.280)     FN
-`u_field_store.u_field_p1.u_macro`         `fakeram_256x128`         (14.000, 10.800)     N
-`u_field_store.u_field_intra.u_macro`      `fakeram_256x128`         (30.720, 10.800)     FN
+`u_lane1`                                  `rdo_lane`                (145.152, 0)         N
+`u_lane2`                                  `rdo_lane`                (226.368, 0)         N
+`u_lane3`                                  `rdo_lane`                (307.584, 0)         N
+`u_field_store.u_field_src.u_macro`        `fakeram_256x128`         (14.000, 93.120)     N
+`u_field_store.u_field_p0.u_macro`         `fakeram_256x128`         (30.720, 93.120)     FN
+`u_field_store.u_field_p1.u_macro`         `fakeram_256x128`         (14.000, 8.640)      N
+`u_field_store.u_field_intra.u_macro`      `fakeram_256x128`         (30.720, 8.640)      FN
 ========================================== ========================= ==================== ===========
 
-The SRAM block spans 14.0 to 47.44 um in x and 10.8 to 179.28 um in y. Lane 0 starts 16.5 um east of it, and
-lane 3 ends 12.1 um short of the east edge. The west column's pins face the input channel and the east
-column's (FN) face the sample bus.
+The SRAM block spans 14.0 to 47.44 um in x and 8.64 to 177.12 um in y, with 0.48 um between its two rows.
+Lane 0 starts 16.5 um east of it, and lane 3 ends 12.1 um short of the east edge. The west column's pins face
+the input channel and the east column's (FN) face the sample bus.
 
 Inside the lane the SRAMs sit flush with the edges, with their pins facing the centre:
 
 ========================================== ========================= ==================== ===========
 instance in `rdo_lane`                     master                    origin (um)          orientation
 ========================================== ========================= ==================== ===========
-`u_resid_buf.u_resid_buf0.u_macro`         `fakeregfile_128x64`      (0, 108.960)         FN
-`u_resid_buf.u_resid_buf1.u_macro`         `fakeregfile_128x64`      (62.920, 108.960)    N
+`u_resid_buf.u_resid_buf0.u_macro`         `fakeregfile_128x64`      (0, 106.800)         FN
+`u_resid_buf.u_resid_buf1.u_macro`         `fakeregfile_128x64`      (61.840, 106.800)    N
 `u_cost_tables.u_cost_copy0.u_macro`       `fakeram_256x64`          (0, 0)               FN
-`u_cost_tables.u_cost_copy1.u_macro`       `fakeram_256x64`          (54.560, 0)          N
+`u_cost_tables.u_cost_copy1.u_macro`       `fakeram_256x64`          (53.480, 0)          N
 ========================================== ========================= ==================== ===========
 
 Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north edge. Positions are the pin centres in
-the routed DEFs of so-13 (1.1 GHz) and so-14 (1.25 GHz), in um from the level's origin. The pin placer puts
+the routed DEFs of so-20 (1.1 GHz) and so-21 (1.25 GHz), in um from the level's origin. The pin placer puts
 the top's pins in each build, so they differ between the grades, while the lane's come from its pin table.
 
 =========== ====== =================================================== ======================= =======================
 edge        layer  top pins                                            1.1 GHz                 1.25 GHz
 =========== ====== =================================================== ======================= =======================
-west        M4     `in_valid`, `in_ready`, `in_data[63:0]`             y 162.7 to 171.1,       y 160.0 to 169.0,
+west        M4     `in_valid`, `in_ready`, `in_data[63:0]`             y 163.9 to 173.5,       y 159.0 to 168.4,
                                                                        except `in_data[60:41]` except `in_data[60:41]`
-east        M4     `out_valid`, `out_ready`, `out_data[63:0]`          y 156.7 to 175.5        y 157.5 to 177.6
-north       M5     `ring_in_valid`, `ring_in_data[7:0]`                x 79.6 to 81.8          x 76.3 to 78.6
-north       M5     `ring_rst_n`, `scan_en`, `ring_clk`                 x 93.3 to 100.2         x 91.0 to 99.9
-north       M5     `clk`                                               x 156.7                 x 158.5
-north       M5     `rst_n`                                             x 224.2                 x 189.1
-north       M5     `ring_out_valid`                                    x 217.9                 x 236.2
-north       M5     `ring_out_data[7:0]`                                x 383.4 to 384.5        x 383.4 to 384.5
-north       M5     `scan_in[67:0]`, `scan_out[67:0]`                   x 6.3 to 379.2          x 4.0 to 380.0
+east        M4     `out_valid`, `out_ready`, `out_data[63:0]`          y 157.1 to 171.9        y 157.5 to 175.5
+north       M5     `ring_in_valid`, `ring_in_data[7:0]`                x 91.8 to 93.6          x 88.8 to 90.1
+north       M5     `scan_en`                                           x 101.5                 x 98.7
+north       M5     `ring_clk`                                          x 108.9                 x 101.3
+north       M5     `clk`                                               x 157.8                 x 152.5
+north       M5     `rst_n`                                             x 192.6                 x 94.7
+north       M5     `ring_rst_n`                                        x 195.5                 x 101.5
+north       M5     `ring_out_valid`                                    x 338.3                 x 222.6
+north       M5     `ring_out_data[7:0]`                                x 377.4 to 378.1        x 377.4 to 378.1
+north       M5     `scan_in[67:0]`, `scan_out[67:0]`                   x 3.0 to 375.0          x 2.4 to 373.8
 =========== ====== =================================================== ======================= =======================
 
 The block has 291 signal pins (66 west, 66 east, 159 north). `in_data[60:41]` carry no field in any beat
 format and are not connected inside the block. The pin placer put them at the ends of the west edge (y 0.7 to
-1.9 and 186.3 to 189.9), and they may be tied low.
+1.0 and 185.4 to 187.6 at both grades), and they may be tied low.
 
 =========== ====== =================================================== ==============================================
 edge        layer  lane pins                                           position
@@ -177,7 +183,9 @@ The lane has 152 signal pins (134 north, 9 west, 9 east). Its ring pins face eac
 between two lanes, so a lane's ring output drives the next lane's input with no top-level cell between them.
 Every lane pin is 24 nm wide and 84 nm deep, at the edge, and stands in flow/rdo_lane/pins.csv (name, edge,
 layer, lower left corner and size in um, lane coordinates), from which both grades' lanes are placed and
-against which the top's floorplan check reads the lane's abstract. The lane keeps a band 1.0 um deep in front
+against which the top's floorplan check reads the lane's abstract. For release 1.4's outline the table was
+refitted with each pin's edge, layer, size and place along its edge unchanged, so the north pins now reach
+from y 140.316 to 140.40 um and the east pins start at x 70.116 um. The lane keeps a band 1.0 um deep in front
 of its pins clear of its own wiring (M4 to M6 along the north edge, M3 to M5 along the ring pins from y 43.0
 to 47.3 on either side), so each pin meets only its own straight stub there, and no strap or other shape on a
 pin's layer comes within 72 nm of it (`make check-pin-band`). A wire of the top may end anywhere on a pin.
@@ -191,11 +199,11 @@ The ring runs west to east through the block:
 ===== ========================= ========================================= =========================================
 hop   node                      enters from                               leaves to
 ===== ========================= ========================================= =========================================
-0     top `u_ring_node`         `ring_in_*` pins (north, x 86 to 88)      `u_lane0` west edge
+0     top `u_ring_node`         `ring_in_*` pins (north, x 88 to 94)      `u_lane0` west edge
 1     `u_lane0`                 top ring node                             `u_lane1` west edge
 2     `u_lane1`                 `u_lane0` east edge                       `u_lane2` west edge
 3     `u_lane2`                 `u_lane1` east edge                       `u_lane3` west edge
-4     `u_lane3`                 `u_lane2` east edge                       `ring_out_*` pins (north, x 222 to 385)
+4     `u_lane3`                 `u_lane2` east edge                       `ring_out_*` pins (north, x 222 to 379)
 ===== ========================= ========================================= =========================================
 
 The top's ring node is placed in the band above lane 0, near its input pins. Lane 3's ring outputs
@@ -208,8 +216,8 @@ Clocks
 =========== ============== ============== ===========================================================
 clock       `func`         `shift`        source
 =========== ============== ============== ===========================================================
-`clk`       0.909 ns       10 ns          the pipe's core clock, north pin at x 157.3 um
-`ring_clk`  5.0 ns         10 ns          the register ring's clock, north pin at x 99.4 um
+`clk`       0.909 ns       10 ns          the pipe's core clock, on the north edge (Pins)
+`ring_clk`  5.0 ns         10 ns          the register ring's clock, on the north edge (Pins)
 =========== ============== ============== ===========================================================
 
 The two clocks need no phase or frequency relation. Setup is timed with 30 ps and hold with 8 ps of
@@ -217,72 +225,82 @@ uncertainty, and every cell and wire with a 5% derate (0.95 early, 1.05 late). `
 to the four lane clock pins and the top's registers, and the top's tree absorbs each lane's own insertion
 delay from the lane's timing views. Each field SRAM takes its clock from a clock gate of its own (ICGx8DC),
 opened by the SRAM's enable and driven from one level above the clock gate of the registers that write it, so
-that it is clocked ahead of them as its 50 ps of input hold needs. Each lane's clock pin sits behind a buffer of its own, and the tree meets that pin by the
-late insertion delay of the lane's view.
+that it is clocked ahead of them as its 50 ps of input hold needs. Each lane's clock pin sits behind a buffer
+of its own, and the tree meets that pin by the late insertion delay of the lane's view.
+
+After that buffer, the tree builder compares the late arrivals at SS at the four lane clock pins and gives a
+pin one more delay cell (BUFx2) when it stands more than 20 ps ahead of the latest lane
+(`block_clock_tolerance` in flow/orford_rdo/settings.tcl), for up to three rounds. Its "clock balance" lines
+in build/orford_rdo/logs/cts.log (build/g1250/orford_rdo/logs/cts.log at 1.25 GHz) show the outcome. In so-20
+the first round found lanes 0 and 1 28.5 ps and 25.7 ps ahead of lane 3, and each took one more cell, after
+which they stood 4.0 ps and 1.3 ps ahead and lane 2 12.7 ps ahead. In so-21 no lane stood more than 12.3 ps
+ahead (lane 2), and no lane took one.
 
 The insertion delays below were measured by scripts/clock_arrivals.tcl (`make clock-tables`, with
-`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of release 1.3, the builds of sign-off runs
-so-13 (1.1 GHz) and so-14 (1.25 GHz), with the parasitics that their last ECO stage extracted, one corner a
-session. An arrival is taken midway between its early and late values, which is how the port budgets count
-it. The registers are those whose mean the port budgets count from: every flip-flop clocked on the rising
-edge, and the SRAMs. At the top the lanes are their Liberty views, so the top's registers do not include the
-lanes' registers. The register counts are the same in both grades.
+`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of so-20 (1.1 GHz) and so-21 (1.25 GHz), with
+the parasitics that their last ECO stage extracted, one corner a session. An arrival is taken midway between
+its early and late values, which is how the port budgets count it. The registers are those whose mean the
+port budgets count from: every flip-flop clocked on the rising edge, and the SRAMs. At the top the lanes are
+their Liberty views, so the top's registers do not include the lanes' registers. The register counts are the
+same in both grades.
 
 ============================================================== ============== ============== ============== ==============
 from the top's clock pins (ps)                                 1.1 GHz, SS    1.1 GHz, FF    1.25 GHz, SS   1.25 GHz, FF
 ============================================================== ============== ============== ============== ==============
-`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          312.2 to 322.1 165.0 to 172.0 250.7 to 265.9 129.5 to 139.8
-`ring_clk` at the lane pins                                    230.5 to 237.6 123.4 to 132.6 308.3 to 309.4 157.0 to 158.7
-`clk` at the top's 9,537 registers                             517.7 to 625.2 275.2 to 331.2 527.3 to 628.2 270.5 to 324.6
-mean of the same                                               599.8          318.2          591.1          305.6
-`clk` at the 157 registers of the west and east ports          590.9 to 606.1 313.0 to 322.9 573.8 to 597.3 296.3 to 310.8
-same, from the mean of the top's registers                     -8.9 to +6.3   -5.2 to +4.6   -17.2 to +6.3  -9.3 to +5.3
-`clk` at the field SRAM pins                                   517.7 to 538.2 275.2 to 289.5 527.3 to 547.2 270.5 to 280.0
-`ring_clk` at the top's 43 registers                           428.5 to 430.0 223.2 to 225.1 508.9 to 510.3 259.9 to 261.4
-mean of the same                                               429.5          224.7          509.7          260.8
-`ring_clk` at the 34 ring port registers, from their mean      -1.1 to +0.4   -1.5 to +0.4   -0.8 to +0.6   -0.9 to +0.6
+`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          258.0 to 270.9 136.7 to 147.8 255.0 to 262.7 131.9 to 134.3
+`ring_clk` at the lane pins                                    227.0 to 236.7 120.5 to 129.6 219.4 to 227.0 115.6 to 125.2
+`clk` at the top's 9,537 registers                             406.9 to 579.0 212.4 to 296.0 481.4 to 627.0 249.6 to 322.9
+mean of the same                                               530.2          272.7          592.2          304.7
+`clk` at the 157 registers of the west and east ports          504.0 to 517.6 261.8 to 266.9 585.5 to 605.0 300.5 to 314.9
+same, from the mean of the top's registers                     -26.1 to -12.6 -10.9 to -5.7  -6.7 to +12.8  -4.2 to +10.2
+`clk` at the field SRAM pins                                   406.9 to 438.1 212.4 to 225.5 481.4 to 528.4 249.6 to 274.5
+`ring_clk` at the top's 43 registers                           469.0 to 470.2 244.3 to 245.6 422.7 to 424.7 223.3 to 224.6
+mean of the same                                               469.6          245.1          424.1          224.1
+`ring_clk` at the 34 ring port registers, from their mean      -0.6 to +0.6   -0.8 to +0.4   -1.4 to +0.6   -0.8 to +0.5
 ============================================================== ============== ============== ============== ==============
 
 ============================================================== ============== ============== ============== ==============
 from the lane's clock pins (ps)                                1.1 GHz, SS    1.1 GHz, FF    1.25 GHz, SS   1.25 GHz, FF
 ============================================================== ============== ============== ============== ==============
-`clk` at the lane's 5,425 registers                            298.7 to 330.7 158.6 to 179.0 328.9 to 365.4 174.7 to 203.0
-mean of the same                                               303.9          161.9          334.6          181.8
-`clk` at the 106 registers of the feed, reset and record ports 307.1 to 321.0 159.9 to 166.9 333.4 to 348.4 175.7 to 185.1
-same, from the mean of the lane's registers                    +3.2 to +17.1  -2.0 to +5.0   -1.2 to +13.8  -6.1 to +3.3
-`clk` at the lane's SRAM pins                                  309.0 to 330.7 163.4 to 179.0 340.1 to 365.4 184.3 to 203.0
-`ring_clk` at the lane's 166 registers                         206.3 to 209.6 110.3 to 115.1 205.5 to 213.0 112.3 to 115.6
-mean of the same                                               208.0          111.8          211.1          114.4
-`ring_clk` at the 50 ring port registers, from their mean      -1.1 to +1.6   -0.8 to +3.3   -5.6 to +1.9   -2.1 to +1.2
+`clk` at the lane's 5,425 registers                            298.7 to 324.7 157.1 to 173.1 335.3 to 370.2 173.5 to 196.1
+mean of the same                                               306.7          162.0          343.9          180.0
+`clk` at the 106 registers of the feed, reset and record ports 298.7 to 324.7 157.1 to 173.1 342.6 to 357.4 180.7 to 188.2
+same, from the mean of the lane's registers                    -8.0 to +18.0  -4.9 to +11.0  -1.3 to +13.5  +0.7 to +8.2
+`clk` at the lane's SRAM pins                                  305.0 to 316.2 159.5 to 169.1 357.5 to 370.2 182.0 to 196.1
+`ring_clk` at the lane's 166 registers                         245.8 to 251.1 132.9 to 137.3 211.5 to 214.8 113.0 to 117.9
+mean of the same                                               247.3          134.3          213.1          114.5
+`ring_clk` at the 50 ring port registers, from their mean      -1.3 to +3.8   -1.2 to +3.0   -1.3 to +1.7   -1.2 to +3.4
 ============================================================== ============== ============== ============== ==============
 
-On average a lane's registers are therefore reached 616 to 626 ps after the top's `clk` pin at SS and 327 to
-334 ps at FF, which is 16 to 26 ps after the mean of the top's own registers at SS and 9 to 16 ps after it at
-FF. At SS lane 3 is the earliest and lane 1 the latest, and at FF lane 2 and lane 1. At 1.25 GHz they are
-reached 585 to 601 ps and 311 to 322 ps after the pin, from 6 ps before to 9 ps after the top's mean at SS
-and 6 to 16 ps after it at FF, lane 0 the earliest and lane 3 the latest at both corners. Sign-off's clock
-check holds port registers within 5% of the period of the mean arrival (45 ps at 1.1 GHz, 40 ps at
-1.25 GHz). At SS the top's port registers lie from 8.9 ps before the mean (`u_out_port.out_data[37]`, in the
-east output slice) to 6.3 ps after it (`u_in_port.main_valid`, the west input slice's main register). At
-1.25 GHz they lie from 17.2 ps before it (`u_reset_sync.u_sync.q`, the output stage of the core reset
-synchronizer, which holds `in_ready` and `out_valid` low) to 6.3 ps after it (`u_in_port.main_data[38]`).
+On average a lane's registers are therefore reached 565 to 578 ps after the top's `clk` pin at SS and 299 to
+310 ps at FF, which is 35 to 47 ps after the mean of the top's own registers at SS and 26 to 37 ps after it at
+FF. Lane 2 is the earliest and lane 3 the latest at both corners. At 1.25 GHz they are reached 599 to 607 ps
+and 312 to 314 ps after the pin, 7 to 14 ps after the top's mean at SS and 7 to 10 ps after it at FF. There
+lane 3 is the earliest at both corners, and lane 1 the latest at SS and lane 2 at FF. Sign-off's clock check
+holds port registers within 5% of the period of the mean arrival (45 ps at 1.1 GHz, 40 ps at 1.25 GHz). At
+1.1 GHz and SS the top's port registers all lie before the mean, from 26.1 ps (`u_in_port.main_valid`, the
+west input slice's main register) to 12.6 ps (`u_out_port.out_data[19]`, in the east output slice). At
+1.25 GHz they lie from 6.7 ps before it (`u_out_port.spare_valid`, the valid bit of the east output slice's
+spare entry) to 12.8 ps after it (`u_in_port.main_data[1]`). In the lane at SS the port registers lie from
+8.0 ps before the lane's mean (`u_record.rec_data[35]`) to 18.0 ps after it (`u_feed_in.data_q[38]`) at
+1.1 GHz, and from 1.3 ps before to 13.5 ps after it at 1.25 GHz.
 
 A tool that reads the Liberty views sees these insertion delays as clock tree paths. The values below are
 for an input transition of 0 ps, from the minimum to the maximum path, and are estimates because the views
-are. The same script reads them from the views of release 1.3 (build/LEVEL/views and
-build/g1250/LEVEL/views of so-13 and so-14).
+are. The same script reads them from the views of so-20 and so-21 (build/LEVEL/views and
+build/g1250/LEVEL/views).
 
 =============================== =============== =============== ===============
 Liberty view                    SS (ps)         TT (ps)         FF (ps)
 =============================== =============== =============== ===============
-`rdo_lane` clk                  260.3 to 315.2  184.6 to 223.5  142.4 to 172.8
-`rdo_lane` ring_clk             181.9 to 195.4  129.6 to 140.2  99.6 to 109.0
-`orford_rdo` clk                492.8 to 635.6  347.6 to 449.0  264.3 to 343.7
-`orford_rdo` ring_clk           408.0 to 431.6  289.5 to 310.6  216.9 to 241.3
-`rdo_lane` clk, 1.25 GHz        300.3 to 357.8  213.9 to 256.5  163.1 to 200.2
-`rdo_lane` ring_clk, 1.25 GHz   183.4 to 199.8  132.3 to 142.8  102.7 to 110.3
-`orford_rdo` clk, 1.25 GHz      512.8 to 630.4  354.2 to 446.2  263.8 to 342.4
-`orford_rdo` ring_clk, 1.25 GHz 480.4 to 504.4  337.9 to 353.3  250.9 to 266.6
+`rdo_lane` clk                  262.6 to 310.1  185.7 to 218.8  142.2 to 167.7
+`rdo_lane` ring_clk             221.0 to 236.2  158.2 to 169.8  122.1 to 131.3
+`orford_rdo` clk                389.3 to 588.4  271.8 to 415.9  204.0 to 317.6
+`orford_rdo` ring_clk           442.9 to 470.6  314.3 to 337.1  237.3 to 260.1
+`rdo_lane` clk, 1.25 GHz        301.9 to 358.5  210.9 to 251.5  159.3 to 192.1
+`rdo_lane` ring_clk, 1.25 GHz   186.2 to 202.1  132.5 to 144.1  102.2 to 111.9
+`orford_rdo` clk, 1.25 GHz      442.2 to 607.0  309.2 to 422.7  233.4 to 321.3
+`orford_rdo` ring_clk, 1.25 GHz 400.3 to 426.8  284.0 to 305.8  216.5 to 236.5
 =============================== =============== =============== ===============
 
 Clock gating is described in the plan (Clocks and gating). In short, each lane gates its pipeline at the root
@@ -291,6 +309,162 @@ at the same depth, so both see the same insertion delay. The top gates each blen
 parked and clocks its storage and data stages only when they are written. The tree builder balances the
 branches behind gates against the free ones. Every gate takes `scan_en` on its test enable, and every gate in
 front of registers with a reset is held open while its domain's reset is asserted.
+
+SRAM timing
+-----------
+
+The tables below give, for each SRAM of both levels, the worst setup and hold slack of the paths into its
+inputs and out of its outputs, the late arrival of the rising clock edge at its clock pin (the later of a
+register file's two), and the hold cells in the buffer chains in front of its inputs. `make macro-tables`
+(scripts/macro_timing.tcl, with `GRADE=g1250` for the 1.25 GHz grade) measures them in `func` on the routed
+database of each level with the parasitics of its last ECO stage, one level and corner a session. All
+figures are estimates, since each path into or out of an SRAM uses its typical-only model. The SRAMs are
+named by their wrappers: each macro is the wrapper's `u_macro`, under `u_field_store` at the top and under
+`u_resid_buf` or `u_cost_tables` in the lane. Each cell gives SS / FF in ps, except the hold cells, which are
+given for release 1.4's final layouts / the 71.28 um layouts. The latter count comes from the same script on
+the layouts of so-17 and so-18, built again from commit 23b9e79 by the same make targets (their flat timing
+repeated so-17's and so-18's figures).
+
+.. list-table:: SRAM timing at 1.1 GHz, so-20 (hold cells: so-20 / so-17's layouts)
+   :header-rows: 1
+
+   * - SRAM
+     - setup in
+     - hold in
+     - setup out
+     - hold out
+     - clock
+     - hold cells
+   * - `u_field_src`
+     - 438.5 / 643.4
+     - 152.4 / 42.4
+     - 645.6 / 640.9
+     - 52.5 / 114.0
+     - 469.1 / 241.6
+     - 0 / 0
+   * - `u_field_p0`
+     - 475.9 / 663.7
+     - 104.1 / 24.7
+     - 644.6 / 645.2
+     - 55.5 / 116.7
+     - 465.0 / 237.1
+     - 0 / 0
+   * - `u_field_p1`
+     - 281.5 / 567.4
+     - 149.6 / 42.3
+     - 678.5 / 653.0
+     - 47.5 / 119.0
+     - 438.3 / 231.1
+     - 0 / 0
+   * - `u_field_intra`
+     - 430.8 / 638.9
+     - 173.4 / 52.9
+     - 633.5 / 632.4
+     - 42.9 / 115.7
+     - 434.0 / 226.6
+     - 0 / 0
+   * - `u_resid_buf0`
+     - 421.4 / 639.7
+     - 84.1 / 8.9
+     - 460.6 / 542.4
+     - 192.4 / 189.9
+     - 346.0 / 184.1
+     - 87 / 68
+   * - `u_resid_buf1`
+     - 376.1 / 624.7
+     - 93.3 / 11.9
+     - 466.5 / 548.3
+     - 205.7 / 196.7
+     - 344.5 / 183.5
+     - 56 / 65
+   * - `u_cost_copy0`
+     - 252.8 / 550.5
+     - 82.5 / 12.5
+     - 592.3 / 616.4
+     - 153.5 / 166.9
+     - 332.7 / 172.8
+     - 2 / 52
+   * - `u_cost_copy1`
+     - 330.0 / 589.0
+     - 92.7 / 11.9
+     - 580.2 / 607.8
+     - 146.9 / 166.1
+     - 334.4 / 176.6
+     - 17 / 60
+
+.. list-table:: SRAM timing at 1.25 GHz, so-21 (hold cells: so-21 / so-18's layouts)
+   :header-rows: 1
+
+   * - SRAM
+     - setup in
+     - hold in
+     - setup out
+     - hold out
+     - clock
+     - hold cells
+   * - `u_field_src`
+     - 289.9 / 512.4
+     - 144.1 / 40.9
+     - 544.9 / 536.9
+     - 45.3 / 110.9
+     - 519.4 / 267.8
+     - 0 / 0
+   * - `u_field_p0`
+     - 315.9 / 528.3
+     - 150.1 / 47.2
+     - 548.0 / 535.7
+     - 36.4 / 108.0
+     - 512.3 / 265.9
+     - 0 / 0
+   * - `u_field_p1`
+     - 183.3 / 462.8
+     - 127.6 / 33.1
+     - 509.2 / 514.4
+     - 95.8 / 137.9
+     - 561.7 / 291.6
+     - 0 / 0
+   * - `u_field_intra`
+     - 216.2 / 480.1
+     - 147.1 / 45.4
+     - 402.7 / 467.0
+     - 43.9 / 111.1
+     - 515.2 / 265.7
+     - 0 / 0
+   * - `u_resid_buf0`
+     - 344.8 / 538.0
+     - 86.2 / 9.7
+     - 347.1 / 437.2
+     - 211.5 / 198.8
+     - 399.7 / 209.1
+     - 141 / 108
+   * - `u_resid_buf1`
+     - 326.3 / 537.4
+     - 102.7 / 15.8
+     - 356.4 / 439.8
+     - 226.1 / 207.4
+     - 401.0 / 211.7
+     - 152 / 97
+   * - `u_cost_copy0`
+     - 188.2 / 458.8
+     - 69.5 / 9.1
+     - 448.8 / 490.9
+     - 171.6 / 177.8
+     - 396.7 / 204.0
+     - 72 / 77
+   * - `u_cost_copy1`
+     - 266.7 / 492.5
+     - 64.7 / 11.8
+     - 454.0 / 495.1
+     - 156.0 / 165.3
+     - 387.2 / 196.2
+     - 65 / 88
+
+Every slack is positive. The least setup slack is into `u_cost_copy0` at SS at 1.1 GHz (252.8 ps) and into
+`u_field_p1` at SS at 1.25 GHz (183.3 ps). The least hold slack is into the lane's SRAMs at FF, 8.9 ps at
+`u_resid_buf0` at 1.1 GHz and 9.1 ps at `u_cost_copy0` at 1.25 GHz. The field SRAMs need no hold cells,
+because each is clocked ahead of the registers that write it (Clocks). In front of the lane's four SRAMs
+the final layouts hold 162 hold cells at 1.1 GHz and 430 at 1.25 GHz, against 245 and 370 on the 71.28 um
+layouts.
 
 Resets
 ------
@@ -498,13 +672,24 @@ worst slack is +13.5 ps of setup and +4.0 ps of hold in `func`, and +6,509.7 ps 
 because the top's own constraint gives that scan pin the whole 2.5 ns of the ring budget and the lane's set
 25% of the 10 ns period. The path itself meets by over 7 ns.
 
-Release 1.4's layouts keep the same budget sets and pass flat timing in both modes with all 596 lane ports
-timed. At 1.1 GHz (so-15, flat-23; so-17 gave the same report) the worst slack is +20.1 ps of setup and +4.0
-ps of hold in `func`, and +6,871.4 ps and +4.0 ps in `shift`. At 1.25 GHz (so-18, flat-24; so-16 gave the
-same figures) it is +2.4 ps and +3.9 ps in `func`, and +6,357.2 ps and +3.9 ps in `shift`. The tables below
-give release 1.4.
+Release 1.4's first layouts, with the 71.28 um lanes, kept the same budget sets and passed flat timing in both
+modes with all 596 lane ports timed. At 1.1 GHz (so-15 and so-17, flat-23) the worst slack was +20.1 ps of
+setup and +4.0 ps of hold in `func`, and +6,871.4 ps and +4.0 ps in `shift`. At 1.25 GHz (so-16 and so-18,
+flat-24) it was +2.4 ps and +3.9 ps in `func`, and +6,357.2 ps and +3.9 ps in `shift`.
 
-.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.4, sign-off run so-15 (flat-23)
+Release 1.4's final layouts, with the 70.20 um lanes (commit 18bfbf7), keep v2 at 1.1 GHz and the 1.25 GHz
+set at 1.25 GHz, and pass flat timing in both modes with every one of the 596 lane ports timed on its
+budget's clock. At 1.1 GHz (so-20, flat-25) the worst slack is +13.0 ps of setup and +4.6 ps of hold in
+`func`, and +6,709.7 ps and +4.6 ps in `shift`. At 1.25 GHz (so-21, flat-26) it is +11.3 ps and +4.2 ps in
+`func`, and +6,320.9 ps and +4.2 ps in `shift`. The tables below give these layouts.
+
+The 1.25 GHz set was not derived again for the new lanes. Under it one port's top side exceeds its share of
+the budget while the whole path meets: at `u_lane2/rec_valid` the top takes 6.3 ps more than its share, and
+the path meets with 190.6 ps of setup slack because the lane side keeps 196.9 ps of its own (flat-26,
+build/g1250/checks/flat/ports.txt). Lane 3's `rec_valid` exceeds the top's share by 0.4 ps, which the table
+rounds to -0. At 1.1 GHz the least top-side margin in `func` is +91.9 ps (`u_lane1/rec_valid`, flat-25).
+
+.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.4, sign-off run so-20 (flat-25)
    :header-rows: 1
 
    * - ports
@@ -513,47 +698,47 @@ give release 1.4.
      - lane 2
      - lane 3
    * - `feed_*`
-     - 468.4 / 57.4 (210, 214)
-     - 469.6 / 50.2 (216, 214)
-     - 440.8 / 48.0 (214, 205)
-     - 482.0 / 49.8 (221, 213)
+     - 496.0 / 33.3 (251, 210)
+     - 473.2 / 29.7 (240, 202)
+     - 451.0 / 33.7 (213, 212)
+     - 488.7 / 43.0 (253, 208)
    * - `rst_n`
-     - 534.1 / 61.2 (293, 241)
-     - 563.7 / 50.5 (325, 239)
-     - 552.2 / 47.2 (320, 232)
-     - 544.4 / 59.0 (304, 240)
+     - 575.1 / 40.1 (330, 245)
+     - 561.0 / 39.3 (323, 238)
+     - 564.0 / 44.9 (317, 247)
+     - 561.7 / 39.0 (317, 245)
    * - `rec_*`
-     - 448.7 / 21.8 (188, 193)
-     - 407.6 / 36.3 (143, 188)
-     - 423.3 / 25.5 (154, 184)
-     - 459.2 / 15.4 (195, 186)
+     - 333.5 / 31.0 (99, 203)
+     - 315.3 / 28.4 (92, 199)
+     - 384.8 / 31.1 (161, 192)
+     - 380.5 / 27.9 (152, 198)
    * - `ring_in_*`
-     - 4234.7 / 143.0 (915, 3297)
-     - 4402.6 / 58.9 (253, 3291)
-     - 4385.2 / 67.3 (242, 3285)
-     - 4405.4 / 56.3 (256, 3291)
+     - 4241.2 / 134.8 (882, 3296)
+     - 4426.2 / 59.7 (258, 3300)
+     - 4412.2 / 51.5 (251, 3292)
+     - 4419.0 / 61.9 (250, 3301)
    * - `ring_rst_n`
-     - 4481.2 / 149.4 (909, 3572)
-     - 4660.5 / 67.7 (1087, 3573)
-     - 4541.4 / 117.7 (971, 3571)
-     - 4342.6 / 199.6 (767, 3576)
+     - 4356.5 / 192.4 (805, 3552)
+     - 4573.9 / 95.0 (1018, 3556)
+     - 4532.8 / 103.5 (986, 3547)
+     - 4387.4 / 168.9 (844, 3543)
    * - `ring_out_*`
-     - 4402.6 / 58.9 (253, 847)
-     - 4385.2 / 67.3 (242, 847)
-     - 4405.4 / 56.3 (256, 847)
-     - 1986.3 / 105.7 (1145, 841)
+     - 4426.2 / 59.7 (258, 859)
+     - 4412.2 / 51.5 (251, 859)
+     - 4419.0 / 61.9 (250, 859)
+     - 1709.7 / 116.7 (846, 856)
    * - `scan_in*`
-     - 66.3 / 17.3
-     - 59.6 / 13.4
-     - 65.6 / 15.8
-     - 94.0 / 14.3
+     - 143.2 / 25.7
+     - 141.9 / 20.7
+     - 146.1 / 16.3
+     - 127.9 / 14.4
    * - `scan_out*`
-     - 130.6 / 65.8
-     - 127.0 / 64.3
-     - 192.7 / 83.4
-     - 158.1 / 66.8
+     - 116.4 / 80.8
+     - 78.2 / 74.7
+     - 164.3 / 100.6
+     - 81.8 / 87.8
 
-.. list-table:: Lane ports in shift mode under v2, on the layouts of so-15 (flat-23)
+.. list-table:: Lane ports in shift mode under v2, on the layouts of so-20 (flat-25)
    :header-rows: 1
 
    * - ports
@@ -562,47 +747,47 @@ give release 1.4.
      - lane 2
      - lane 3
    * - `feed_*`
-     - 9559.4 / 57.4 (4301, 5214)
-     - 9560.6 / 50.2 (4308, 5214)
-     - 9531.8 / 48.0 (4305, 5205)
-     - 9573.0 / 49.8 (4312, 5213)
+     - 9587.0 / 33.3 (4342, 5210)
+     - 9564.2 / 29.7 (4331, 5202)
+     - 9542.0 / 33.7 (4304, 5212)
+     - 9579.7 / 43.0 (4344, 5208)
    * - `rst_n`
-     - 9625.1 / 61.2 (4384, 5241)
-     - 9654.7 / 50.5 (4416, 5239)
-     - 9643.2 / 47.2 (4411, 5232)
-     - 9635.4 / 59.0 (4395, 5240)
+     - 9666.1 / 40.1 (4421, 5246)
+     - 9652.0 / 39.3 (4414, 5238)
+     - 9655.0 / 44.9 (4408, 5247)
+     - 9652.7 / 39.0 (4408, 5245)
    * - `rec_*`
-     - 9539.7 / 21.8 (5461, 4011)
-     - 9498.6 / 36.3 (5416, 4007)
-     - 9514.3 / 25.5 (5427, 4002)
-     - 9550.2 / 15.4 (5468, 4004)
+     - 9424.5 / 31.0 (5372, 4021)
+     - 9406.3 / 28.4 (5365, 4017)
+     - 9475.8 / 31.1 (5434, 4011)
+     - 9471.5 / 27.9 (5425, 4016)
    * - `ring_in_*`
-     - 9234.7 / 143.0 (2165, 7047)
-     - 9402.6 / 58.9 (503, 7041)
-     - 9385.2 / 67.3 (492, 7035)
-     - 9405.3 / 56.3 (506, 7041)
+     - 9241.2 / 134.8 (2132, 7046)
+     - 9426.2 / 59.7 (508, 7050)
+     - 9412.2 / 51.5 (501, 7042)
+     - 9419.0 / 61.9 (500, 7051)
    * - `ring_rst_n`
-     - 9481.2 / 149.4 (2159, 7322)
-     - 9660.5 / 67.7 (2337, 7323)
-     - 9541.4 / 117.7 (2221, 7321)
-     - 9342.6 / 199.6 (2017, 7326)
+     - 9356.5 / 192.4 (2055, 7302)
+     - 9573.9 / 95.0 (2268, 7306)
+     - 9532.8 / 103.5 (2236, 7297)
+     - 9387.4 / 168.9 (2094, 7293)
    * - `ring_out_*`
-     - 9402.6 / 58.9 (503, 1847)
-     - 9385.2 / 67.3 (492, 1847)
-     - 9405.3 / 56.3 (506, 1847)
-     - 6986.3 / 105.7 (5145, 1841)
+     - 9426.2 / 59.7 (508, 1859)
+     - 9412.2 / 51.5 (501, 1859)
+     - 9419.0 / 61.9 (500, 1859)
+     - 6709.7 / 116.7 (4846, 1856)
    * - `scan_in*`
-     - 7210.0 / 17.3 (-66, 5141)
-     - 7217.6 / 13.4 (-63, 5139)
-     - 7203.9 / 15.8 (-73, 5141)
-     - 7211.8 / 14.3 (-63, 5139)
+     - 7202.5 / 25.7 (-73, 5222)
+     - 7218.6 / 20.7 (-63, 5220)
+     - 7212.3 / 16.3 (-62, 5230)
+     - 7216.1 / 14.4 (-62, 5227)
    * - `scan_out*`
-     - 7162.3 / 65.8 (5242, 1793)
-     - 7142.4 / 64.3 (5241, 1794)
-     - 7142.2 / 83.4 (5272, 1793)
-     - 7137.8 / 66.8 (5249, 1794)
+     - 7124.8 / 80.8 (5203, 1795)
+     - 7140.6 / 74.7 (5195, 1797)
+     - 7106.4 / 100.6 (5259, 1795)
+     - 7097.9 / 87.8 (5198, 1797)
 
-.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.4, sign-off run so-18 (flat-24)
+.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.4, sign-off run so-21 (flat-26)
    :header-rows: 1
 
    * - ports
@@ -611,47 +796,47 @@ give release 1.4.
      - lane 2
      - lane 3
    * - `feed_*`
-     - 342.0 / 60.4 (177, 118)
-     - 330.2 / 66.7 (179, 120)
-     - 338.7 / 55.3 (185, 117)
-     - 354.8 / 50.4 (177, 116)
+     - 313.3 / 61.8 (145, 118)
+     - 338.3 / 51.4 (162, 123)
+     - 319.1 / 56.7 (136, 129)
+     - 324.7 / 51.5 (134, 125)
    * - `rst_n`
-     - 340.9 / 95.1 (155, 186)
-     - 431.2 / 60.0 (231, 200)
-     - 454.7 / 49.1 (258, 197)
-     - 346.8 / 100.4 (148, 199)
+     - 376.9 / 75.1 (187, 190)
+     - 451.0 / 46.8 (258, 193)
+     - 448.4 / 51.8 (254, 195)
+     - 300.5 / 112.0 (106, 195)
    * - `rec_*`
-     - 302.1 / 28.7 (94, 169)
-     - 241.9 / 22.2 (29, 172)
-     - 249.7 / 23.8 (43, 172)
-     - 275.1 / 27.6 (72, 173)
+     - 256.9 / 25.5 (64, 142)
+     - 203.9 / 28.3 (7, 142)
+     - 190.6 / 28.3 (-6, 140)
+     - 196.7 / 20.0 (-0, 141)
    * - `ring_in_*`
-     - 4176.5 / 142.4 (844, 3271)
-     - 4355.5 / 60.3 (254, 3272)
-     - 4345.5 / 64.6 (250, 3266)
-     - 4351.6 / 57.6 (250, 3272)
+     - 4071.1 / 142.6 (763, 3234)
+     - 4323.8 / 68.4 (250, 3236)
+     - 4322.1 / 65.2 (255, 3229)
+     - 4326.0 / 58.8 (253, 3235)
    * - `ring_rst_n`
-     - 4564.5 / 105.1 (1010, 3555)
-     - 4346.0 / 197.1 (785, 3561)
-     - 4123.0 / 297.6 (562, 3561)
-     - 4035.6 / 334.8 (475, 3561)
+     - 4569.8 / 101.4 (1051, 3519)
+     - 4327.6 / 210.1 (810, 3517)
+     - 4108.1 / 303.1 (595, 3514)
+     - 3856.1 / 401.8 (338, 3518)
    * - `ring_out_*`
-     - 4355.5 / 60.3 (254, 830)
-     - 4345.5 / 64.6 (250, 830)
-     - 4351.6 / 57.6 (250, 830)
-     - 1692.4 / 119.8 (864, 828)
+     - 4323.8 / 68.4 (250, 838)
+     - 4322.1 / 65.2 (255, 838)
+     - 4326.0 / 58.8 (253, 838)
+     - 1668.6 / 129.2 (839, 830)
    * - `scan_in*`
-     - 39.9 / 18.2
-     - 39.8 / 18.0
-     - 34.5 / 11.5
-     - 16.7 / 15.3
+     - 50.0 / 18.4
+     - 53.3 / 14.5
+     - 47.5 / 13.5
+     - 47.0 / 14.7
    * - `scan_out*`
-     - 22.8 / 58.8
-     - 102.3 / 77.0
-     - 29.2 / 58.5
-     - 39.3 / 56.2
+     - 39.4 / 66.1
+     - 44.2 / 61.3
+     - 45.9 / 62.7
+     - 35.7 / 59.4
 
-.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-18 (flat-24)
+.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-21 (flat-26)
    :header-rows: 1
 
    * - ports
@@ -660,46 +845,45 @@ give release 1.4.
      - lane 2
      - lane 3
    * - `feed_*`
-     - 9542.0 / 60.4 (4317, 5178)
-     - 9530.2 / 66.7 (4319, 5180)
-     - 9538.7 / 55.3 (4325, 5177)
-     - 9554.8 / 50.4 (4317, 5176)
+     - 9513.3 / 61.8 (4285, 5178)
+     - 9538.3 / 51.4 (4302, 5183)
+     - 9519.1 / 56.7 (4276, 5189)
+     - 9524.7 / 51.5 (4274, 5185)
    * - `rst_n`
-     - 9540.9 / 95.1 (4295, 5246)
-     - 9631.2 / 60.0 (4371, 5260)
-     - 9654.7 / 49.1 (4398, 5257)
-     - 9546.8 / 100.4 (4288, 5259)
+     - 9576.9 / 75.1 (4327, 5250)
+     - 9651.0 / 46.8 (4398, 5253)
+     - 9648.4 / 51.8 (4394, 5255)
+     - 9500.5 / 112.0 (4246, 5255)
    * - `rec_*`
-     - 9502.1 / 28.7 (5430, 4033)
-     - 9441.9 / 22.2 (5365, 4036)
-     - 9449.7 / 23.8 (5379, 4036)
-     - 9475.1 / 27.6 (5408, 4037)
+     - 9456.9 / 25.5 (5400, 4006)
+     - 9403.9 / 28.3 (5343, 4006)
+     - 9390.6 / 28.3 (5330, 4004)
+     - 9396.7 / 20.0 (5336, 4005)
    * - `ring_in_*`
-     - 9176.5 / 142.4 (2094, 7021)
-     - 9355.5 / 60.3 (504, 7022)
-     - 9345.5 / 64.6 (500, 7016)
-     - 9351.6 / 57.6 (500, 7022)
+     - 9071.1 / 142.6 (2013, 6984)
+     - 9323.8 / 68.4 (500, 6986)
+     - 9322.1 / 65.2 (505, 6979)
+     - 9326.0 / 58.8 (503, 6985)
    * - `ring_rst_n`
-     - 9564.5 / 105.1 (2260, 7305)
-     - 9346.0 / 197.1 (2035, 7311)
-     - 9123.0 / 297.6 (1812, 7311)
-     - 9035.6 / 334.8 (1725, 7311)
+     - 9569.7 / 101.4 (2301, 7269)
+     - 9327.6 / 210.1 (2060, 7267)
+     - 9108.1 / 303.1 (1845, 7264)
+     - 8856.1 / 401.8 (1588, 7268)
    * - `ring_out_*`
-     - 9355.5 / 60.3 (504, 1830)
-     - 9345.5 / 64.6 (500, 1830)
-     - 9351.6 / 57.6 (500, 1830)
-     - 6692.4 / 119.8 (4864, 1828)
+     - 9323.8 / 68.4 (500, 1838)
+     - 9322.1 / 65.2 (505, 1838)
+     - 9326.0 / 58.8 (503, 1838)
+     - 6668.6 / 129.2 (4839, 1830)
    * - `scan_in*`
-     - 7186.7 / 18.2 (-99, 5206)
-     - 7215.4 / 18.0 (-69, 5206)
-     - 7227.2 / 11.5 (-62, 5205)
-     - 7223.2 / 15.3 (-61, 5203)
+     - 7165.7 / 18.4 (-93, 5191)
+     - 7197.5 / 14.5 (-63, 5191)
+     - 7205.0 / 13.5 (-59, 5191)
+     - 7205.9 / 14.7 (-55, 5192)
    * - `scan_out*`
-     - 7105.8 / 58.8 (5204, 1797)
-     - 7170.9 / 77.0 (5266, 1793)
-     - 7093.1 / 58.5 (5216, 1795)
-     - 7105.8 / 56.2 (5220, 1799)
-
+     - 7134.2 / 66.1 (5237, 1768)
+     - 7122.6 / 61.3 (5232, 1771)
+     - 7110.0 / 62.7 (5234, 1771)
+     - 7106.5 / 59.4 (5238, 1770)
 
 Power grid and IR drop
 ----------------------
@@ -713,43 +897,51 @@ item                            `rdo_lane`                `orford_rdo`          
 rails                           M1 and M2, 0.018 um       M1 and M2, 0.018 um
 straps                          M5 (0.12 um on a 5.4 um   M5 and M6 as in the
                                 pitch, and 1.35 um over   lane, M7 (0.544 um,
-                                each SRAM), M6 (0.288 um  10.8 um, and 5.4 um
-                                on a 5.4 um pitch)        over the lanes), M8
-                                                          and M9 (1.6 um,
-                                                          10.8 um)
+                                each SRAM from 1.45 um    10.8 um, and 5.4 um
+                                past its west edge), M6   over the lanes), M8
+                                (0.288 um on a 5.4 um     and M9 (1.6 um,
+                                pitch)                    10.8 um)
 supply pins                     M6                        M9
 SRAM power assumed              2 x 2.5 mW + 2 x 2 mW     4 x 4 mW = 16 mW
                                 = 9 mW
 static IR drop limit per rail   1.0% (7.0 mV)             2.0% (14.0 mV)            3% (21 mV)
-full-load power, 1.1 GHz        40.47 mW                  201.41 mW with the lanes
-IR drop at full load, 1.1 GHz   VDD 0.55% (3.85 mV),      VDD 0.90% (6.29 mV),      VDD 1.45% (10.14 mV),
-                                VSS 0.40% (2.77 mV)       VSS 0.96% (6.73 mV)       VSS 1.36% (9.50 mV)
-full-load power, 1.25 GHz       45.11 mW                  222.67 mW with the lanes
-IR drop at full load, 1.25 GHz  VDD 0.45% (3.15 mV),      VDD 1.00% (7.00 mV),      VDD 1.45% (10.15 mV),
-                                VSS 0.42% (2.97 mV)       VSS 1.02% (7.11 mV)       VSS 1.44% (10.08 mV)
+full-load power, 1.1 GHz        26.05 mW                  135.35 mW with the lanes
+IR drop at full load, 1.1 GHz   VDD 0.32% (2.26 mV),      VDD 0.77% (5.36 mV),      VDD 1.09% (7.62 mV),
+                                VSS 0.29% (2.04 mV)       VSS 0.79% (5.52 mV)       VSS 1.08% (7.56 mV)
+full-load power, 1.25 GHz       28.86 mW                  148.74 mW with the lanes
+IR drop at full load, 1.25 GHz  VDD 0.55% (3.83 mV),      VDD 0.77% (5.36 mV),      VDD 1.31% (9.20 mV),
+                                VSS 0.50% (3.49 mV)       VSS 0.79% (5.54 mV)       VSS 1.29% (9.03 mV)
 =============================== ========================= ========================= =========================
 
-Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at release 1.3. The IR drop is taken
-over the lanes' full-load window, and the figures come from sign-off runs so-13 and so-14
-(runs/signoff-6.rst). The lane's worst drop is at the clock buffer of a cost table SRAM at the end of its row
-(19.3, 41.9 um), and the top's at a lane's centre or, at 1.1 GHz on VDD, at a field SRAM. Release 1.2's grid,
-at full load, dropped 0.66% in the lane and 2.34% at the top at 1.1 GHz (runs/power-1.rst).
+Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at commit 18bfbf7. The power and the IR
+drop are taken over the full-load window of each level's workload run, and the figures come from the `power`
+and `ir` checks of sign-off runs so-20 (1.1 GHz) and so-21 (1.25 GHz). The top's power counts each lane with
+the power of the lane's own run. The sums per rail add each rail's own drops at the two levels.
+
+The lane's worst VSS drop lies at a register of the column transform at the lane's east edge (69.4, 85.9 um at
+1.1 GHz and 69.4, 83.7 um at 1.25 GHz). Its worst VDD drop lies in the upper part of the lane, at a clock
+buffer of the feed input registers (36.2, 126.1 um) at 1.1 GHz and at a hold cell beside the east register
+file (59.6, 121.2 um) at 1.25 GHz. The top's worst drop lies in the band just above the lanes. At 1.1 GHz it
+is on both rails at the sample bus over the channel between lanes 1 and 2, at a stage 2 register on VDD
+(218.5, 142.3 um) and at a clock buffer on VSS (218.9, 142.0 um). At 1.25 GHz it is on VDD at a clock buffer
+of the sample bus over the channel between lanes 0 and 1 (139.2, 143.4 um), and on VSS at a clock buffer above
+lane 0 (83.8, 153.9 um). Release 1.2's grid, at full load, dropped 0.66% in the lane and 2.34% at the top at
+1.1 GHz (runs/power-1.rst).
 
 The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 1.0% for
-the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed an estimate of 2.8 to 3.6% at the top;
-release 1.3's grids drop about 1% at the top and up to 0.55% in the lane. The sum is taken by
+the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed an estimate of 2.8 to 3.6% at the top.
+Release 1.4's final grids drop under 0.8% at the top and up to 0.55% in the lane. The sum is taken by
 `make check-ir-sum` (scripts/ir_sum.py) from the two sign-off reports, as the lane's worst drop on either rail
-plus the top's, which gave 1.51% (10.59 mV) at 1.1 GHz and 1.47% (10.27 mV) at 1.25 GHz; the sums per rail
-in the table add each rail's own drops. The IR figures are estimates because the SRAMs' power is assumed rather than taken from
-their models. At the top, M7 straps run over the lanes and meet the lanes' M6 supply pins, and the field
-SRAMs' M4 supply pins meet the M5 straps.
+plus the top's, which gives 1.11% (7.77 mV) for so-20 and 1.34% (9.37 mV) for so-21. The IR figures are
+estimates because the SRAMs' power is assumed rather than taken from their models. At the top, M7 straps run
+over the lanes and meet the lanes' M6 supply pins, and the field SRAMs' M4 supply pins meet the M5 straps.
 
 The top's drop assumes bumps for each rail 50 um apart, VDD at (12.5 + 50i, 12.5 + 50j) um and VSS at (37.5 +
 50i, 37.5 + 50j) um, 32 of each, with 16 um pads. Each bump is modelled as the points on the M9 straps under
 its pad, at its centre and 8 um north and south of it, rather than as one point, because a single point per
 bump concentrates the current (an estimate with single points gave 2.8 to 3.6% at the top). The power grid
-stage (flow/orford_rdo/pdn.tcl) writes these points, 144 for VDD and 132 for VSS, to
-build/orford_rdo_base/power_sources.toml, and signoff/orford_rdo.bumps.toml is a copy of that file. The top row of
+stage (flow/orford_rdo/pdn.tcl) writes these points, 144 for VDD and 121 for VSS, to
+build/orford_rdo/power_sources.toml, and signoff/orford_rdo.bumps.toml is a copy of that file. The top row of
 VSS bumps overhangs the north edge and feeds the straps only below it. A chip bump plan that is sparser than
 this grid invalidates the top's IR figure.
 
@@ -769,8 +961,9 @@ straight from the top's pins to the lane.
 top pins                       chains             clock      flops          polarity
 ============================== ================== ========== ============== ====================
 `scan_in[18:0]`,               top 0 to 18        `clk`      501, and 502   inverting, and
-`scan_out[18:0]`                                             in 6, 12, 18   straight in 6, 12, 18
-`scan_in[19]`, `scan_out[19]`  top 19             `ring_clk` 39             inverting
+`scan_out[18:0]`                                             in 2, 4, 7, 9, straight at 502
+                                                             11, 14, 16, 18
+`scan_in[19]`, `scan_out[19]`  top 19             `ring_clk` 41             inverting
 `scan_in[20+12k+c]`,           lane k chain c,    `clk`      492 (c = 0, 2, straight, and
 `scan_out[20+12k+c]`           k = 0 to 3,                   5, 8), 493     inverting at 493
                                c = 0 to 10
@@ -782,16 +975,19 @@ The block holds 68 chains and 31,908 scan flip-flops, 9,568 in the top and 5,585
 and 1.4; 9,561 in the top of releases 1.0 to 1.2). The longest
 chain of 502 shifts in 5.02 us at 100 MHz. The five `ring_clk` chains follow the ring from west to east, bit
 19 in the top's node and then bits 31, 43, 55 and 67 in lanes 0 to 3. Chain lengths are the "scan chain" lines
-of build/LEVEL/logs/place.log of the e314bd9 build, and the polarities come from walking the routed DEFs from
-each `scan_in` to its `scan_out`.
+of build/LEVEL/logs/place.log of so-20 and so-21, which agree, and each chain's polarity follows from its
+length.
 
 Spare cells and metal-only changes
 ----------------------------------
 
 Both levels hold spare cells for changes in the metal layers alone (plan, Floorplan). Their instances,
 types and places are listed in doc/spares/LEVEL.csv for each level of each grade, with the state of each
-cell in the released layout (every one is free in release 1.4). `make spare-tables` writes these
-files from the final DEFs with scripts/spare_cells.py, and `make check-spares` checks the distance bound.
+cell in the released layout. `make spare-tables` writes these files from the final DEFs with
+scripts/spare_cells.py, and `make check-spares` checks the distance bound. In the layouts of so-20 and so-21
+the lane holds 378 spare cells in 21 clusters and the top 1,256 in 75 clusters at both grades, and every one
+is free. Every free row point lies within 18.3 um (1.1 GHz) and 18.1 um (1.25 GHz) of a cluster in the lane,
+against a bound of 24 um, and within 25.0 um at both grades in the top, against 30 um.
 
 ================= ======== ========================================================================
 cell              per grid per double cluster, at the units where late changes are most likely
@@ -809,12 +1005,13 @@ Inputs are tied to the cluster's TIELOx1 and outputs are open. The logic cells a
 dont_touch, and the flip-flops have their clock pins tied low and are not scan cells.
 
 Release 1.2's change (STATUS[2]) was built this way on the top, and release 1.3 carries it in rtl/ as a
-full-layer revision, so the next metal-only change starts from release 1.3's routed top. While eco/ holds
-no patch, the top is laid out in build/orford_rdo alone. Once a patch is there, make lays the base out
-again from rtl/ in build/orford_rdo_base, which gives release 1.3's layout again since the flow repeats
-exactly at a fixed thread count, and builds the change from its final database into build/orford_rdo. Each
-metal-only change is built on that base, whose base layers are those of the masks, with every change since
-the base applied together, so the metal of earlier changes is laid out again with it.
+full-layer revision. Release 1.4 is a full-layer revision as well, so the next metal-only change starts from
+release 1.4's routed top. While eco/ holds no patch, the top is laid out in build/orford_rdo alone. Once a
+patch is there, make lays the base out again from rtl/ in build/orford_rdo_base, which gives release 1.4's
+layout again since the flow repeats exactly at a fixed thread count, and builds the change from its final
+database into build/orford_rdo. Each metal-only change is built on that base, whose base layers are those of
+the masks, with every change since the base applied together, so the metal of earlier changes is laid out
+again with it.
 
 1. Write the RTL change as a patch against rtl/ in eco/ (`patch -p1` from the repository's root), and the
    bench's new checks as a patch against tb/. Every existing check stays. List new runs under "runs" in
@@ -877,12 +1074,12 @@ Minimum input delay at FF. The top's minimum input delay of 0 ps counts from the
 top's own registers, as the top's timing views see it. Flat timing counts the lanes' registers in that mean
 too. In the layouts of runs/budget-v2.rst they sat earlier than the top's at FF, so the same path had about
 9 ps less hold slack when the block was timed flat. In the layouts of this chapter the lanes' registers at FF
-lie 10 to 13 ps behind the top's mean at 1.1 GHz and 15 to 18 ps behind it at 1.25 GHz, so flat timing finds
-more hold slack at these inputs than the top's views, not less. The
+lie 26 to 37 ps behind the top's mean at 1.1 GHz and 7 to 10 ps behind it at 1.25 GHz (Clocks), so flat
+timing finds more hold slack at these inputs than the top's views, not less. The
 top's ECO stage repairs hold at the west and east inputs (`in_valid`, `in_data`, `out_ready`) against a
 minimum input delay 12 ps below the constraint's (`port_hold_margin` in flow/orford_rdo/settings.tcl). A chip
 that times the block from its Liberty views therefore finds about 12 ps more hold slack at these inputs than
-the constraint asks for, and flat timing finds them met (flat-9).
+the constraint asks for, and flat timing finds them met (flat-25 and flat-26).
 
 SRAM models. The SRAMs are the kit's abstract macros, with typical timing only, assumed power and no layout.
 Timing through them, the Liberty views and the IR drop are estimates, and the GDS needs the real macros
@@ -897,3 +1094,5 @@ Open items
 - `COEFFS_PER_CYCLE` = 1 has no layout, and runs only in the lane's own simulation.
 - The top's pins are placed by the pin placer in each build, so they differ between the grades (Pins) and may
   move with a change to the top. The lane's pins come from its table.
+- The 1.25 GHz budget set was not derived again for the 70.20 um lanes. Under it the top side of
+  `u_lane2/rec_valid` exceeds its share by 6.3 ps while the path meets (flat-26, Lane port budgets).

@@ -380,6 +380,27 @@ the lower SRAMs for the datapath. The datapath runs down the centre from `feed_i
 record climbs back to the north pins. The north edge carries 134 pins (48 feed, 57 record, 4 clock and
 reset, 25 scan) on 71 um, and the ring pins sit on the west and east edges.
 
+Release 1.4's clock gates took the hold multiplexers of 1,748 lane registers out of the netlist, and the
+first outline (71.28 x 142.56 um) then held only 51.5% of cells and macros at 1.1 GHz. The outline was
+derived again from release 1.4's netlist by the same rule, with one outline for both grades. The height
+stays a multiple of 2.16 um, the common step of the rows (0.27 um) and the M4 tracks (0.048 um), so that the
+register files flush with the north edge keep their pins on tracks, and the width is half the height. Two
+outlines lie near 54%. Both were placed and globally routed at both grades (runs/signoff-8.rst).
+
+================ ================== ================== ============== =========================
+outline (um)     synthesized        placed             overflow       setup at global route
+================ ================== ================== ============== =========================
+71.28 x 142.56   51.5% / 52.2%      56.7% / 57.4%      0              release 1.4, not rerun
+70.20 x 140.40   53.1% / 53.8%      58.5% / 59.2%      0 / 0          +9.3 / +12.9 ps
+69.12 x 138.24   54.8% / 55.5%      60.3% / 61.0%      0 / 0          +13.4 / +15.7 ps
+================ ================== ================== ============== =========================
+
+The figures are for 1.1 GHz / 1.25 GHz. Placed utilization counts the cells that placement adds for
+electrical repair, timing and spares, and the project bounds it at 60% to leave room for the clock tree,
+hold cells and later changes. The smaller outline routes as well but places the lane over that bound at
+both grades, so the lane is 70.20 x 140.40 um (9,856 um2). Its pins keep their edges, layers and places
+along each edge, and the table was refitted to the new edges by scripts/pin_table.py.
+
 The lane's pins are its contract with the top, so they stand in a committed table (flow/rdo_lane/pins.csv),
 from which the floorplan places them at both grades, and the grid is cut around their tracks rather than the
 pins placed around the straps. In front of the pins the lane keeps a band clear of its own wiring, as deep
@@ -403,6 +424,12 @@ about 390 um. The feed and record registers of each column are placed by region 
 their lane, so the four lanes see the same top-side paths. Input arrives on the west edge, and lane 3 is
 nearly the die's width away. The sample bus covers one lane pitch of 71 + 12 = 83 um per register stage, so
 one lane budget holds at every position.
+
+The top's outline follows the lane row. With release 1.4's lanes of 70.20 x 140.40 um at a pitch of
+81.216 um, 11.016 um apart, the top is 389.88 x 188.46 um, against 396.144 x 190.62 um with the 71.28 um
+lanes. The band above the lanes keeps its 40 um and the field SRAM block and channels keep their sizes, so
+the top's own placed cells (about 5,820 um2) fill 20.5% of the area that its macros leave at both grades,
+against 19.7% (1.1 GHz) and 19.9% (1.25 GHz) before (runs/signoff-8.rst).
 
 Top size. The top synthesizes to 24,425 cells (runs/synthesis-2.rst), against an early estimate of 16,000.
 Storage sets the size: the 12 block descriptors, the 128-word candidate FIFO, the 16-entry record FIFO, the
@@ -716,7 +743,7 @@ gave a drop of 2.8 to 3.6% at the top.
 
 The drops of the two levels add, so the static IR drop limit of 3% per rail is shared between them, 1.0% for
 the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed the estimate of 2.8 to 3.6% at the
-top. At full load release 1.3's grids drop 0.91% at the top and 0.35% and 0.51% in the lane at 1.1 and
+top. At full load release 1.3's grids dropped 0.91% at the top and 0.35% and 0.51% in the lane at 1.1 and
 1.25 GHz (runs/power-1.rst, fl-7 to fl-9), so the lane's SRAM-dense grid got the larger share. Sign-off adds
 4 mW to each 256x128, 2.5 mW to each 256x64 and 2 mW to each 128x64 SRAM beyond what its Liberty states, so
 each lane carries 2 x 2.5 + 2 x 2 = 9 mW of such macro power and the top 4 x 4 = 16 mW of its own.
@@ -735,13 +762,32 @@ sum, per rail                                           3%, 21.0 mV
 
 Of each lane's power about 27 mW is SRAM power, from the models' Liberty and the added figures above, so
 these currents are estimates. Sign-off draws an SRAM's current at its centre and a lane's at the middle
-of its M6 grid. Each SRAM of the lane therefore has its own M5 straps, 1.35 um apart across it and clear of
-its pin edge, joined to its M4 supply pins and to the lane's M6 straps, so that no point of an SRAM lies
-more than 0.7 um of M4 from a strap. The core straps stop 0.5 um from each SRAM, which leaves the rails
+of its M6 grid. Each SRAM of the lane therefore has its own M5 straps, 1.35 um apart across it from 1.45 um
+past its west edge and clear of its pin edge, joined to its M4 supply pins and to the lane's M6 straps, so
+that no point of an SRAM lies more than 0.7 um of M4 from a strap. Before release 1.4's final layouts the
+straps started 1.5 um past the edge. The last strap across the west register file then stood 0.11 um from the
+file's pin edge, and its M4 via pads came 34 nm from the wire ends on 14 of the file's pins, against M4's
+spacing of 40 nm (runs/signoff-8.rst). The core straps stop 0.5 um from each SRAM, which leaves the rails
 beside it their vias up. A row beside a cost table SRAM still runs up to 3 um of rail to the next core
-strap, and the SRAM's clock buffer at the end of such a row is where the lane drops most: 0.55% at 1.1 GHz and
-0.45% at 1.25 GHz in release 1.3 (so-13 and so-14, runs/signoff-6.rst), within the lane's 1.0%. The top then
-drops 0.96% and 1.02%, and the sum is 1.51% and 1.47% on the worst rail.
+strap. In release 1.3 the SRAM's clock buffer at the end of such a row was where the lane dropped most, 0.55%
+at 1.1 GHz and 0.45% at 1.25 GHz (so-13 and so-14, runs/signoff-6.rst), while the top dropped 0.96% and
+1.02% and the sum was 1.51% and 1.47% on the worst rail.
+
+Release 1.4's final layouts drop as below at full load (so-20 at 1.1 GHz, so-21 at 1.25 GHz). Each level's
+entry is its worst rail, with the drop in mV at 0.7 V.
+
+=================== ======================= ======================= ===========
+level               1.1 GHz (so-20)         1.25 GHz (so-21)        budget
+=================== ======================= ======================= ===========
+lane                0.32% (VDD, 2.26 mV)    0.55% (VDD, 3.83 mV)    1.0%
+top                 0.79% (VSS, 5.52 mV)    0.79% (VSS, 5.54 mV)    2.0%
+sum                 1.11% (7.77 mV)         1.34% (9.37 mV)         3%
+=================== ======================= ======================= ===========
+
+The sum adds the two levels' worst rails (`make check-ir-sum`), so it bounds the drop of either rail. The
+lane's worst point now lies in the upper part of the lane, at a clock buffer of `u_feed_in` in so-20 and at a
+hold cell in so-21, rather than beside a cost table SRAM. The top's worst points lie in the band just above
+the lanes.
 
 At the top, sign-off draws each lane's current onto the middle of the lane's M6 grid, and two thirds of the
 top's drop at full load lay in the M8 and M9 mesh between the bumps and the lanes (runs/power-1.rst). M8
@@ -754,61 +800,67 @@ Power
 Power is taken at TT over each level's full-load window, with the lanes counted at their own runs' power
 (`make power-breakdown`, scripts/power_breakdown.py, from sign-off's power runs). SRAM power rests on the
 models' typical Liberty and the added figures of the limits, so it is an estimate. The table compares
-release 1.3 (so-13) with release 1.4 (so-15) at 1.1 GHz. The top's columns are its own cells and SRAMs, and
+release 1.3 (so-13) with release 1.4 (so-20) at 1.1 GHz. The top's columns are its own cells and SRAMs, and
 the whole design counts four lanes.
 
 ============================== ======== ======== ======== ======== ======== ======== =======
 release                             1.3                        1.4                          
 class (mW)                         lane      top    whole     lane      top    whole  change
 ============================== ======== ======== ======== ======== ======== ======== =======
-clock tree and gates               3.09     2.96    15.31     2.28     2.82    11.95  -22.0%
-register clock pins                6.44     3.30    29.08     4.23     3.30    20.21  -30.5%
-registers, the rest                1.34     1.46     6.83     1.49     1.47     7.44   +9.0%
-combinational                      2.29     3.42    12.58     2.12     3.31    11.80   -6.1%
-standard cells                    13.16    11.14    63.79    10.13    10.90    51.41  -19.4%
+clock tree and gates               3.09     2.96    15.31     2.19     2.86    11.64  -24.0%
+register clock pins                6.44     3.30    29.08     4.28     3.30    20.42  -29.8%
+registers, the rest                1.34     1.46     6.83     1.44     1.49     7.25   +6.1%
+combinational                      2.29     3.42    12.58     2.11     3.37    11.82   -6.0%
+standard cells                    13.16    11.14    63.79    10.03    11.03    51.13  -19.8%
 SRAMs, Liberty                    18.30    12.42    85.62     7.02     4.13    32.22  -62.4%
 SRAMs, added in the limits         9.00    16.00    52.00     9.00    16.00    52.00   +0.0%
-total                             40.47    39.55   201.41    26.15    31.03   135.62  -32.7%
+total                             40.47    39.55   201.41    26.05    31.16   135.35  -32.8%
 ============================== ======== ======== ======== ======== ======== ======== =======
 
-At 1.25 GHz (release 1.3 so-14, release 1.4 so-18, by the same breakdown):
+At 1.25 GHz (release 1.3 so-14, release 1.4 so-21, by the same breakdown):
 
 ============================== ======== ======== ======== ======== ======== ======== =======
 release                             1.3                        1.4                          
 class (mW)                         lane      top    whole     lane      top    whole  change
 ============================== ======== ======== ======== ======== ======== ======== =======
-clock tree and gates               3.79     3.28    18.44     2.52     3.58    13.67  -25.9%
-register clock pins                7.27     3.75    32.83     4.83     3.76    23.09  -29.7%
-registers, the rest                1.61     1.73     8.17     1.68     1.67     8.38   +2.6%
-combinational                      2.72     3.44    14.32     2.55     3.81    14.01   -2.2%
-standard cells                    15.38    12.19    73.72    11.58    12.82    59.15  -19.8%
-SRAMs, Liberty                    20.73    14.04    96.96     7.91     4.63    36.27  -62.6%
+clock tree and gates               3.79     3.28    18.44     2.87     3.37    14.85  -19.5%
+register clock pins                7.27     3.75    32.83     4.84     3.75    23.09  -29.7%
+registers, the rest                1.61     1.73     8.17     1.68     1.68     8.40   +2.8%
+combinational                      2.72     3.44    14.32     2.57     3.86    14.13   -1.3%
+standard cells                    15.38    12.19    73.72    11.96    12.65    60.48  -18.0%
+SRAMs, Liberty                    20.73    14.04    96.96     7.91     4.63    36.26  -62.6%
 SRAMs, added in the limits         9.00    16.00    52.00     9.00    16.00    52.00   +0.0%
-total                             45.11    42.23   222.67    28.49    33.45   147.42  -33.8%
+total                             45.11    42.23   222.67    28.86    33.29   148.74  -33.2%
 ============================== ======== ======== ======== ======== ======== ======== =======
 
 The whole design is four lanes and the top's own cells and SRAMs; its release 1.3 rows at 1.25 GHz are sums
 of the rounded lane and top figures, so they may differ from sign-off's total in the last digit.
 
+The target for release 1.4 is standard-cell power at full load at least 10% below release 1.3's at each
+grade, and it is met at both. The whole design's standard cells draw 51.13 mW in so-20 against 63.79 mW in
+so-13 at 1.1 GHz (-19.8%), and 60.48 mW in so-21 against 73.72 mW in so-14 at 1.25 GHz (-18.0%).
+
 Release 1.4's savings are its clock gates (Lane, Clock gates). The SRAMs' Liberty charges every clock edge
 whatever the enable, so clocking each SRAM port only on its enabled cycles takes 53.4 mW off the models'
-figure at 1.1 GHz. A compiled SRAM draws little on a deselected edge, so on silicon that part would be far
-smaller, and the target is set on standard cells alone. Among standard cells the register cost table's gate
-saves 2.1 mW a lane and the transform's gates 1.0 mW, each with the clock tree below it, and the lane's
-clock tree falls from 3.09 to 2.28 mW. runs/power-2.rst gives each saving beside its estimate.
+figure at 1.1 GHz (so-13 to so-20). A compiled SRAM draws little on a deselected edge, so on silicon that
+part would be far smaller, and the target is set on standard cells alone. Among standard cells, from so-13
+to so-20, the register cost table's gate saves 2.1 mW a lane and the transform's gates 1.0 mW, each with the
+clock tree below it, and the lane's clock tree falls from 3.09 to 2.19 mW. runs/power-2.rst gives each
+saving beside its estimate, as measured there on so-15.
 
-In release 1.4 at 1.1 GHz the lane's units draw, with their SRAMs, 9.2 mW in the cost tables, 7.6 mW in the
-residual buffer, 4.1 mW in the transform, 3.1 mW in the quantizer and 1.4 mW in the pricer. The clock tree is
-479 cells in a lane (444 buffers, 35 gates) and 1,238 at the top (977 buffers, 261 gates). Hold cells are 628
-in a lane and 985 at the top. In the lane 3,063 registers still sit behind the root gate alone, enabled
-through the whole window at full load. Of the top's 317 ungated registers, 301 change on fewer than one
-cycle in ten. Standard-cell leakage at TT stays near 0.02 mW a lane and 0.03 mW at the top, and each level's
-SRAMs leak a further 0.52 mW.
+In release 1.4 at 1.1 GHz (so-20) the lane's units draw, with their SRAMs, 9.2 mW in the cost tables, 7.7 mW
+in the residual buffer, 4.0 mW in the transform, 3.1 mW in the quantizer and 1.4 mW in the pricer. The clock
+tree is 478 cells in a lane (443 buffers, 35 gates) and 1,641 at the top (1,380 buffers, 261 gates). Hold
+cells are 638 in a lane and 936 at the top. In the lane 3,063 registers still sit behind the root gate alone,
+enabled through the whole window at full load. Of the top's 317 ungated registers, 301 change on fewer than
+one cycle in ten. Standard-cell leakage at TT stays near 0.02 mW a lane and 0.03 mW at the top, and each
+level's SRAMs leak a further 0.52 mW.
 
-Savings left for a later release, ranked by their estimate for the whole design at full load at 1.1 GHz
-from so-15's breakdown. A gate's estimate is the idle clock pin power of its registers times 1.5, the ratio
-that the cost table's gate gave between its measured saving (2.07 mW a lane) and its registers' clock pins
-(1.36 mW), since the tree below a gate stops too.
+Savings left for a later release are ranked below by their estimate for the whole design at full load at
+1.1 GHz. The estimates rest on so-15's breakdown, the earlier release 1.4 layout on the 71.28 um lane, and
+were not made again from so-20's. A gate's estimate is the idle clock pin power of its registers times 1.5,
+the ratio that the cost table's gate gave between its measured saving (2.07 mW a lane) and its registers'
+clock pins (1.36 mW), since the tree below a gate stops too.
 
 ==== ============================================================ ======= ======== ==============================================
 rank saving                                                       kind    estimate basis
