@@ -85,6 +85,29 @@ flat-21  both             flat       +13.5     0        +4.0      n/a      n/a  
 so-14-l  rdo_lane_g1250   sign-off   +28.1     0        +7.8      0        0       4,106 (60.2%)
 so-14-t  orford_rdo_g1250 sign-off   +20.0     0        +3.9      0        0       5,995 (69.5%)
 flat-22  both             flat       +16.8     0        +4.2      n/a      n/a     n/a
+so-15-l  rdo_lane         sign-off   +30.2     0        +7.7      0        0       3,925 (58.4%)
+so-15-t  orford_rdo       sign-off   +46.3     0        +3.4      0        0       6,174 (69.8%)
+flat-23  both             flat       +20.1     0        +4.0      n/a      n/a     n/a
+so-16-l  rdo_lane_g1250   sign-off   +22.3     0        +8.0      0        0       3,996 (59.1%)
+so-16-t  orford_rdo_g1250 sign-off   +21.9     0        +2.8      0        0       6,296 (69.9%)
+flat-24  both             flat       +2.4      0        +3.9      n/a      n/a     n/a
+ol-1     rdo_lane         glob. rte. +9.3      0        +8.1      0        not run 5,762 (58.5%)
+ol-2     rdo_lane_g1250   glob. rte. +12.9     0        +8.1      0        not run 5,835 (59.2%)
+ol-3     rdo_lane         glob. rte. +13.4     0        +8.1      0        not run 5,763 (60.3%)
+ol-4     rdo_lane_g1250   glob. rte. +15.7     0        +8.1      0        not run 5,832 (61.0%)
+top-b1   orford_rdo_g1250 glob. rte. -28.9     -50      +4.5      0        not run not read
+top-b2   orford_rdo_g1250 GDS        +2.1      0        +4.3      0        0       not read
+top-b3   orford_rdo_g1250 GDS        +8.2      0        +3.6      0        0       not read
+top-b4   orford_rdo_g1250 GDS        +9.8      0        +4.1      0        0       not read
+top-b5   orford_rdo_g1250 GDS        +0.9      0        +3.4      0        0       not read
+so-19-l  rdo_lane         sign-off   +19.7     0        +7.8      0        0       3,923 (60.2%)
+so-19-t  orford_rdo       sign-off   +96.5     0        +4.4      0        0       5,953 (69.7%)
+so-20-l  rdo_lane         sign-off   +16.9     0        +8.1      0        0       3,923 (60.2%)
+so-20-t  orford_rdo       sign-off   +30.2     0        +1.8      0        0       6,255 (70.1%)
+flat-25  both             flat       +13.0     0        +4.6      n/a      n/a     n/a
+so-21-l  rdo_lane_g1250   sign-off   +19.1     0        +6.4      0        0       4,014 (61.1%)
+so-21-t  orford_rdo_g1250 sign-off   +16.8     0        +2.1      0        0       6,255 (70.1%)
+flat-26  both             flat       +11.3     0        +4.2      n/a      n/a     n/a
 ======== ================ ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
@@ -105,4 +128,9 @@ full-load window, which are not timing runs. signoff-5.rst holds so-12, release 
 c578d45, whose top failed sign-off's routing check on 346 end-of-line keep-out faults at the lanes' pins
 (counted in the DRC column), with flat-20 on its build. signoff-6.rst holds so-13 and so-14, release 1.3 at
 1.1 and 1.25 GHz from commit a23547a with the lane's pin table and band, with flat-21 and flat-22 on their
-builds, and the working builds pin-1 and pin-2 of commit 2a82de3.
+builds, and the working builds pin-1 and pin-2 of commit 2a82de3. signoff-7.rst holds so-15 and so-16, release 1.4 on the
+71.28 um lane from commit b108bdd, with flat-23 and flat-24 on their builds (so-17 and so-18 repeat them).
+signoff-8.rst holds the outline runs ol-1 to ol-4 (the lane alone, placed utilization in the area column),
+the top trials top-b1 to top-b5 at 1.25 GHz (flow figures after the ECO stage), so-19, whose top failed
+sign-off's DRC on six markers of one rule that the router does not count, and so-20 and so-21, release 1.4
+on the 70.20 um lane from commit 18bfbf7, with flat-25 and flat-26 on their builds.
