@@ -163,3 +163,17 @@ runs/signoff/.
 The layout pictures (doc/img/) were drawn again on so-20's build. The band above the lanes is still about
 half empty at its east end, as on the 71.28 um layouts. It keeps its 40 um, and the top's own cells fill
 20.5% of the area that the macros leave (doc/plan.rst, Floorplan).
+
+Release runs, on so-20's and so-21's builds, each with its own output folder and 14 jobs, one after another:
+
+================== ============ ===================================================================
+level              time         result
+================== ============ ===================================================================
+rdo_lane           260 s        SIGNOFF PASS, 29 passed, lock and record passed
+rdo_lane_g1250     270 s        SIGNOFF PASS, 29 passed, lock and record passed
+orford_rdo         876 s        SIGNOFF PASS, 30 passed, levels, lock and record passed
+orford_rdo_g1250   908 s        SIGNOFF PASS, 30 passed, levels, lock and record passed
+================== ============ ===================================================================
+
+signoff/pending is empty. `.ci/run` on a clean clone of a3d4692 with an empty HOME passed 18 of 18 steps in
+15 min.

@@ -9,40 +9,42 @@ each candidate's rate and distortion and the block's winner. It is built in ASAP
 all. One RTL is built in two speed grades, 1.1 GHz and 1.25 GHz, whose levels are `orford_rdo_g1250` and
 `rdo_lane_g1250`.
 
-![orford_rdo of release 1.4 at 1.1 GHz (so-15), routed, cells and macros without wires: the field SRAMs at the west, the four lanes along the south edge, the top's logic in the band above them and the spare clusters spread over the free rows](doc/img/orford_rdo_overview.png)
+![orford_rdo of release 1.4 at 1.1 GHz (so-20), routed, cells and macros without wires: the field SRAMs at the west, the four lanes along the south edge, the top's logic in the band above them and the spare clusters spread over the free rows](doc/img/orford_rdo_overview.png)
 
 Release 1.4 lowers power at full load with clock gates on the 20 SRAMs' ports, the lane's register cost
 table and the transform's load registers, with the function, the bench records and every other design
-file of release 1.3. From commit b108bdd, `make signoff` on clean checkouts gave SIGNOFF PASS at all four
-levels (runs/signoff-7.rst, so-15 at 1.1 GHz and so-16 at 1.25 GHz), and standard-cell power at full load
-fell 19.4% at 1.1 GHz and 19.8% at 1.25 GHz against the 10% target. It is not signed off: one of the
-project's own checks, the lane's synthesized utilization, reads 51.5% at 1.1 GHz against 54% with its 2%
-band, since the gates removed 1,748 hold multiplexers while the lane's outline stays fixed. The miss stands
-in signoff/pending. Release 1.3 (commit a23547a) remains the last release signed off in full. The figures
-below come from so-15 and so-16, with release 1.3's (so-13 and so-14) beside them for power.
+file of release 1.3. The gates took the hold multiplexers of 1,748 lane registers out of the netlist, so
+the lane's outline was derived again at 54% utilization from release 1.4's netlist: 70.20 x 140.40 um,
+against 71.28 x 142.56 um before, and the top follows at 389.88 x 188.46 um (doc/plan.rst, Floorplan).
+Release 1.4 is signed off at both grades from commit 18bfbf7: `make signoff SIGNOFF_FLAGS=--record` on
+clean checkouts gave SIGNOFF PASS at all four levels with every project check passing (runs/signoff-8.rst,
+so-20 at 1.1 GHz and so-21 at 1.25 GHz), and `signoff run --release` passed at all four levels. Standard-cell
+power at full load is 19.8% below release 1.3 at 1.1 GHz and 18.0% below at 1.25 GHz, against the
+10% target. The figures below come from so-20 and so-21, with release 1.3's (so-13 and so-14) beside them
+for power.
 
 ## Targets and results
 
-| target | specification | release 1.4 at 1.1 GHz (so-15) | release 1.4 at 1.25 GHz (so-16) | from |
+| target | specification | release 1.4 at 1.1 GHz (so-20) | release 1.4 at 1.25 GHz (so-21) | from |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.909 ns and 0.800 ns | setup lane +30.2 ps, top +46.3 ps | setup lane +22.3 ps, top +21.9 ps | sign-off `slack` |
-| hold at SS, TT and FF | met | lane +7.7 ps, top +3.4 ps | lane +8.0 ps, top +2.8 ps | sign-off `slack` |
-| flat timing | met in `func` and `shift` with every lane port timed | `func` +20.1 / +4.0 ps, `shift` +6,871.4 / +4.0 ps | `func` +2.4 / +3.9 ps, `shift` +6,357.2 / +3.9 ps | `make check-flat-timing`, `check-flat-timing-shift` |
-| static IR drop at full load | lane 1.0%, top 2.0%, 3% summed per rail | lane 0.35%, top 0.74%; 1.09% summed | lane 0.31%, top 0.87%; 1.18% summed | sign-off `ir`, `make check-ir-sum` |
-| standard-cell power at full load | at least 10% below release 1.3 | 51.41 mW against 63.79 mW (so-13), -19.4% | 59.15 mW against 73.72 mW (so-14), -19.8% | `make power-breakdown` |
-| power at full load | not a limit | lane 26.15 mW, whole design 135.62 mW (201.41 mW in so-13), of which the SRAMs' Liberty 32.22 mW and the limits' SRAM figures 52.00 mW | lane 28.49 mW, whole design 147.42 mW (222.67 mW in so-14), of which the SRAMs' Liberty 36.27 mW and the limits' SRAM figures 52.00 mW | sign-off `power` |
-| idle standard-cell power | at most 15% of full load | 4.6% for the whole design (top's own cells 13.9%, a lane 2.1%, not judged alone) | 5.0% for the whole design (top's own cells 15.6%, a lane 2.1%, not judged alone) | `make check-idle-power` |
-| lane utilization | 54% (outline fixed from the first synthesis), checked at 54 +- 2% synthesized and at most 60% placed | 51.5% synthesized (misses), 56.7% placed | 52.2% synthesized, 57.4% placed | `make check-utilization` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.909 ns and 0.800 ns | setup lane +16.9 ps, top +30.2 ps | setup lane +19.1 ps, top +16.8 ps | sign-off `slack` |
+| hold at SS, TT and FF | met | lane +8.1 ps, top +1.8 ps | lane +6.4 ps, top +2.1 ps | sign-off `slack` |
+| flat timing | met in `func` and `shift` with every lane port timed | `func` +13.0 / +4.6 ps, `shift` +6,709.7 / +4.6 ps (flat-25) | `func` +11.3 / +4.2 ps, `shift` +6,320.9 / +4.2 ps (flat-26) | `make check-flat-timing`, `check-flat-timing-shift` |
+| static IR drop at full load | lane 1.0%, top 2.0%, 3% summed per rail | lane 0.32%, top 0.79%; 1.11% summed | lane 0.55%, top 0.79%; 1.34% summed | sign-off `ir`, `make check-ir-sum` |
+| standard-cell power at full load | at least 10% below release 1.3 | 51.13 mW against 63.79 mW (so-13), -19.8% | 60.48 mW against 73.72 mW (so-14), -18.0% | `make power-breakdown` |
+| power at full load | not a limit | lane 26.05 mW, whole design 135.35 mW (201.41 mW in so-13), of which the SRAMs' Liberty 32.22 mW and the limits' SRAM figures 52.00 mW | lane 28.86 mW, whole design 148.74 mW (222.67 mW in so-14), of which the SRAMs' Liberty 36.26 mW and the limits' SRAM figures 52.00 mW | sign-off `power` |
+| idle standard-cell power | at most 15% of full load | 4.4% for the whole design (top's own cells 13.0%, a lane 2.0%, not judged alone) | 5.3% for the whole design (top's own cells 14.8%, a lane 2.8%, not judged alone) | `make check-idle-power` |
+| lane utilization | 54%, checked at 54 +- 2% synthesized and at most 60% placed | 53.1% synthesized, 58.5% placed | 53.8% synthesized, 59.2% placed | `make check-utilization` |
 | routing | no router or rule fault | 0 at both levels | 0 at both levels | sign-off `routing` |
 | lane pins | from the committed table, a clear band in front | 152 of 152 as the table gives; no shape within 72 nm of a pin | the same | `make check-pin-band`, floorplan check |
 | DRC and LVS | the kit's deck | both levels pass | both levels pass | sign-off `drc`, `lvs` |
 | throughput | at least 7,239 samples per 1,000 cycles | 7,845 | 7,845 | bench run `workload`, sign-off `goals` |
-| size | lane 50,000, top 32,000 cells, netlist up to 1.5 times | lane 21,194, top 24,373 synthesized, 109,068 in all levels | lane 21,867, top 24,473 synthesized, 111,846 in all levels | sign-off `size` |
-| scan | every functional register on a chain | 68 chains, 9,568 top and 5,585 lane scan flip-flops; shift check passes | the same | `make check-scan` |
+| size | lane 50,000, top 32,000 cells, netlist up to 1.5 times | lane 21,194, top 24,373 synthesized | lane 21,867, top 24,473 synthesized | sign-off `size` |
+| scan | every functional register on a chain | 68 chains at the top and 12 in the lane; the shift check passes | the same | `make check-scan` |
 | mutants | 85% of 30, and 70% of 20 in control | lane 26 of 30 and 19 of 20, top 30 of 30 and 16 of 20 | the same as at 1.1 GHz | sign-off `mutants` |
 | mutant survivors | a test or a reason for each | lane 9, 19, 22, 98 and top 93, 99, 108 by proofs that they change no record, lane 8 and 105 and top 106 killed by unit benches | the same RTL | `make check-mutant-proofs`, `check-unit-benches` |
 | coverage | 90% of lines and branches | lane 100.0% / 97.8%, top 99.7% / 98.2% | the same as at 1.1 GHz | sign-off `coverage` |
-| spare cells | a mix for typical late changes, spread with a stated bound | lane 378, within 19.3 um of every free point against 24 um; top 1,304, 25.2 um against 30 um | lane 378 within 19.3 um against 24 um; top 1,304, 25.1 um against 30 um | `make check-spares` |
+| spare cells | a mix for typical late changes, spread with a stated bound | lane 378, within 18.3 um of every free point against 24 um; top 1,256, 25.0 um against 30 um | lane 378 within 18.1 um against 24 um; top 1,256, 25.0 um against 30 um | `make check-spares` |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty and are estimates. Power and IR drop are taken
 over the lanes' full-load window: in the lane from the first feed beat to the last record of its `stream`
@@ -71,19 +73,26 @@ Closed in release 1.4: power at full load, with clock gates on every SRAM port (
 enable, in place of the SRAM's own clock buffer), on the lane's register cost table and on the transform's
 stored rows, transposed columns and coefficient rows, each opened by its registers' own load condition;
 the top's hold repair at TT; a unit bench of the cost tables that kills the new survivor lane 8; the lane 9
-proof closed again with the gated clocks; the SRAM timing table (`make macro-tables`); and the integration
-notes' port slack and spare tables measured again on release 1.4's layouts (so-17, so-18).
+proof closed again with the gated clocks; the lane's outline derived again at 54% (70.20 x 140.40 um), with
+its pin table refitted and the top's floorplan shrunk with the lane row; the lane grid's straps over the
+register files moved clear of the pins' wires; a cell that balances the top's tree at the lane clock pins; and the integration notes' clock, SRAM
+timing, port slack, grid, IR and spare tables measured on the final layouts at both grades (so-20, so-21).
 
 Open:
 
-- The lane's synthesized utilization at 1.1 GHz is 51.5% against 54% with the project's 2% band
-  (signoff/pending). The clock gates took 1,748 hold multiplexers out of the lane while its outline, its pin
-  table and the top's floorplan stay as they are. Meeting the band needs a smaller outline or a wider band.
-- The integration notes' clock arrival, Liberty insertion delay, grid and IR tables are still release
-  1.3's, and the SRAM timing table was taken at 1.1 GHz only (runs/signoff-7.rst); they are not yet measured
-  again on release 1.4's layouts at both grades.
-- runs/signoff/ holds the 1.1 GHz sign-off excerpts of release 1.4 (so-15); the 1.25 GHz excerpts are
-  release 1.3's.
+- At 1.25 GHz the top side of `u_lane2/rec_valid` takes 6.3 ps more than its share of the g1250 budget set
+  in flat timing (flat-26), while the whole path meets by 190.6 ps. The set was not derived again
+  (doc/integration.rst, Lane port budgets).
+- The west and east ports of the top at 1.25 GHz move by tens of ps between builds with the clock tree, and
+  the top's hold cells at their inputs take most of their margin (runs/signoff-8.rst). The flat figure is
+  +11.3 ps on the released layout.
+- Releases 1.3 and 1.4's earlier layouts (71.28 um lanes) carry an M4 spacing fault, 34 nm against 40 nm,
+  between the grid's via pads and the wires on 14 pins of each lane's west register file, which their
+  sign-off runs' sampled DRC windows missed. Only the final release 1.4 layouts have the corrected grid
+  (runs/signoff-8.rst, so-19).
+- The band above the lanes is about half empty at its east end. Its height was kept at 40 um.
+- The lane's router reports 70 faults against its own band obstructions (not layout); sign-off's routing
+  and DRC checks pass.
 - The top's pins are placed by the pin placer in each build, so they differ between the grades and may move
   with a change to the top (doc/integration.rst, Pins). The lane's pins come from a table.
 - Sign-off's mutant check runs the top's bench alone, so it still lists top 93, 99, 106 and 108 as
@@ -120,7 +129,7 @@ The project needs the installed tools named in tools/README.rst, the ASAP7 platf
 | `make power-breakdown` | power by class, unit, clock tree, hold cells, clock gates and threshold voltage from both levels' sign-off power runs |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 | `python3 scripts/grade_designs.py g1250 0.800` | writes the 1.25 GHz grade's design files from the 1.1 GHz ones |
-| `python3 scripts/pin_table.py DEF SOURCE -o flow/rdo_lane/pins.csv` | writes the lane's pin table from a routed lane (it was written once, from release 1.3's lane at 1.1 GHz) |
+| `python3 scripts/pin_table.py DEF SOURCE -o flow/rdo_lane/pins.csv` | writes the lane's pin table from a routed lane (written from release 1.3's lane at 1.1 GHz); with `--refit WIDTH HEIGHT` it reads an earlier table in place of the DEF and moves each pin onto the new outline along its own edge (release 1.4) |
 | `make route-top` | the top to its final database in build/orford_rdo; while eco/ holds a patch, the base in build/orford_rdo_base and the metal-only ECO from it into build/orford_rdo (doc/integration.rst) |
 | `make spare-tables`, `make clock-tables` | the spare cells' tables in doc/spares/, and the clock arrivals of the integration notes |
 | `make routed-images`, `make overview-image`, `make pin-band-image` | the layout pictures in doc/img/ |
@@ -132,29 +141,41 @@ doc/integration.rst and doc/design_review.rst, and runs/ keeps the run table and
 
 ## Release 1.4
 
-Release 1.4's build inputs are those of commit b108bdd, from which `make signoff SIGNOFF_FLAGS=--record` gave
-so-15 (1.1 GHz, 148 min) and so-16 (1.25 GHz, 77 min with the layouts built beforehand by the same
-targets) in clean checkouts with empty build folders. Both ended with SIGNOFF PASS at both levels and
-"not signed off" on two project checks: the lane 9 proof's hold task, undecided at that commit and closed
-by 23b9e79 (`make check-mutant-proofs` then passed on both builds, runs/signoff-7.rst), and the lane's
-utilization at 1.1 GHz, which stays open. From commit 23b9e79, whose layouts repeat b108bdd's, `make signoff SIGNOFF_FLAGS=--record` on clean checkouts gave so-17 (1.1 GHz) and so-18 (1.25 GHz), with the layouts built beforehand by the same targets in 4 min and the sign-off runs taking 32 and 34 min: every figure of runs/signoff.csv equals so-15's and so-16's; so-18 ended "signed off at g1250: both levels pass and every check passes", and so-17 failed only the lane's utilization check. On those builds `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS at all four levels: `rdo_lane` and `rdo_lane_g1250` with 29 checks passed, `orford_rdo` and `orford_rdo_g1250` with 30 (runs/signoff-7.rst). Later commits change only the proof's model, the
-documents, run records and pictures, none of which the layouts read.
+Release 1.4's build inputs are those of commit 18bfbf7. From it, `make signoff SIGNOFF_FLAGS=--record` gave
+so-20 (1.1 GHz, 12 sign-off jobs, 34 min) and so-21 (`GRADE=g1250`, 14 jobs, 28 min) in clean checkouts with
+empty build folders, the layouts built beforehand by the same targets (about 3 min each). Both ended with
+"signed off: both levels pass and every check passes" (runs/signoff-8.rst). On those builds `signoff run
+signoff/NAME.toml --release`, each with its own output folder and 14 jobs, gave SIGNOFF PASS at all four levels with lock and record passed: `rdo_lane` and `rdo_lane_g1250` with 29 checks passed, `orford_rdo` and `orford_rdo_g1250` with 30, the levels check among them. Later commits change only documents, run records,
+pictures, the generated spare tables, runs/signoff.csv and signoff/pending, none of which the layouts read.
+`.ci/run` on a clean clone of a3d4692 with an empty HOME passed 18 of 18 steps (15 min).
 
-Power at full load by class, whole design, mW (runs/power-2.rst):
+The layouts differ from those of the earlier release 1.4 runs so-15 to so-18 (commits b108bdd and 23b9e79,
+runs/signoff-7.rst) in the lane's outline and what followed from it. Their lane held 51.5% at 1.1 GHz against
+54 +- 2%, since the clock gates had taken 1,748 hold multiplexers out of it. The outline was derived again from the same netlist and the pin
+table refitted to the new edges. The smaller lane row shrank the top, and three flow changes followed from
+the new layouts: a balance cell at the lane clock pins, the register files' straps moved clear of the pins'
+wires, and more room in the top's feed column regions for hold cells (runs/signoff-8.rst).
 
-| class | release 1.3, 1.1 GHz (so-13) | release 1.4, 1.1 GHz (so-15) | release 1.3, 1.25 GHz (so-14) | release 1.4, 1.25 GHz (so-16) |
+Power at full load by class, whole design, mW (doc/plan.rst, Power):
+
+| class | release 1.3, 1.1 GHz (so-13) | release 1.4, 1.1 GHz (so-20) | release 1.3, 1.25 GHz (so-14) | release 1.4, 1.25 GHz (so-21) |
 |---|---|---|---|---|
-| clock tree and gates | 15.31 | 11.95 | 18.44 | 13.67 |
-| register clock pins | 29.08 | 20.21 | 32.83 | 23.09 |
-| registers, the rest | 6.83 | 7.44 | 8.17 | 8.38 |
-| combinational | 12.58 | 11.80 | 14.32 | 14.01 |
-| standard cells | 63.79 | 51.41 (-19.4%) | 73.72 | 59.15 (-19.8%) |
-| SRAMs, Liberty (models' estimate) | 85.62 | 32.22 | 96.96 | 36.27 |
+| clock tree and gates | 15.31 | 11.64 | 18.44 | 14.86 |
+| register clock pins | 29.08 | 20.42 | 32.83 | 23.09 |
+| registers, the rest | 6.83 | 7.25 | 8.17 | 8.40 |
+| combinational | 12.58 | 11.83 | 14.32 | 14.13 |
+| standard cells | 63.79 | 51.13 (-19.8%) | 73.72 | 60.48 (-18.0%) |
+| SRAMs, Liberty (models' estimate) | 85.62 | 32.22 | 96.96 | 36.26 |
 | SRAMs, added in the limits | 52.00 | 52.00 | 52.00 | 52.00 |
-| total | 201.41 | 135.62 | 222.67 | 147.42 |
+| total | 201.41 | 135.35 | 222.67 | 148.74 |
 
 The SRAM rows are the models' estimate: the Liberty of the kit's SRAMs charges every clock edge, and the
 limits add a fixed figure for each macro.
+
+Release 1.4 is the commit that records its release runs in runs/signoff-8.rst, and it is built by running
+`make signoff` in a clean checkout of it, with `GRADE=g1250` for the 1.25 GHz grade. Releases 1.0 to 1.3 are
+built by checking out their commits (below) into a clean folder and running `make
+signoff` there, with `GRADE=g1250` for the 1.25 GHz grade from release 1.1 on.
 
 ## Release 1.3
 
