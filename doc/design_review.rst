@@ -41,7 +41,7 @@ it. Runs of the lane bench are marked as such.
        16, lane 1's of 14 and one cycle later). One comparator takes one record a cycle and the lanes have
        no back-pressure, so a record is lost and the winner can be wrong.
      - serious
-     - A holding register per lane in front of `rd_select`, served in candidate order.
+     - Two holding registers per lane in front of `rd_select`, served in candidate order.
      - `group_end`, with `out_ready` low as the group ends
    * - R4
      - With `COEFFS_PER_CYCLE` = 1 the reverse pass of the last tile takes 16 + 4 cycles and misses the
@@ -189,7 +189,7 @@ it. Runs of the lane bench are marked as such.
        budget.
      - serious
      - Each lane's record is registered at the top's edge, the edge register gated by dispatch's owed
-       count and the holding register by the registered valid.
+       count and the holding registers by the registered valid.
      - flat timing, record margins at all four positions (runs/budget-v2.rst)
    * - G5
      - The smallest gate cannot drive the larger groups, so the gated registers end at uneven depths.

@@ -70,7 +70,7 @@ unit            instance              function
                                       prediction sample pairs with the source delayed to match the blend
 `dispatch`      `u_dispatch`          groups of four candidates, started back to back; record credits; `load` and
                                       `parked`; clock gating of each blend column
-`rd_select`     `u_rd_select`         a holding register per lane and one time-shared multiplier and comparator for
+`rd_select`     `u_rd_select`         two holding registers per lane and one time-shared multiplier and comparator for
                                       J = lambda x rate + distortion x 2^16; keeps each block's best candidate
 `out_port`      `u_out_port`          record FIFO of 16 entries and the east register slice
 `top_ring_node` `u_ring_node`         hop 0 of the register ring, CONTROL and STATUS, and the crossing of `load`
@@ -104,12 +104,23 @@ lane 0, and every blend column and feed register set sees the same timing relati
 has a latency of exactly 4 cycles and no back-pressure, and the source samples are delayed by the same 4
 cycles in `lane_feed`. The clock of a blend column is gated while its lane is parked.
 
-RD selection. The lanes finish a group at different cycles, because their last tiles end differently and
-lane k is k cycles late, but two or more records can still arrive in the same cycle. Each lane therefore has
-a holding register in front of `rd_select`, and one multiplier and comparator serve the four registers in
-candidate order. This is the time-shared comparator pattern of the same paper, section 3.3. A lane produces
-at most one record per group, and groups are at least 34 cycles long, so one holding register per lane is
-enough. J needs a 16 x 22 bit product and fits 43 bits, as the interface chapter states.
+RD selection. The lanes finish a group at different cycles, because their last tiles end differently and lane
+k is k cycles late, and two or more records can arrive in the same cycle. One multiplier and comparator serve
+the lanes in candidate order, the time-shared comparator pattern of the same paper, section 3.3, and each lane
+has two holding registers in front of `rd_select`. A lane can run a whole group ahead of that order. When the
+last group of a 32-wide block leaves lanes parked and a narrower block follows without a gap, the lanes that
+priced the wide candidates still transform its last strip for 64 cycles, while the parked lanes start the new
+group with an empty transform. Their records then arrive up to about 48 cycles before those of the busy lanes,
+longer than an 8x8 group. Two registers are enough, because a lane's record is taken before its next record
+but one arrives. Every record ahead of it in candidate order leaves its lane within 96 cycles of lane 0's
+`feed_last` of the record's group, plus 3 cycles for lane 3 (see Record latency). The lane's next record but
+one belongs to a group at least two groups (68 cycles) later and takes at least 46 cycles after its own
+`feed_last` (an 8x8 candidate whose transform is free, as in the lane testbench's stream run), so it arrives
+at least 114 cycles after that `feed_last`. The 15 cycles between cover the edge register and the selection of
+four records and a block's pause. With `COEFFS_PER_CYCLE` = 1 the figures are 160 cycles, two groups of 66
+cycles and a least latency of 60 cycles, which leave 29 cycles. `rd_select` asserts in every simulation that
+no record finds both registers full. J needs a 16 x 22 bit product and fits 43 bits, as the interface chapter
+states.
 
 Lane
 ----
@@ -991,7 +1002,7 @@ the ECO samples.
      - `next_valid`, `current_left`, `prefetch_count`
      - `next_valid`, `from_current`
    * - dispatch token, `sample_bus`, `blend`, `lane_feed`, lanes, `rd_select`, record FIFO
-     - `token_kind`, bus `kind` and `stage_kind`, `delay_valid`, `owed`, `edge_valid`, `hold_valid`,
+     - `token_kind`, bus `kind` and `stage_kind`, `delay_valid`, `owed`, `edge_valid`, `hold_count`,
        `group_used`, `s1_valid` to `s3_valid`, `winner_due`, FIFO `used`, all inside `credits` below 16
      - `credits[4]` low
    * - `out_port` east slice

@@ -39,7 +39,13 @@ set sram_places {
 set column_regions {
   {feed {*u_lane_feed%d[./]*}}
   {blend {*u_blend%d[./]* *u_blend_gate%d[./]*}}
-  {record {{*u_rd_select.column\\\[%d\\\].*} {*u_rd_select.hold_valid\\\[%d\\\]*} {*u_dispatch.owed\\\[%d\\\]*}}}
+  {record {
+    {*u_rd_select.column\\\[%d\\\].*}
+    {*u_rd_select.hold_count\\\[%d\\\]*}
+    {*u_rd_select.hold_write\\\[%d\\\]*}
+    {*u_rd_select.hold_read\\\[%d\\\]*}
+    {*u_dispatch.owed\\\[%d\\\]*}
+  }}
 }
 set column_gap 0.54
 # the regions leave room for the hold cells at the feed registers' inputs. at 0.45, above the 70.20 um lanes

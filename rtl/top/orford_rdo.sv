@@ -377,7 +377,9 @@ module orford_rdo #(
     .pred        (blend_pred[0])
   );
 
-  rdo_lane u_lane0 (
+  rdo_lane #(
+    .COEFFS_PER_CYCLE (COEFFS_PER_CYCLE)
+  ) u_lane0 (
     .clk            (clk),
     .rst_n          (lane_reset_n[0]),
     .ring_clk       (ring_clk),
@@ -459,7 +461,9 @@ module orford_rdo #(
     .pred        (blend_pred[1])
   );
 
-  rdo_lane u_lane1 (
+  rdo_lane #(
+    .COEFFS_PER_CYCLE (COEFFS_PER_CYCLE)
+  ) u_lane1 (
     .clk            (clk),
     .rst_n          (lane_reset_n[1]),
     .ring_clk       (ring_clk),
@@ -541,7 +545,9 @@ module orford_rdo #(
     .pred        (blend_pred[2])
   );
 
-  rdo_lane u_lane2 (
+  rdo_lane #(
+    .COEFFS_PER_CYCLE (COEFFS_PER_CYCLE)
+  ) u_lane2 (
     .clk            (clk),
     .rst_n          (lane_reset_n[2]),
     .ring_clk       (ring_clk),
@@ -623,7 +629,9 @@ module orford_rdo #(
     .pred        (blend_pred[3])
   );
 
-  rdo_lane u_lane3 (
+  rdo_lane #(
+    .COEFFS_PER_CYCLE (COEFFS_PER_CYCLE)
+  ) u_lane3 (
     .clk            (clk),
     .rst_n          (lane_reset_n[3]),
     .ring_clk       (ring_clk),

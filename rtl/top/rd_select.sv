@@ -30,7 +30,10 @@ module rd_select (
   logic        group_final;
   logic        group_load;
 
-  // holding registers, served in candidate order
+  // two holding registers per lane, served in candidate order
+  logic [1:0]  hold_count [4];
+  logic        hold_write [4];
+  logic        hold_read [4];
   logic        hold_valid [4];
   logic [55:0] hold_data [4];
   logic [1:0]  lane;
@@ -58,9 +61,8 @@ module rd_select (
 
   for (genvar k = 0; k < 4; k++) begin : column
     logic        edge_clk;
-    logic        hold_clk;
     logic [55:0] edge_stored;
-    logic [55:0] hold_stored;
+    logic [55:0] hold_stored [2];
 
     clock_gate u_edge_gate (
       .clk         (clk),
@@ -69,22 +71,31 @@ module rd_select (
       .gated_clk   (edge_clk)
     );
 
-    clock_gate u_hold_gate (
-      .clk         (clk),
-      .enable      (edge_valid[k]),
-      .test_enable (scan_en),
-      .gated_clk   (hold_clk)
-    );
-
     always_ff @(posedge edge_clk) begin
       edge_stored <= record_data[56*k +: 56];
     end
 
-    always_ff @(posedge hold_clk) begin
-      hold_stored <= edge_stored;
+    for (genvar s = 0; s < 2; s++) begin : slot
+      logic hold_clk;
+
+      clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (edge_valid[k] & (hold_write[k] == 1'(s))),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        hold_stored[s] <= edge_stored;
+      end
     end
 
-    assign hold_data[k] = hold_stored;
+    assign hold_valid[k] = hold_count[k] != 2'd0;
+    assign hold_data[k] = hold_stored[hold_read[k]];
+
+    // a record that finds both registers full is lost
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      edge_valid[k] |-> hold_count[k] != 2'd2 || (take && lane == 2'(k)));
   end
 
   assign take = group_valid & hold_valid[lane] & (pause == 2'd0);
@@ -104,7 +115,9 @@ module rd_select (
       pause <= 2'd0;
       first <= 1'b1;
       for (int k = 0; k < 4; k++) begin
-        hold_valid[k] <= 1'b0;
+        hold_count[k] <= 2'd0;
+        hold_write[k] <= 1'b0;
+        hold_read[k] <= 1'b0;
       end
     end else begin
       group_write <= group_write + {3'd0, group_push};
@@ -127,11 +140,9 @@ module rd_select (
         first <= block_end;
       end
       for (int k = 0; k < 4; k++) begin
-        if (edge_valid[k]) begin
-          hold_valid[k] <= 1'b1;
-        end else if (take && lane == 2'(k)) begin
-          hold_valid[k] <= 1'b0;
-        end
+        hold_count[k] <= hold_count[k] + {1'b0, edge_valid[k]} - {1'b0, take && lane == 2'(k)};
+        hold_write[k] <= hold_write[k] ^ edge_valid[k];
+        hold_read[k] <= hold_read[k] ^ (take && lane == 2'(k));
       end
     end
   end
