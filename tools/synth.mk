@@ -62,8 +62,9 @@ $(LANE_B)/synth/units.txt: $(LANE_B)/synth/rdo_lane.v scripts/slvt_share.py
 
 # top, with the lane as a black box, from rtl/. with a metal-only ECO, this is the base, and the release is
 # synthesized from the ECO's sources
+# the lanes are hardened at their default setting, which the top's boxes must be given
 top_synth_inputs = $(TOP_RTL) $(call sdc_files,constraints/$(TOP_LEVEL).func.sdc) tools/synth.tcl
-top_synth_words = -blackbox rdo_lane $(call units,rtl/top,$(TOP_RTL),orford_rdo) $(TOP_RTL)
+top_synth_words = -blackbox rdo_lane -box_parameter COEFFS_PER_CYCLE=2 $(call units,rtl/top,$(TOP_RTL),orford_rdo) $(TOP_RTL)
 
 $(TOP_BASE_B)/synth/inputs.sha256: FORCE
 	$(call content_stamp,$(top_synth_inputs),$(synth_settings) $(top_synth_words))
@@ -91,7 +92,7 @@ $(ECO_SRC)/done: build/eco/inputs.sha256
 ifneq ($(eco_patches),)
 ECO_TOP_RTL = $(filter-out $(ECO_SRC)/rtl/lane/%,$(call design_files,designs/orford_rdo_eco.json)) $(ECO_SRC)/rtl/lane/rdo_lane.sv
 eco_synth_inputs = $(ECO_SRC)/done $(ECO_TOP_RTL) $(call sdc_files,constraints/$(TOP_LEVEL).func.sdc) tools/synth.tcl
-eco_synth_words = -blackbox rdo_lane $(call units,$(ECO_SRC)/rtl/top,$(ECO_TOP_RTL),orford_rdo) $(ECO_TOP_RTL)
+eco_synth_words = -blackbox rdo_lane -box_parameter COEFFS_PER_CYCLE=2 $(call units,$(ECO_SRC)/rtl/top,$(ECO_TOP_RTL),orford_rdo) $(ECO_TOP_RTL)
 
 $(TOP_B)/synth/inputs.sha256: $(ECO_SRC)/done FORCE
 	$(call content_stamp,$(eco_synth_inputs),$(synth_settings) $(eco_synth_words))

@@ -2,12 +2,14 @@ lassign $argv top out sdc
 set words [lrange $argv 3 end]
 set sources {}
 set boxes {}
+set box_parameters {}
 set units {}
 set untouched {}
 for {set i 0} {$i < [llength $words]} {incr i} {
   set word [lindex $words $i]
   switch -- $word {
     -blackbox { lappend boxes [lindex $words [incr i]] }
+    -box_parameter { lappend box_parameters [lindex $words [incr i]] }
     -keep { lappend units [lindex $words [incr i]] }
     -dont_touch { lappend untouched [lindex $words [incr i]] }
     default { lappend sources $word }
@@ -60,3 +62,28 @@ report_results > $out/results.txt
 report_cell_usage > $out/cells_by_unit.txt
 report_checks -path_count 20 > $out/paths.txt
 write_netlist -flat -paths $out/$top.v
+
+# a hardened block is built at one setting and the readers downstream take no parameters on a macro, so
+# each box's parameters are checked against the setting it was built with and then dropped
+set handle [open $out/$top.v]
+set text [read $handle]
+close $handle
+foreach box $boxes {
+  set pattern "\\m$box #\\(((?:\\.\\w+\\(\[^()\]*\\),? *)+)\\) "
+  foreach {match settings} [regexp -all -inline $pattern $text] {
+    foreach {setting name value} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $settings] {
+      if {![regexp {^(?:\d*'s?([hdb]))?([0-9a-fA-F]+)$} $value -> base digits]} {
+        set base x
+      }
+      set number [switch -- $base {h {expr 0x$digits} b {expr 0b$digits} d - {} {scan $digits %d} default {string cat $value}}]
+      if {[lsearch -exact $box_parameters "$name=$number"] < 0} {
+        puts "ERROR: $box is built with \"[join $box_parameters]\", and the netlist gives it $name = $value"
+        exit 1
+      }
+    }
+  }
+  regsub -all $pattern $text "$box " text
+}
+set handle [open $out/$top.v w]
+puts -nonewline $handle $text
+close $handle
