@@ -472,8 +472,11 @@ Resets
 `rst_n` and `ring_rst_n` are active low and may be driven asynchronously, since the block synchronizes each
 with two flip-flops for assertion and release. Each must be held for at least 8 cycles of its own clock with
 that clock running. At power-up both are asserted together, with both clocks running, and they may be
-released in either order. The top sends each lane a registered copy of each reset, so the lanes leave reset
-in the same cycle.
+released in either order. For a reset of both to clear the table writes and CONTROL write in flight as well,
+`rst_n` is asserted no later than `ring_rst_n` and held for at least 20 ns after it. The top sends each lane
+a registered copy of the core reset and the ring reset straight from its synchronizer, so the lanes leave
+each reset in the same cycle and a packet sent in the first `ring_clk` cycle after the ring reset finds
+every lane node out of reset.
 
 ============== =========== ====================================================== =========================
 reset          clock       port outputs held low                                  from the pin

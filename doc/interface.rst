@@ -90,13 +90,15 @@ type   name                      prediction fields used
 5      inter-intra wedge         prediction 0 and intra, index
 ====== ========================= ================================================
 
+A field of the candidate word that its type does not list is ignored, whatever its value.
+
 Input order. Each block is sent as its descriptor, then exactly `count` candidate words, then its samples:
 W x H / 4 beats of each of the four fields. The beats of different fields may be interleaved in any order,
 and each field's beats come in raster order. The next block's descriptor follows the last sample beat. All
 four fields are always sent, whatever the candidate types. A block that breaks this order gives undefined
-records, and so does a descriptor or candidate word with an illegal field value; neither stops `in_ready`
-for longer than the blocks already accepted take to finish. Reserved beats may be sent anywhere and are
-discarded.
+records, and so does a descriptor or candidate word with an illegal field value. Such input can also hold
+`in_ready` low until the next core reset, which restores normal operation. Reserved beats may be sent
+anywhere and are discarded.
 
 East output records
 -------------------
@@ -118,15 +120,18 @@ wins. J is below 2^43, so no saturation is needed.
 
 The output holds a record FIFO of 16 entries. A candidate group is started only when the FIFO has room
 for all records that the group can add, including the block's winner record after its last group, so
-`out_ready` held low never loses a record: it stops the lanes at the next group boundary instead.
+`out_ready` held low never loses a record: it stops the lanes at the next group boundary instead. Behind
+the FIFO the east register slice holds two more records, so up to 18 records can wait while `out_ready` is
+low, and they then leave on consecutive cycles while it is high.
 
 Register ring
 -------------
 
 The ring carries bytes on `ring_clk`. A packet is 11 bytes sent on consecutive cycles with
-`ring_in_valid` high, followed by at least one cycle with valid low. A packet cut short is discarded by
-every node. Each node of the ring delays every byte by one `ring_clk` cycle. The nodes, in ring order,
-are the top's node (hop 0) and lanes 0 to 3 (hops 1 to 4).
+`ring_in_valid` high, followed by at least one cycle with valid low. A packet cut short writes no
+register, but every node passes its bytes on as it would those of a whole packet, so they still leave on
+`ring_out_valid` and `ring_out_data`. Each node of the ring delays every byte by one `ring_clk` cycle. The
+nodes, in ring order, are the top's node (hop 0) and lanes 0 to 3 (hops 1 to 4).
 
 ======== ========================================================================
 byte     contents
@@ -182,8 +187,18 @@ a block whose first group has started is finished with all its groups. STATUS.pa
 no started block has groups left, and every record of every started candidate has left its lane. It stays
 1 until `load` is cleared. Firmware loads tables as follows: set CONTROL.load, poll STATUS until parked
 reads 1, write the tables, read LANESTAT of each lane to confirm no overrun, then clear CONTROL.load.
-The first block priced with the new tables is the oldest block whose first group had not started when
-`load` was set. Since `rst_n` sets `load`, firmware clears it once after every core reset.
+With the lanes parked, every table write that is not dropped has been performed by the time a CONTROL
+write sent after it changes `load`, so the LANESTAT reads serve only to find overruns. The first block
+priced with the new tables is the oldest block whose first group had not started when `load` was set.
+Since `rst_n` sets `load`, firmware clears it once after every core reset.
+
+A CONTROL write crosses to the core by a request and acknowledge handshake. It changes `load` at the third
+`clk` edge after the `ring_clk` edge that samples its byte 10, or at the fourth when the request changes
+within the synchronizer's setup and hold window. The top's node takes no other CONTROL write until the
+handshake has ended, six `ring_clk` cycles after that edge (eight when the synchronizers resolve late).
+Packets are at least 12 cycles apart, so with `clk` running and `rst_n` high every CONTROL write completes,
+in the order sent. While `rst_n` is asserted the core takes none, so the first waits for the release and
+any later one is ignored.
 
 Drained status
 --------------
@@ -239,8 +254,10 @@ two `clk` and two `ring_clk` cycles, and the sampling adds up to two `clk` cycle
 
 So when the last winner record is taken at edge t0 and no beat is accepted at or after t0, every read
 sampled 13.7 ns or more after t0 (13.2 ns at 1.25 GHz) returns 1. A stretch of work shorter than one
-`ring_clk` cycle can be missed by every read. The three STATUS bits cross separately, so one read can combine bits sampled one
-`clk` cycle apart.
+`ring_clk` cycle can be missed by every read. `load` and parked cross through the same synchronizer straight
+from their registers in the core, so a read of CONTROL or STATUS returns the values that those registers
+held after the last `clk` edge at or before s, with the same uncertainty at s. The three STATUS bits cross
+separately, so one read can combine bits sampled one `clk` cycle apart.
 
 Under a core reset alone D is 0, so the drained register is 0 from the third `clk` edge at which `rst_n`
 is sampled low, and reads return 0 with the lag above. The reset drops the blocks in progress, and D does
@@ -313,15 +330,22 @@ each lane registers its copies once more. A reset must be held for at least 8 cy
 `in_ready` and `out_valid` are low from the second rising edge of `clk` at which `rst_n` is sampled low
 until the second rising edge at which it is sampled high again, so no beat is taken or offered while the
 core is in reset. `ring_out_valid` is low over the same window of `ring_clk` edges around `ring_rst_n`, and
-ring bytes that arrive in it are lost.
+ring bytes that arrive in it are lost. Each window includes its last edge, so a west beat or ring byte
+sampled at the second edge at which the reset is sampled high is not taken either, and the first that can
+be taken is sampled at the edge after it.
 
 A core reset alone empties the input port, descriptor queue, field store, dispatch, lanes, record holding
 registers and record FIFO, and sets `load`. Records of blocks in progress are lost. Cost tables and ring
 registers keep their values. A table write that is held in a lane node when `rst_n` asserts is performed
 after `rst_n` releases, and a CONTROL write in flight completes after the release. So is a table write
-that the lane's clk side had already taken but not yet performed because the lane was busy. Only both
-resets together clear a taken write.
+that the lane's clk side had already taken but not yet performed because the lane was busy.
 
 A ring reset alone empties every node's packet state and write register and clears the overrun bits. A
-table write whose request the clk side had already taken is completed, and any other is lost. Pricing
-goes on throughout, and `load` keeps its value.
+table write whose request the lane's clk side had already taken is completed, and so is a CONTROL write
+whose request the core had already taken. Any other is lost. Pricing goes on throughout, and `load` keeps
+its value.
+
+When both resets are asserted, a table write that a lane's clk side has taken, one held in a lane node and
+a CONTROL write in flight are all cleared if `rst_n` is asserted no later than `ring_rst_n` and stays
+asserted for at least four `ring_clk` cycles (20 ns) after `ring_rst_n` is asserted. With less, any of
+these writes may still be performed after the release.

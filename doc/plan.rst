@@ -342,15 +342,16 @@ Resets
 release, and every functional register uses a synchronous reset because the kit's scan flip-flop has no
 asynchronous reset. The ports (`in_ready`, `out_valid`, `ring_out_valid`) and the internal reset are taken
 from that one synchronized output, so nothing falls asynchronously into a running neighbour. The top sends
-each lane a registered copy of each reset, so all lanes leave reset in the same cycle, and each lane
-registers its copies once more at its edge before they fan out. Every clock gate in front of registers
-with a reset is held open while its domain's reset is asserted, so the synchronous reset reaches parked
-logic. The other gates clock only storage and data stages, which have no reset and are read only under a
-valid bit that does.
+each lane a registered copy of the core reset, so all lanes leave it in the same cycle, and the ring reset
+straight from its synchronizer, so that a packet sent in the first `ring_clk` cycle after the ring reset
+finds every lane node out of reset. Each lane registers both once more at its edge before they fan out.
+Every clock gate in front of registers with a reset is held open while its domain's reset is asserted, so
+the synchronous reset reaches parked logic. The other gates clock only storage and data stages, which have
+no reset and are read only under a valid bit that does.
 
-A reset must be held for at least 8 cycles of its clock, with the clock running. Reset reaches a gated lane
-register through the two synchronizer stages, the top's copy and the lane's edge register, and the
-register's clock gate opens one cycle after its enable register sees the reset, so 8 cycles give every
+A reset must be held for at least 8 cycles of its clock, with the clock running. The core reset reaches a
+gated lane register through the two synchronizer stages, the top's copy and the lane's edge register, and
+the register's clock gate opens one cycle after its enable register sees the reset, so 8 cycles give every
 register several edges in reset with margin.
 
 =============== =========================================================================================
