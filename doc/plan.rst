@@ -362,8 +362,8 @@ reset           effect when asserted alone
                 tables and ring registers keep their values; a table write held in a lane node and a
                 CONTROL write in flight complete after release; firmware clears `load` afterwards
 `ring_rst_n`    empties every ring node's packet state and write register and clears the overrun bits; a
-                table write already taken by the clk side completes and any other is lost; pricing goes
-                on and `load` keeps its value
+                table write already taken by the clk side, or a CONTROL write already taken by the core,
+                completes and any other is lost; pricing goes on and `load` keeps its value
 =============== =========================================================================================
 
 The interface chapter gives the exact window in which `in_ready`, `out_valid` and `ring_out_valid` are low
