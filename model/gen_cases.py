@@ -455,6 +455,105 @@ def case_load(rng, cost_tables, other_tables):
     return write_top_case("load", blocks, beats, cost_tables, other_tables)
 
 
+def plain_block(rng, block_id, width, height, count, first_tag, cycle):
+    candidates = make_candidates(rng, count, first_tag, cycle)
+    fields = correlated_fields(rng, width, height, float(rng.uniform(4, 20)))
+    return make_block(block_id, width, height, int(rng.integers(0, 256)), int(rng.integers(1, 1 << 16)), candidates, fields)
+
+
+def case_after_wide(rng, name, narrow_count, first_id, cost_tables):
+    """a 32x8 block of 10 candidates (tags c0 to c9) and an 8x8 block (tags from d0), sent back to back"""
+    cycle = list(range(len(PARAMETER_SETS)))
+    rng.shuffle(cycle)
+    blocks = [plain_block(rng, first_id, 32, 8, 10, 0xC0, cycle),
+              plain_block(rng, first_id + 1, 8, 8, narrow_count, 0xD0, cycle[10:] + cycle[:10])]
+    beats = []
+    for block in blocks:
+        beats += stream.west_beats(block, "round_robin")
+    return write_top_case(name, blocks, beats, cost_tables)
+
+
+def case_wide_narrow(rng, cost_tables):
+    """wide blocks whose last group leaves lanes parked, each followed directly by narrower blocks"""
+    wide_sizes = [size for size in SIZES if size[0] >= 16]
+    parked_counts = [count for count in range(1, 16) if count % 4]
+    others = [count for count in range(5, 33) if count % 4]
+    rng.shuffle(others)
+    narrow_counts = [1, 2, 3] + list(range(4, 33, 4)) + others[:13]
+    rng.shuffle(narrow_counts)
+    cycle = list(range(len(PARAMETER_SETS)))
+    rng.shuffle(cycle)
+
+    plan = []
+    while narrow_counts:
+        width, height = wide_sizes[int(rng.integers(0, len(wide_sizes)))]
+        if width == 16 and rng.random() < 0.5:
+            width, height = 32, height
+        # at most four groups of 256 samples or two of larger blocks, to keep the run short
+        limit = 15 if width * height <= 256 else 7
+        count = int(rng.choice([c for c in parked_counts if c <= limit]))
+        plan.append(((width, height), count))
+        for _ in range(min(len(narrow_counts), 1 + int(rng.random() < 0.5))):
+            narrower = [size for size in SIZES if size[0] < width]
+            unused = [size for size in narrower if size not in {size for size, _ in plan}] or narrower
+            if rng.random() < 0.6:
+                size = (8, 8)
+            else:
+                size = unused[int(rng.integers(0, len(unused)))]
+            plan.append((size, narrow_counts.pop()))
+    if {size for size, _ in plan} != set(SIZES):
+        raise RuntimeError("wide_narrow: sizes %s missing" % sorted(set(SIZES) - {size for size, _ in plan}))
+    if len(plan) > 40:
+        raise RuntimeError("wide_narrow: %d blocks, more than the 40 block ids set aside" % len(plan))
+
+    blocks = []
+    beats = []
+    tag = 0
+    for k, ((width, height), count) in enumerate(plan):
+        offset = (7 * k) % len(cycle)
+        block = plain_block(rng, 30 + k, width, height, count, tag, cycle[offset:] + cycle[:offset])
+        tag += count
+        blocks.append(block)
+        beats += stream.west_beats(block, "random", rng)
+    return write_top_case("wide_narrow", blocks, beats, cost_tables)
+
+
+def case_setting1(rng, cost_tables):
+    """a zero-residual 8x8 block of 4 candidates, then blocks of all nine sizes and every compound type"""
+    flat = np.full((8, 8), 512, dtype=np.int64)
+    zero_fields = {"src": flat, "p0": flat.copy(), "p1": flat.copy(), "intra": flat.copy()}
+    types = [[index for index, p in enumerate(PARAMETER_SETS) if p["type"] == kind] for kind in range(6)]
+    zero_candidates = make_candidates(rng, 4, 0x80, [types[0][0], types[1][5], types[2][9], types[4][3]])
+    blocks = [make_block(80, 8, 8, int(rng.integers(0, 256)), int(rng.integers(1, 1 << 16)), zero_candidates, zero_fields)]
+
+    sizes = list(SIZES)
+    rng.shuffle(sizes)
+    counts = [1, 2, 3, 4, 5, 6, 7, 9, 11]
+    rng.shuffle(counts)
+    tag = 0x90
+    for k, ((width, height), count) in enumerate(zip(sizes, counts)):
+        cycle = [int(rng.choice(types[(k + position) % 6])) for position in range(count)]
+        blocks.append(plain_block(rng, 81 + k, width, height, count, tag, cycle))
+        tag += count
+    used = {c["type"] for block in blocks for c in block["candidates"]}
+    if len(used) != 6:
+        raise RuntimeError("setting1: compound types %s only" % sorted(used))
+
+    beats = []
+    for k, block in enumerate(blocks):
+        beats += stream.west_beats(block, ("round_robin", "sequential", "random")[k % 3], rng)
+    result = write_top_case("setting1", blocks, beats, cost_tables)
+    if any(r["rate"] != 4 * cost_tables.skip[1] or r["distortion"] for r in result["summaries"][0][0]):
+        raise RuntimeError("setting1: the zero-residual block is not priced as four skipped tiles")
+
+    # bad input of check-top-c1-bad: the last record with bit 0 inverted
+    records = stream.read_hex(os.path.join(CASES, "setting1", "out.hex"))
+    bad_folder = os.path.join(CASES, "scripts", "top_c1")
+    os.makedirs(bad_folder, exist_ok=True)
+    write_hex(os.path.join(bad_folder, "out_bad.hex"), records[:-1] + [records[-1] ^ 1], 16)
+    return result
+
+
 # lane case
 
 # 1-D transform of doc/arithmetic.rst as a matrix; M M^T = 2 I, so C = 4 M R M^T gives R = M^T C M / 16
@@ -771,9 +870,15 @@ def main(arguments):
         case_load(np.random.default_rng(305), tables_v0, tables_v1),
         case_lane(np.random.default_rng(306), np.random.default_rng(307), tables_v0),
     ]
-    write_summary(results, unit_sizes)
+    appended = [
+        case_after_wide(np.random.default_rng(308), "after_wide", 8, 70, tables_v0),
+        case_after_wide(np.random.default_rng(309), "after_wide29", 29, 72, tables_v0),
+        case_wide_narrow(np.random.default_rng(310), tables_v0),
+        case_setting1(np.random.default_rng(311), tables_v0),
+    ]
+    write_summary(results[:5] + appended + results[5:], unit_sizes)
 
-    for result in results:
+    for result in results + appended:
         print("%-12s beats %-6d records %-5d packets %-4d blocks %-3d candidates %-4d samples %-7d busy %-7d extra %d"
               % ((result["name"],) + tuple(result["info"])))
     saturation = results[3]

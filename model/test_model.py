@@ -418,9 +418,17 @@ def test_bad_inputs_fail():
         raise AssertionError("check '%s' passed a bad input" % name)
 
 
+APPENDED_CASES = ("after_wide", "after_wide29", "wide_narrow", "setting1")
+
+
 def test_all_case_files():
-    for case in ("workload", "counts", "saturation", "load"):
+    for case in ("workload", "counts", "saturation", "load") + APPENDED_CASES:
         check_case_files(os.path.join(CASES, case))
+
+    # the bench sends these after another case, with the tables already loaded
+    tables = read_hex(os.path.join(CASES, "counts", "tables.hex"))
+    for case in APPENDED_CASES + ("backpressure", "setting1"):
+        assert read_hex(os.path.join(CASES, case, "tables.hex")) == tables, case
     folder = os.path.join(CASES, "load")
     cost_tables = tables_from_packets(read_hex(os.path.join(folder, "tables_v1.hex")), 1)
     blocks = stream.decode_west(read_hex(os.path.join(folder, "in.hex")))
