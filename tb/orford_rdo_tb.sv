@@ -174,31 +174,22 @@ module orford_rdo_tb;
     end
   endtask
 
-  task automatic load_case(string name, bit two_versions);
+  function automatic string case_folder(string name);
     string folder;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    return {folder, "/", name, "/"};
+  endfunction
+
+  // blocks of in_mem from first_beat on, and the records they give from first_record on
+  task automatic index_blocks(int first_beat, int first_record);
     int count;
     int records;
     int width;
     int height;
 
-    case_name = name;
-    if (!$value$plusargs("cases=%s", folder))
-      folder = "tests/cases";
-    folder = {folder, "/", name, "/"};
-    read_beats({folder, "in.hex"});
-    read_records({folder, "out.hex"}, out_mem, record_count);
-    read_packets({folder, "tables.hex"}, tables_mem, packet_count);
-    if (two_versions) begin
-      read_records({folder, "out_v1.hex"}, out_v1_mem, records);
-      read_packets({folder, "tables_v1.hex"}, tables_v1_mem, packet_v1_count);
-      if (records != record_count)
-        bench_fail("out.hex and out_v1.hex differ in length");
-    end
-
-    // blocks and the records they give
-    block_count = 0;
-    records = 0;
-    for (int i = 0; i < beat_count; i++) begin
+    records = first_record;
+    for (int i = first_beat; i < beat_count; i++) begin
       if (in_mem[i][63:61] == 3'd4) begin
         if (block_count >= BLOCKS_MAX)
           bench_fail("too many blocks");
@@ -213,9 +204,9 @@ module orford_rdo_tb;
           record_block[records] = block_count;
           record_samples[records] = k < count ? width * height : 0;
           if (records < record_count && out_mem[records][63] != (k == count))
-            bench_fail($sformatf("out.hex record %0d: winner bit disagrees with in.hex", records));
+            bench_fail($sformatf("out.hex record %0d: winner bit disagrees with in.hex", records - first_record));
           if (records < record_count && out_mem[records][62:56] != in_mem[i][40:34])
-            bench_fail($sformatf("out.hex record %0d: block_id disagrees with in.hex", records));
+            bench_fail($sformatf("out.hex record %0d: block_id disagrees with in.hex", records - first_record));
           records++;
         end
         block_count++;
@@ -224,17 +215,94 @@ module orford_rdo_tb;
     block_beat[block_count] = beat_count;
     block_record[block_count] = records;
     if (records != record_count)
-      bench_fail($sformatf("in.hex gives %0d records, out.hex holds %0d", records, record_count));
+      bench_fail($sformatf("in.hex gives %0d records, out.hex holds %0d", records - first_record,
+                           record_count - first_record));
+  endtask
 
-    // sizes against info.hex
+  // info.hex against the case's beats, records, table packets and blocks
+  task automatic check_info(string folder, int beats, int records, int packets, int blocks, int packets_v1);
     for (int i = 0; i < 8; i++)
       info_mem[i] = '1;
     $readmemh({folder, "info.hex"}, info_mem);
-    if (info_mem[0] !== 32'(beat_count) || info_mem[1] !== 32'(record_count) || info_mem[2] !== 32'(packet_count)
-        || info_mem[3] !== 32'(block_count) || (two_versions && info_mem[7] !== 32'(packet_v1_count)))
+    if (info_mem[0] !== 32'(beats) || info_mem[1] !== 32'(records) || info_mem[2] !== 32'(packets)
+        || info_mem[3] !== 32'(blocks) || (packets_v1 >= 0 && info_mem[7] !== 32'(packets_v1)))
       bench_fail($sformatf("%sinfo.hex does not match the case files", folder));
+  endtask
+
+  // +records= names another file of expected records for the first case loaded
+  task automatic load_case(string name, bit two_versions);
+    string folder;
+    string records_file;
+    int records;
+
+    case_name = name;
+    folder = case_folder(name);
+    if (!$value$plusargs("records=%s", records_file))
+      records_file = {folder, "out.hex"};
+    read_beats({folder, "in.hex"});
+    read_records(records_file, out_mem, record_count);
+    read_packets({folder, "tables.hex"}, tables_mem, packet_count);
+    if (two_versions) begin
+      read_records({folder, "out_v1.hex"}, out_v1_mem, records);
+      read_packets({folder, "tables_v1.hex"}, tables_v1_mem, packet_v1_count);
+      if (records != record_count)
+        bench_fail("out.hex and out_v1.hex differ in length");
+    end
+
+    block_count = 0;
+    index_blocks(0, 0);
+    check_info(folder, beat_count, record_count, packet_count, block_count, two_versions ? packet_v1_count : -1);
     $display("case %s: %0d beats, %0d blocks, %0d records, %0d table packets",
              name, beat_count, block_count, record_count, packet_count);
+  endtask
+
+  // another case's beats and records after those loaded, priced with the same tables
+  logic [63:0] append_in [BEATS_MAX];
+  logic [63:0] append_out [RECORDS_MAX];
+  logic [87:0] append_tables [PACKETS_MAX];
+
+  task automatic append_case(string name);
+    string folder;
+    int beats;
+    int records;
+    int packets;
+    int first_beat;
+    int first_record;
+    int first_block;
+
+    folder = case_folder(name);
+    read_packets({folder, "tables.hex"}, append_tables, packets);
+    if (packets != packet_count)
+      bench_fail($sformatf("%stables.hex holds %0d packets, the loaded tables %0d", folder, packets, packet_count));
+    for (int i = 0; i < packets; i++)
+      if (append_tables[i] !== tables_mem[i])
+        bench_fail($sformatf("%stables.hex differs from the loaded tables in packet %0d", folder, i));
+
+    for (int i = 0; i < BEATS_MAX; i++)
+      append_in[i] = '1;
+    $readmemh({folder, "in.hex"}, append_in);
+    beats = 0;
+    while (beats < BEATS_MAX && append_in[beats] !== '1)
+      beats++;
+    if (beats == 0)
+      bench_fail({"no beats in ", folder, "in.hex"});
+    read_records({folder, "out.hex"}, append_out, records);
+    if (beat_count + beats > BEATS_MAX || record_count + records > RECORDS_MAX)
+      bench_fail({"no room for the beats and records of ", folder});
+
+    first_beat = beat_count;
+    first_record = record_count;
+    first_block = block_count;
+    for (int i = 0; i < beats; i++)
+      in_mem[first_beat + i] = append_in[i];
+    for (int i = 0; i < records; i++)
+      out_mem[first_record + i] = append_out[i];
+    beat_count += beats;
+    record_count += records;
+    index_blocks(first_beat, first_record);
+    check_info(folder, beats, records, packets, block_count - first_block, -1);
+    $display("case %s appended: %0d beats, blocks %0d to %0d, records %0d to %0d",
+             name, beats, first_block, block_count - 1, first_record, record_count - 1);
   endtask
 
   // in_ready and out_valid are low from the second edge with rst_n low until the second edge
@@ -1083,6 +1151,17 @@ module orford_rdo_tb;
     $display("ring reset of %0d cycles ends at %0t", cycles, $realtime);
   endtask
 
+  // another case after the loaded ones, sent once the core is empty
+  task automatic stream_case(string name);
+    int first;
+    if (failed)
+      return;
+    first = block_count;
+    append_case(name);
+    stream(first, block_count - 1);
+    wait_end();
+  endtask
+
   task automatic print_throughput(string label);
     int cycles;
     if (failed)
@@ -1128,6 +1207,7 @@ module orford_rdo_tb;
     start_up();
     stream(0, block_count - 1);
     wait_end();
+    stream_case("wide_narrow");
   endtask
 
   task automatic run_counts();
@@ -1140,6 +1220,21 @@ module orford_rdo_tb;
     append_equal_block();
     stream(equal_block, equal_block);
     wait_end();
+
+    // narrower blocks right after a 32-wide block whose last group leaves lanes parked
+    stream_case("after_wide");
+    stream_case("after_wide29");
+    stream_case("wide_narrow");
+  endtask
+
+  // at COEFFS_PER_CYCLE = 1, which make check-top-c1 sets
+  task automatic run_setting1();
+    load_case("setting1", 1'b0);
+    start_up();
+    stream(0, block_count - 1);
+    wait_end();
+    stream_case("after_wide");
+    stream_case("after_wide29");
   endtask
 
   task automatic run_saturation();
@@ -1907,6 +2002,7 @@ module orford_rdo_tb;
       "overrun": run_overrun();
       "shift": run_shift();
       "drained": run_drained();
+      "setting1": run_setting1();
       default: bench_fail({"unknown test ", test_name});
     endcase
     repeat (20)
