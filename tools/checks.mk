@@ -89,6 +89,37 @@ check-lane-c1-bad: $(cell_copies) $(lane_c1_dir)/setting.sv
 lane-c1-bad-run:
 	$(call lane_c1_run,$(lane_c1_dir)/bad.log,+test=stream +records=$(BAD_CASES)/lane_c1/lane_out_bad.hex)
 
+# top at one coefficient per cycle, set the same way. the setting module prints the parameter, and a run
+# that does not show 1 fails
+top_c1_dir = $(CHECKS_BUILD)/top_c1
+top_c1_files = $(call check_files,design.json) $(top_models) tb/orford_rdo_tb.sv $(top_c1_dir)/setting.sv
+
+$(top_c1_dir)/setting.sv:
+	@mkdir -p $(dir $@)
+	printf 'module top_setting;\n  defparam orford_rdo_tb.dut.COEFFS_PER_CYCLE = 1;\n  initial $$display("COEFFS_PER_CYCLE %%0d", orford_rdo_tb.dut.COEFFS_PER_CYCLE);\nendmodule\n' > $@
+
+# one run: log, plusargs
+define top_c1_run
+@timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify --top orford_rdo_tb --top top_setting \
+  $(cell_words) $(top_c1_files) $(2) +period_ns=$(CLK_PERIOD_NS) > $(1) 2>&1; \
+  status=$$?; tail -n 2 $(1); \
+  if [ $$status -ne 0 ] || ! grep -q '^COEFFS_PER_CYCLE 1$$' $(1) || [ "$$(tail -n 1 $(1))" != "BENCH PASS" ] \
+    || grep -q 'BENCH FAIL' $(1); then echo "top at one coefficient per cycle failed (exit $$status), see $(1)"; exit 1; fi
+endef
+
+.PHONY: check-top-c1 check-top-c1-bad top-c1-bad-run
+check-top-c1: $(cell_copies) $(top_c1_dir)/setting.sv
+	$(call top_c1_run,$(top_c1_dir)/setting1.log,+test=setting1)
+	$(call top_c1_run,$(top_c1_dir)/counts.log,+test=counts)
+
+# must stop at the wrong last record of the setting1 case, not before it
+check-top-c1-bad: $(cell_copies) $(top_c1_dir)/setting.sv
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-c1-bad-run
+	grep -q '^BENCH FAIL setting1: record 61 (block 9, item 11 of 12): got d9ba00030a9885d2 ' $(top_c1_dir)/bad.log
+
+top-c1-bad-run:
+	$(call top_c1_run,$(top_c1_dir)/bad.log,+test=setting1 +records=$(BAD_CASES)/top_c1/out_bad.hex)
+
 # scan chains
 SCAN_LANE_DEF ?= $(LANE_B)/place.def
 SCAN_TOP_DEF ?= $(TOP_BASE_B)/place.def
@@ -357,5 +388,5 @@ check-unit-benches-bad: $(cell_copies)
 
 checks: check-unit-benches
 checks-bad: check-unit-benches-bad
-checks: check-reset-x check-reset-x-netlist check-lane-c1 check-scan check-utilization check-spares check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift $(eco_checks)
-checks-bad: check-grade-designs-bad $(eco_checks_bad) check-reset-x-bad check-lane-c1-bad check-scan-bad check-utilization-bad check-spares-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
+checks: check-reset-x check-reset-x-netlist check-lane-c1 check-top-c1 check-scan check-utilization check-spares check-ir-sum check-idle-power check-flat-timing check-flat-timing-shift $(eco_checks)
+checks-bad: check-grade-designs-bad $(eco_checks_bad) check-reset-x-bad check-lane-c1-bad check-top-c1-bad check-scan-bad check-utilization-bad check-spares-bad check-ir-sum-bad check-idle-power-bad check-flat-timing-bad
