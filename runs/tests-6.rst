@@ -40,7 +40,7 @@ gaps. In the setting1 run at setting 1 all 6 are.
 Release 1.4
 -----------
 
-The tests are commits a930931 to a0a1891. Before they were rebased onto the mended RTL, the same files
+The tests are commits 8a5cf9b to 1faf70d. Before they were rebased onto the mended RTL, the same files
 stood on 15da806, and with them `signoff run signoff/orford_rdo.toml --only bench
 --out build/bench-14 -j 4` failed two runs and passed the other ten:
 
