@@ -62,7 +62,10 @@ module rd_select (
   for (genvar k = 0; k < 4; k++) begin : column
     logic        edge_clk;
     logic [55:0] edge_stored;
-    logic [55:0] hold_stored [2];
+    logic        first_clk;
+    logic        second_clk;
+    logic [55:0] first_stored;
+    logic [55:0] second_stored;
 
     clock_gate u_edge_gate (
       .clk         (clk),
@@ -75,23 +78,30 @@ module rd_select (
       edge_stored <= record_data[56*k +: 56];
     end
 
-    for (genvar s = 0; s < 2; s++) begin : slot
-      logic hold_clk;
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (edge_valid[k] & ~hold_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
 
-      clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (edge_valid[k] & (hold_write[k] == 1'(s))),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-      );
+    clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (edge_valid[k] & hold_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
 
-      always_ff @(posedge hold_clk) begin
-        hold_stored[s] <= edge_stored;
-      end
+    always_ff @(posedge first_clk) begin
+      first_stored <= edge_stored;
+    end
+
+    always_ff @(posedge second_clk) begin
+      second_stored <= edge_stored;
     end
 
     assign hold_valid[k] = hold_count[k] != 2'd0;
-    assign hold_data[k] = hold_stored[hold_read[k]];
+    assign hold_data[k] = hold_read[k] ? second_stored : first_stored;
 
     // a record that finds both registers full is lost
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
