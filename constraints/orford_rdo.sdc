@@ -26,7 +26,8 @@ set_load 10 [all_outputs]
 # west input and east output
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 410 [get_ports {in_valid in_data* out_ready}]
+set west_input_delay 410
+set_input_delay {*}$outside -max $west_input_delay [get_ports {in_valid in_data* out_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_data* out_ready}]
 set_output_delay {*}$outside -max 365 [get_ports {in_ready out_valid out_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {in_ready out_valid out_data*}]

@@ -42,7 +42,9 @@ it. Runs of the lane bench are marked as such.
        no back-pressure, so a record is lost and the winner can be wrong.
      - serious
      - Two holding registers per lane in front of `rd_select`, served in candidate order.
-     - `group_end`, with `out_ready` low as the group ends
+     - `group_end`, with `out_ready` low as the group ends; `counts` and `backpressure`, whose appended
+       cases send narrower blocks directly after 32-wide blocks that leave lanes parked; `setting1` in
+       `make check-top-c1`
    * - R4
      - With `COEFFS_PER_CYCLE` = 1 the reverse pass of the last tile takes 16 + 4 cycles and misses the
        12-cycle record bound on every candidate whose last tile has an end of block above 8.

@@ -11,6 +11,11 @@ proc lower_input_hold_reference {margin} {
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports {in_valid in_data* out_ready}]
 }
 
+# and setup at those inputs counts from a later mean, so their input delay is raised by port_setup_margin
+proc raise_input_setup_reference {margin} {
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {$::west_input_delay + $margin}] [get_ports {in_valid in_data* out_ready}]
+}
+
 open_stage_corners route $repair_corners
 reread_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,6 +26,7 @@ remove_fillers
 set spef $::env(BUILD)/eco.spef
 read_extracted_corners $repair_corners $spef
 lower_input_hold_reference $port_hold_margin
+raise_input_setup_reference $port_setup_margin
 set before [eco_figures $repair_corners]
 report_stage_timing eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -38,6 +44,7 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 lappend repairs "repair_design with $electrical_margin% margin"
 reread_constraints
 lower_input_hold_reference $port_hold_margin
+raise_input_setup_reference $port_setup_margin
 
 # repair at global route can remap a port's input buffer into logic (1.25 GHz: out_ready into an OR2), and
 # sign-off refuses logic at a port, so such a port gets a buffer again, which the repairs below keep
@@ -86,6 +93,7 @@ set drc [count_route_violations $drc_report]
 
 read_extracted_corners $repair_corners $spef
 lower_input_hold_reference $port_hold_margin
+raise_input_setup_reference $port_setup_margin
 set after [eco_figures $repair_corners]
 report_stage_timing eco_after
 

@@ -162,6 +162,11 @@ set hold_margin 4
 # timed from, and at FF that mean came 10 ps before the top's own on release 1.3's layout at 1.1 GHz
 # (u_out_port.out_data -6.0 ps flat, +4.5 ps in the top alone), so those inputs keep this much more hold
 set port_hold_margin 12
+# flat timing also counts the west and east inputs' setup from that mean, which lay 24 ps later at SS than
+# the top's own on release 1.5's first layout (out_ready to out_data -2.7 ps flat at 1.1 GHz, +21.6 ps in
+# the top alone, behind two hold cells that global route's repair had placed), so the ECO repairs those
+# inputs' setup against this much more input delay
+set port_setup_margin 25
 # the ECO repairs setup that comes within this margin, since the ports' paths carry hold cells that the
 # stages before it place first
 set eco_setup_margin 15
