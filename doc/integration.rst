@@ -10,14 +10,15 @@ built in ASAP7 at SS (0.63 V, 100 C) in two speed grades from one RTL: 1.1 GHz (
 netlists, the layouts, the lane's budget set and the period of `clk` in `func`. Ports, formats, registers and
 the reset rules are specified in the interface chapter, and the sizes and budgets are derived in the plan.
 
-In release 1.4 the lane's outline was derived again from the synthesized netlist (plan, Floorplan). The lane
-is now 70.20 x 140.40 um and the top 389.88 x 188.46 um, against 71.28 x 142.56 um and 396.144 x 190.62 um in
-releases 1.0 to 1.3 and in release 1.4's first layouts (so-15 to so-18). The lane's pins come from a committed
-table, which was refitted to the new edges, and are the same at both grades, while the top's pins are placed
-in each build. The tables of this chapter come from release 1.4's final layouts, built from commit 18bfbf7 by
-sign-off runs so-20 (1.1 GHz) and so-21 (1.25 GHz), unless a table names another source. The layouts are in
+The lane is 70.20 x 140.40 um and the top 389.88 x 188.46 um (71.28 x 142.56 um and 396.144 x 190.62 um in
+releases 1.0 to 1.3). The lane's pins come from a committed table and are the same at both grades, while the
+top's pins are placed in each build. The 1.1 GHz tables of this chapter come from release 1.5's layouts,
+built from commit cfedbb4 by sign-off run so-22, and the 1.25 GHz ones from release 1.4's layouts, built
+from commit 18bfbf7 by sign-off run so-21, unless a table names another source. The layouts are in
 build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the 1.25 GHz grade. A
-table that does not name a grade gives the 1.1 GHz layouts.
+table that does not name a grade gives the 1.1 GHz layouts. The lane's layout inputs are those of release 1.4,
+and its clock arrivals, timing views, SRAM timing, IR drop, power and spare cells at 1.1 GHz equal those of
+so-20.
 Figures that rest on the SRAMs' typical-only models are marked as estimates. The kit's SRAMs
 (`fakeram_256x128`, `fakeram_256x64`, `fakeregfile_128x64`) have one typical Liberty view that serves every
 corner, with twice the cells' derate (0.90 early, 1.10 late), and abstract LEF views without layout.
@@ -101,14 +102,14 @@ SRAMs                  four, below             four, below
 ====================== ======================= ======================= =============================================
 
 After synthesis, cells and macros fill 53.1% of the lane at 1.1 GHz and 53.8% at 1.25 GHz, and once placed
-58.5% and 59.2% (runs ol-1 and ol-2). The plan (Floorplan) derives the outline from these figures. The top's
-outline follows from the lane row, the SRAM block and the channels.
+58.5% and 59.2% (`make check-utilization` on so-22's build at 1.1 GHz, run ol-2 at 1.25 GHz). The plan
+(Floorplan) derives the outline from these figures. The top's outline follows from the lane row, the SRAM block and the channels.
 
 The four lanes stand in a row along the south edge, all in the same orientation (N, never mirrored), with
 origins on a pitch of 81.216 um, a multiple of the site and track pitches, so every lane meets the tracks
 alike. That leaves 11.016 um between lanes. The four field SRAMs form a 2 x 2 block at the west end, and a band
 48.06 um tall above the lanes carries the sample bus, the blend and feed registers of each lane column, the
-record path and the port slices. The origins below are those of the routed DEFs of so-20 and so-21, which
+record path and the port slices. The origins below are those of the routed DEFs of so-22 and so-21, which
 agree.
 
 ========================================== ========================= ==================== ===========
@@ -143,24 +144,24 @@ Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north edge. Positions are the pin centres in
-the routed DEFs of so-20 (1.1 GHz) and so-21 (1.25 GHz), in um from the level's origin. The pin placer puts
+the routed DEFs of so-22 (1.1 GHz) and so-21 (1.25 GHz), in um from the level's origin. The pin placer puts
 the top's pins in each build, so they differ between the grades, while the lane's come from its pin table.
 
 =========== ====== =================================================== ======================= =======================
 edge        layer  top pins                                            1.1 GHz                 1.25 GHz
 =========== ====== =================================================== ======================= =======================
-west        M4     `in_valid`, `in_ready`, `in_data[63:0]`             y 163.9 to 173.5,       y 159.0 to 168.4,
+west        M4     `in_valid`, `in_ready`, `in_data[63:0]`             y 160.0 to 169.8,       y 159.0 to 168.4,
                                                                        except `in_data[60:41]` except `in_data[60:41]`
-east        M4     `out_valid`, `out_ready`, `out_data[63:0]`          y 157.1 to 171.9        y 157.5 to 175.5
-north       M5     `ring_in_valid`, `ring_in_data[7:0]`                x 91.8 to 93.6          x 88.8 to 90.1
-north       M5     `scan_en`                                           x 101.5                 x 98.7
-north       M5     `ring_clk`                                          x 108.9                 x 101.3
-north       M5     `clk`                                               x 157.8                 x 152.5
-north       M5     `rst_n`                                             x 192.6                 x 94.7
-north       M5     `ring_rst_n`                                        x 195.5                 x 101.5
-north       M5     `ring_out_valid`                                    x 338.3                 x 222.6
+east        M4     `out_valid`, `out_ready`, `out_data[63:0]`          y 157.5 to 172.4        y 157.5 to 175.5
+north       M5     `ring_in_valid`, `ring_in_data[7:0]`                x 75.7 to 78.2          x 88.8 to 90.1
+north       M5     `scan_en`                                           x 100.2                 x 98.7
+north       M5     `ring_clk`                                          x 90.3                  x 101.3
+north       M5     `clk`                                               x 155.7                 x 152.5
+north       M5     `rst_n`                                             x 89.7                  x 94.7
+north       M5     `ring_rst_n`                                        x 89.5                  x 101.5
+north       M5     `ring_out_valid`                                    x 225.4                 x 222.6
 north       M5     `ring_out_data[7:0]`                                x 377.4 to 378.1        x 377.4 to 378.1
-north       M5     `scan_in[67:0]`, `scan_out[67:0]`                   x 3.0 to 375.0          x 2.4 to 373.8
+north       M5     `scan_in[67:0]`, `scan_out[67:0]`                   x 5.3 to 369.6          x 2.4 to 373.8
 =========== ====== =================================================== ======================= =======================
 
 The block has 291 signal pins (66 west, 66 east, 159 north). `in_data[60:41]` carry no field in any beat
@@ -199,11 +200,11 @@ The ring runs west to east through the block:
 ===== ========================= ========================================= =========================================
 hop   node                      enters from                               leaves to
 ===== ========================= ========================================= =========================================
-0     top `u_ring_node`         `ring_in_*` pins (north, x 88 to 94)      `u_lane0` west edge
+0     top `u_ring_node`         `ring_in_*` pins (north edge, Pins)       `u_lane0` west edge
 1     `u_lane0`                 top ring node                             `u_lane1` west edge
 2     `u_lane1`                 `u_lane0` east edge                       `u_lane2` west edge
 3     `u_lane2`                 `u_lane1` east edge                       `u_lane3` west edge
-4     `u_lane3`                 `u_lane2` east edge                       `ring_out_*` pins (north, x 222 to 379)
+4     `u_lane3`                 `u_lane2` east edge                       `ring_out_*` pins (north edge, Pins)
 ===== ========================= ========================================= =========================================
 
 The top's ring node is placed in the band above lane 0, near its input pins. Lane 3's ring outputs
@@ -231,32 +232,32 @@ of its own, and the tree meets that pin by the late insertion delay of the lane'
 After that buffer, the tree builder compares the late arrivals at SS at the four lane clock pins and gives a
 pin one more delay cell (BUFx2) when it stands more than 20 ps ahead of the latest lane
 (`block_clock_tolerance` in flow/orford_rdo/settings.tcl), for up to three rounds. Its "clock balance" lines
-in build/orford_rdo/logs/cts.log (build/g1250/orford_rdo/logs/cts.log at 1.25 GHz) show the outcome. In so-20
-the first round found lanes 0 and 1 28.5 ps and 25.7 ps ahead of lane 3, and each took one more cell, after
-which they stood 4.0 ps and 1.3 ps ahead and lane 2 12.7 ps ahead. In so-21 no lane stood more than 12.3 ps
-ahead (lane 2), and no lane took one.
+in build/orford_rdo/logs/cts.log (build/g1250/orford_rdo/logs/cts.log at 1.25 GHz) show the outcome. In so-22
+no lane stood more than 9.7 ps ahead of lane 3 (lane 0), and no lane took one. In so-21 no lane stood more
+than 12.3 ps ahead (lane 2), and no lane took one either.
 
 The insertion delays below were measured by scripts/clock_arrivals.tcl (`make clock-tables`, with
-`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of so-20 (1.1 GHz) and so-21 (1.25 GHz), with
+`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of so-22 (1.1 GHz) and so-21 (1.25 GHz), with
 the parasitics that their last ECO stage extracted, one corner a session. An arrival is taken midway between
 its early and late values, which is how the port budgets count it. The registers are those whose mean the
 port budgets count from: every flip-flop clocked on the rising edge, and the SRAMs. At the top the lanes are
-their Liberty views, so the top's registers do not include the lanes' registers. The register counts are the
-same in both grades.
+their Liberty views, so the top's registers do not include the lanes' registers. The register counts are
+those of so-22. The lane's are the same in both grades, and the top of so-21 (release 1.4) has 9,537 `clk`
+registers.
 
 ============================================================== ============== ============== ============== ==============
 from the top's clock pins (ps)                                 1.1 GHz, SS    1.1 GHz, FF    1.25 GHz, SS   1.25 GHz, FF
 ============================================================== ============== ============== ============== ==============
-`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          258.0 to 270.9 136.7 to 147.8 255.0 to 262.7 131.9 to 134.3
-`ring_clk` at the lane pins                                    227.0 to 236.7 120.5 to 129.6 219.4 to 227.0 115.6 to 125.2
-`clk` at the top's 9,537 registers                             406.9 to 579.0 212.4 to 296.0 481.4 to 627.0 249.6 to 322.9
-mean of the same                                               530.2          272.7          592.2          304.7
-`clk` at the 157 registers of the west and east ports          504.0 to 517.6 261.8 to 266.9 585.5 to 605.0 300.5 to 314.9
-same, from the mean of the top's registers                     -26.1 to -12.6 -10.9 to -5.7  -6.7 to +12.8  -4.2 to +10.2
-`clk` at the field SRAM pins                                   406.9 to 438.1 212.4 to 225.5 481.4 to 528.4 249.6 to 274.5
-`ring_clk` at the top's 43 registers                           469.0 to 470.2 244.3 to 245.6 422.7 to 424.7 223.3 to 224.6
-mean of the same                                               469.6          245.1          424.1          224.1
-`ring_clk` at the 34 ring port registers, from their mean      -0.6 to +0.6   -0.8 to +0.4   -1.4 to +0.6   -0.8 to +0.5
+`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          269.0 to 283.7 132.1 to 148.7 255.0 to 262.7 131.9 to 134.3
+`ring_clk` at the lane pins                                    289.4 to 301.5 151.1 to 162.5 219.4 to 227.0 115.6 to 125.2
+`clk` at the top's 9,773 registers                             456.6 to 582.9 230.2 to 303.8 481.4 to 627.0 249.6 to 322.9
+mean of the same                                               548.3          280.0          592.2          304.7
+`clk` at the 157 registers of the west and east ports          526.0 to 549.2 264.5 to 283.8 585.5 to 605.0 300.5 to 314.9
+same, from the mean of the top's registers                     -22.3 to +0.9  -15.5 to +3.8  -6.7 to +12.8  -4.2 to +10.2
+`clk` at the field SRAM pins                                   456.6 to 468.4 230.2 to 240.0 481.4 to 528.4 249.6 to 274.5
+`ring_clk` at the top's 43 registers                           529.7 to 530.8 278.7 to 279.9 422.7 to 424.7 223.3 to 224.6
+mean of the same                                               530.3          279.2          424.1          224.1
+`ring_clk` at the 34 ring port registers, from their mean      -0.5 to +0.5   -0.5 to +0.7   -1.4 to +0.6   -0.8 to +0.5
 ============================================================== ============== ============== ============== ==============
 
 ============================================================== ============== ============== ============== ==============
@@ -272,14 +273,15 @@ mean of the same                                               247.3          13
 `ring_clk` at the 50 ring port registers, from their mean      -1.3 to +3.8   -1.2 to +3.0   -1.3 to +1.7   -1.2 to +3.4
 ============================================================== ============== ============== ============== ==============
 
-On average a lane's registers are therefore reached 565 to 578 ps after the top's `clk` pin at SS and 299 to
-310 ps at FF, which is 35 to 47 ps after the mean of the top's own registers at SS and 26 to 37 ps after it at
-FF. Lane 2 is the earliest and lane 3 the latest at both corners. At 1.25 GHz they are reached 599 to 607 ps
+On average a lane's registers are therefore reached 576 to 590 ps after the top's `clk` pin at SS and 294 to
+311 ps at FF, which is 27 to 42 ps after the mean of the top's own registers at SS and 14 to 31 ps after it at
+FF. Lane 0 is the earliest and lane 3 the latest at both corners. At 1.25 GHz they are reached 599 to 607 ps
 and 312 to 314 ps after the pin, 7 to 14 ps after the top's mean at SS and 7 to 10 ps after it at FF. There
 lane 3 is the earliest at both corners, and lane 1 the latest at SS and lane 2 at FF. Sign-off's clock check
 holds port registers within 5% of the period of the mean arrival (45 ps at 1.1 GHz, 40 ps at 1.25 GHz). At
-1.1 GHz and SS the top's port registers all lie before the mean, from 26.1 ps (`u_in_port.main_valid`, the
-west input slice's main register) to 12.6 ps (`u_out_port.out_data[19]`, in the east output slice). At
+1.1 GHz and SS the top's port registers lie from 22.3 ps before the mean (`u_reset_sync.u_sync.q`, the core
+reset synchronizer's output, which gates `in_ready` and `out_valid`) to 0.9 ps after it
+(`u_in_port.main_data[2]`, in the west input slice). At
 1.25 GHz they lie from 6.7 ps before it (`u_out_port.spare_valid`, the valid bit of the east output slice's
 spare entry) to 12.8 ps after it (`u_in_port.main_data[1]`). In the lane at SS the port registers lie from
 8.0 ps before the lane's mean (`u_record.rec_data[35]`) to 18.0 ps after it (`u_feed_in.data_q[38]`) at
@@ -287,7 +289,7 @@ spare entry) to 12.8 ps after it (`u_in_port.main_data[1]`). In the lane at SS t
 
 A tool that reads the Liberty views sees these insertion delays as clock tree paths. The values below are
 for an input transition of 0 ps, from the minimum to the maximum path, and are estimates because the views
-are. The same script reads them from the views of so-20 and so-21 (build/LEVEL/views and
+are. The same script reads them from the views of so-22 and so-21 (build/LEVEL/views and
 build/g1250/LEVEL/views).
 
 =============================== =============== =============== ===============
@@ -295,8 +297,8 @@ Liberty view                    SS (ps)         TT (ps)         FF (ps)
 =============================== =============== =============== ===============
 `rdo_lane` clk                  262.6 to 310.1  185.7 to 218.8  142.2 to 167.7
 `rdo_lane` ring_clk             221.0 to 236.2  158.2 to 169.8  122.1 to 131.3
-`orford_rdo` clk                389.3 to 588.4  271.8 to 415.9  204.0 to 317.6
-`orford_rdo` ring_clk           442.9 to 470.6  314.3 to 337.1  237.3 to 260.1
+`orford_rdo` clk                417.3 to 579.8  287.9 to 408.3  214.1 to 310.9
+`orford_rdo` ring_clk           508.4 to 539.6  358.1 to 384.4  272.1 to 294.7
 `rdo_lane` clk, 1.25 GHz        301.9 to 358.5  210.9 to 251.5  159.3 to 192.1
 `rdo_lane` ring_clk, 1.25 GHz   186.2 to 202.1  132.5 to 144.1  102.2 to 111.9
 `orford_rdo` clk, 1.25 GHz      442.2 to 607.0  309.2 to 422.7  233.4 to 321.3
@@ -321,11 +323,11 @@ database of each level with the parasitics of its last ECO stage, one level and 
 figures are estimates, since each path into or out of an SRAM uses its typical-only model. The SRAMs are
 named by their wrappers: each macro is the wrapper's `u_macro`, under `u_field_store` at the top and under
 `u_resid_buf` or `u_cost_tables` in the lane. Each cell gives SS / FF in ps, except the hold cells, which are
-given for release 1.4's final layouts / the 71.28 um layouts. The latter count comes from the same script on
-the layouts of so-17 and so-18, built again from commit 23b9e79 by the same make targets (their flat timing
-repeated so-17's and so-18's figures).
+given for the layouts of this chapter / release 1.4's layouts on the 71.28 um lanes. The latter count comes
+from the same script on the layouts of so-17 and so-18, built again from commit 23b9e79 by the same make
+targets (their flat timing repeated so-17's and so-18's figures).
 
-.. list-table:: SRAM timing at 1.1 GHz, so-20 (hold cells: so-20 / so-17's layouts)
+.. list-table:: SRAM timing at 1.1 GHz, so-22 (hold cells: so-22 / so-17's layouts)
    :header-rows: 1
 
    * - SRAM
@@ -336,32 +338,32 @@ repeated so-17's and so-18's figures).
      - clock
      - hold cells
    * - `u_field_src`
-     - 438.5 / 643.4
-     - 152.4 / 42.4
-     - 645.6 / 640.9
-     - 52.5 / 114.0
-     - 469.1 / 241.6
+     - 451.4 / 655.6
+     - 131.4 / 28.8
+     - 634.7 / 630.9
+     - 66.8 / 126.0
+     - 492.4 / 254.0
      - 0 / 0
    * - `u_field_p0`
-     - 475.9 / 663.7
-     - 104.1 / 24.7
-     - 644.6 / 645.2
-     - 55.5 / 116.7
-     - 465.0 / 237.1
+     - 532.5 / 686.4
+     - 99.0 / 18.5
+     - 633.9 / 636.0
+     - 54.3 / 117.0
+     - 485.9 / 245.0
      - 0 / 0
    * - `u_field_p1`
-     - 281.5 / 567.4
-     - 149.6 / 42.3
-     - 678.5 / 653.0
-     - 47.5 / 119.0
-     - 438.3 / 231.1
+     - 337.3 / 595.4
+     - 136.6 / 34.0
+     - 630.5 / 630.4
+     - 75.9 / 130.0
+     - 499.3 / 255.9
      - 0 / 0
    * - `u_field_intra`
-     - 430.8 / 638.9
-     - 173.4 / 52.9
-     - 633.5 / 632.4
-     - 42.9 / 115.7
-     - 434.0 / 226.6
+     - 418.9 / 635.0
+     - 114.1 / 29.3
+     - 553.4 / 595.1
+     - 72.7 / 126.4
+     - 492.8 / 249.2
      - 0 / 0
    * - `u_resid_buf0`
      - 421.4 / 639.7
@@ -463,7 +465,7 @@ Every slack is positive. The least setup slack is into `u_cost_copy0` at SS at 1
 `u_field_p1` at SS at 1.25 GHz (183.3 ps). The least hold slack is into the lane's SRAMs at FF, 8.9 ps at
 `u_resid_buf0` at 1.1 GHz and 9.1 ps at `u_cost_copy0` at 1.25 GHz. The field SRAMs need no hold cells,
 because each is clocked ahead of the registers that write it (Clocks). In front of the lane's four SRAMs
-the final layouts hold 162 hold cells at 1.1 GHz and 430 at 1.25 GHz, against 245 and 370 on the 71.28 um
+these layouts hold 162 hold cells at 1.1 GHz and 430 at 1.25 GHz, against 245 and 370 on the 71.28 um
 layouts.
 
 Resets
@@ -680,19 +682,31 @@ modes with all 596 lane ports timed. At 1.1 GHz (so-15 and so-17, flat-23) the w
 setup and +4.0 ps of hold in `func`, and +6,871.4 ps and +4.0 ps in `shift`. At 1.25 GHz (so-16 and so-18,
 flat-24) it was +2.4 ps and +3.9 ps in `func`, and +6,357.2 ps and +3.9 ps in `shift`.
 
-Release 1.4's final layouts, with the 70.20 um lanes (commit 18bfbf7), keep v2 at 1.1 GHz and the 1.25 GHz
-set at 1.25 GHz, and pass flat timing in both modes with every one of the 596 lane ports timed on its
-budget's clock. At 1.1 GHz (so-20, flat-25) the worst slack is +13.0 ps of setup and +4.6 ps of hold in
-`func`, and +6,709.7 ps and +4.6 ps in `shift`. At 1.25 GHz (so-21, flat-26) it is +11.3 ps and +4.2 ps in
-`func`, and +6,320.9 ps and +4.2 ps in `shift`. The tables below give these layouts.
+Release 1.4's final layouts, with the 70.20 um lanes (commit 18bfbf7), kept the same budget sets and passed
+flat timing in both modes with all 596 lane ports timed. At 1.1 GHz (so-20, flat-25) the worst slack was
++13.0 ps of setup and +4.6 ps of hold in `func`, and +6,709.7 ps and +4.6 ps in `shift`. At 1.25 GHz (so-21,
+flat-26) it was +11.3 ps and +4.2 ps in `func`, and +6,320.9 ps and +4.2 ps in `shift`. The 1.25 GHz tables
+below give these layouts.
 
-The 1.25 GHz set was not derived again for the new lanes. Under it one port's top side exceeds its share of
-the budget while the whole path meets: at `u_lane2/rec_valid` the top takes 6.3 ps more than its share, and
-the path meets with 190.6 ps of setup slack because the lane side keeps 196.9 ps of its own (flat-26,
+Release 1.5's layouts (commit cfedbb4) keep v2 at 1.1 GHz, and flat timing times every one of the 596 lane
+ports on its budget's clock in both modes. At 1.1 GHz (so-22, flat-27) it passes in `shift`, with +6,428.0 ps
+of setup and +2.9 ps of hold, and fails in `func` by 2.7 ps of setup, with +2.9 ps of hold. No lane port
+misses. The six failing endpoints are data registers of the east output slice, reached from `out_ready`
+through the slice's enable logic: `u_out_port.out_data[41]` misses by 2.7 ps, and bits 4, 15, 27, 29 and 8 by
+2.4 to 2.1 ps. The top's own sign-off meets the same path by 21.6 ps, its worst setup slack in so-22. Flat
+timing counts the input delay from the register nearest the mean clock arrival of every register in the
+design, and with the lanes' registers 27 to 42 ps after the top's mean at SS (Clocks) that mean lies about
+24 ps after the top's own, which the path loses. The worst hold path in both modes runs from
+`u_dispatch.current_base[4]` to `scan_out[2]` at FF. The least top-side margin of a lane port in `func` is
++49.1 ps (`u_lane1/rec_valid`).
+
+The 1.25 GHz set was not derived again for the 70.20 um lanes. Under it one port's top side exceeds its share
+of the budget while the whole path meets: at `u_lane2/rec_valid` the top takes 6.3 ps more than its share,
+and the path meets with 190.6 ps of setup slack because the lane side keeps 196.9 ps of its own (flat-26,
 build/g1250/checks/flat/ports.txt). Lane 3's `rec_valid` exceeds the top's share by 0.4 ps, which the table
-rounds to -0. At 1.1 GHz the least top-side margin in `func` is +91.9 ps (`u_lane1/rec_valid`, flat-25).
+rounds to -0.
 
-.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.4, sign-off run so-20 (flat-25)
+.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.5, sign-off run so-22 (flat-27)
    :header-rows: 1
 
    * - ports
@@ -701,47 +715,47 @@ rounds to -0. At 1.1 GHz the least top-side margin in `func` is +91.9 ps (`u_lan
      - lane 2
      - lane 3
    * - `feed_*`
-     - 496.0 / 33.3 (251, 210)
-     - 473.2 / 29.7 (240, 202)
-     - 451.0 / 33.7 (213, 212)
-     - 488.7 / 43.0 (253, 208)
+     - 463.1 / 46.7 (218, 215)
+     - 456.5 / 42.9 (217, 207)
+     - 443.0 / 56.9 (195, 213)
+     - 484.0 / 42.1 (232, 213)
    * - `rst_n`
-     - 575.1 / 40.1 (330, 245)
-     - 561.0 / 39.3 (323, 238)
-     - 564.0 / 44.9 (317, 247)
-     - 561.7 / 39.0 (317, 245)
+     - 568.8 / 53.1 (320, 248)
+     - 541.1 / 55.1 (299, 242)
+     - 562.6 / 53.0 (314, 249)
+     - 548.9 / 56.1 (301, 248)
    * - `rec_*`
-     - 333.5 / 31.0 (99, 203)
-     - 315.3 / 28.4 (92, 199)
-     - 384.8 / 31.1 (161, 192)
-     - 380.5 / 27.9 (152, 198)
+     - 310.0 / 12.5 (78, 204)
+     - 275.6 / 23.4 (49, 201)
+     - 403.6 / 26.3 (176, 196)
+     - 388.5 / 31.0 (157, 195)
    * - `ring_in_*`
-     - 4241.2 / 134.8 (882, 3296)
-     - 4426.2 / 59.7 (258, 3300)
-     - 4412.2 / 51.5 (251, 3292)
-     - 4419.0 / 61.9 (250, 3301)
+     - 4169.0 / 141.6 (870, 3299)
+     - 4402.4 / 71.2 (237, 3297)
+     - 4418.5 / 46.7 (260, 3290)
+     - 4417.0 / 63.4 (248, 3300)
    * - `ring_rst_n`
-     - 4356.5 / 192.4 (805, 3552)
-     - 4573.9 / 95.0 (1018, 3556)
-     - 4532.8 / 103.5 (986, 3547)
-     - 4387.4 / 168.9 (844, 3543)
+     - 4584.4 / 88.5 (1022, 3563)
+     - 4456.4 / 145.0 (896, 3560)
+     - 4163.7 / 261.3 (606, 3558)
+     - 3986.0 / 341.6 (431, 3555)
    * - `ring_out_*`
-     - 4426.2 / 59.7 (258, 859)
-     - 4412.2 / 51.5 (251, 859)
-     - 4419.0 / 61.9 (250, 859)
-     - 1709.7 / 116.7 (846, 856)
+     - 4402.4 / 71.2 (237, 859)
+     - 4418.5 / 46.7 (260, 859)
+     - 4417.0 / 63.4 (248, 859)
+     - 1573.9 / 131.9 (707, 855)
    * - `scan_in*`
-     - 143.2 / 25.7
-     - 141.9 / 20.7
-     - 146.1 / 16.3
-     - 127.9 / 14.4
+     - 143.5 / 14.1
+     - 146.6 / 19.3
+     - 122.1 / 25.4
+     - 106.0 / 16.5
    * - `scan_out*`
-     - 116.4 / 80.8
-     - 78.2 / 74.7
-     - 164.3 / 100.6
-     - 81.8 / 87.8
+     - 107.6 / 63.1
+     - 159.7 / 84.1
+     - 114.9 / 72.7
+     - 112.2 / 77.9
 
-.. list-table:: Lane ports in shift mode under v2, on the layouts of so-20 (flat-25)
+.. list-table:: Lane ports in shift mode under v2, on the layouts of so-22 (flat-27)
    :header-rows: 1
 
    * - ports
@@ -750,45 +764,45 @@ rounds to -0. At 1.1 GHz the least top-side margin in `func` is +91.9 ps (`u_lan
      - lane 2
      - lane 3
    * - `feed_*`
-     - 9587.0 / 33.3 (4342, 5210)
-     - 9564.2 / 29.7 (4331, 5202)
-     - 9542.0 / 33.7 (4304, 5212)
-     - 9579.7 / 43.0 (4344, 5208)
+     - 9554.1 / 46.7 (4308, 5215)
+     - 9547.5 / 42.9 (4308, 5207)
+     - 9534.0 / 56.9 (4286, 5213)
+     - 9575.0 / 42.1 (4323, 5213)
    * - `rst_n`
-     - 9666.1 / 40.1 (4421, 5246)
-     - 9652.0 / 39.3 (4414, 5238)
-     - 9655.0 / 44.9 (4408, 5247)
-     - 9652.7 / 39.0 (4408, 5245)
+     - 9659.8 / 53.1 (4412, 5248)
+     - 9632.1 / 55.1 (4390, 5242)
+     - 9653.6 / 53.0 (4405, 5249)
+     - 9639.9 / 56.1 (4392, 5248)
    * - `rec_*`
-     - 9424.5 / 31.0 (5372, 4021)
-     - 9406.3 / 28.4 (5365, 4017)
-     - 9475.8 / 31.1 (5434, 4011)
-     - 9471.5 / 27.9 (5425, 4016)
+     - 9401.0 / 12.5 (5350, 4022)
+     - 9366.6 / 23.4 (5322, 4019)
+     - 9494.6 / 26.3 (5449, 4014)
+     - 9479.5 / 31.0 (5430, 4013)
    * - `ring_in_*`
-     - 9241.2 / 134.8 (2132, 7046)
-     - 9426.2 / 59.7 (508, 7050)
-     - 9412.2 / 51.5 (501, 7042)
-     - 9419.0 / 61.9 (500, 7051)
+     - 9169.0 / 141.6 (2120, 7049)
+     - 9402.4 / 71.2 (487, 7047)
+     - 9418.5 / 46.7 (510, 7040)
+     - 9417.0 / 63.4 (498, 7050)
    * - `ring_rst_n`
-     - 9356.5 / 192.4 (2055, 7302)
-     - 9573.9 / 95.0 (2268, 7306)
-     - 9532.8 / 103.5 (2236, 7297)
-     - 9387.4 / 168.9 (2094, 7293)
+     - 9584.4 / 88.5 (2272, 7313)
+     - 9456.4 / 145.0 (2146, 7310)
+     - 9163.7 / 261.3 (1856, 7308)
+     - 8986.0 / 341.6 (1681, 7305)
    * - `ring_out_*`
-     - 9426.2 / 59.7 (508, 1859)
-     - 9412.2 / 51.5 (501, 1859)
-     - 9419.0 / 61.9 (500, 1859)
-     - 6709.7 / 116.7 (4846, 1856)
+     - 9402.4 / 71.2 (487, 1859)
+     - 9418.5 / 46.7 (510, 1859)
+     - 9417.0 / 63.4 (498, 1859)
+     - 6573.9 / 131.9 (4707, 1855)
    * - `scan_in*`
-     - 7202.5 / 25.7 (-73, 5222)
-     - 7218.6 / 20.7 (-63, 5220)
-     - 7212.3 / 16.3 (-62, 5230)
-     - 7216.1 / 14.4 (-62, 5227)
+     - 7210.1 / 14.1 (-59, 5222)
+     - 7194.2 / 19.3 (-74, 5222)
+     - 7178.9 / 25.4 (-91, 5230)
+     - 7208.7 / 16.5 (-59, 5232)
    * - `scan_out*`
-     - 7124.8 / 80.8 (5203, 1795)
-     - 7140.6 / 74.7 (5195, 1797)
-     - 7106.4 / 100.6 (5259, 1795)
-     - 7097.9 / 87.8 (5198, 1797)
+     - 7090.8 / 63.1 (5214, 1797)
+     - 7103.2 / 84.1 (5245, 1797)
+     - 7110.8 / 72.7 (5218, 1795)
+     - 7132.3 / 77.9 (5225, 1796)
 
 .. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.4, sign-off run so-21 (flat-26)
    :header-rows: 1
@@ -908,34 +922,35 @@ supply pins                     M6                        M9
 SRAM power assumed              2 x 2.5 mW + 2 x 2 mW     4 x 4 mW = 16 mW
                                 = 9 mW
 static IR drop limit per rail   1.0% (7.0 mV)             2.0% (14.0 mV)            3% (21 mV)
-full-load power, 1.1 GHz        26.05 mW                  135.35 mW with the lanes
-IR drop at full load, 1.1 GHz   VDD 0.32% (2.26 mV),      VDD 0.77% (5.36 mV),      VDD 1.09% (7.62 mV),
-                                VSS 0.29% (2.04 mV)       VSS 0.79% (5.52 mV)       VSS 1.08% (7.56 mV)
+full-load power, 1.1 GHz        26.05 mW                  135.69 mW with the lanes
+IR drop at full load, 1.1 GHz   VDD 0.32% (2.26 mV),      VDD 0.75% (5.22 mV),      VDD 1.07% (7.47 mV),
+                                VSS 0.29% (2.04 mV)       VSS 0.69% (4.86 mV)       VSS 0.99% (6.90 mV)
 full-load power, 1.25 GHz       28.86 mW                  148.74 mW with the lanes
 IR drop at full load, 1.25 GHz  VDD 0.55% (3.83 mV),      VDD 0.77% (5.36 mV),      VDD 1.31% (9.20 mV),
                                 VSS 0.50% (3.49 mV)       VSS 0.79% (5.54 mV)       VSS 1.29% (9.03 mV)
 =============================== ========================= ========================= =========================
 
-Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at commit 18bfbf7. The power and the IR
-drop are taken over the full-load window of each level's workload run, and the figures come from the `power`
-and `ir` checks of sign-off runs so-20 (1.1 GHz) and so-21 (1.25 GHz). The top's power counts each lane with
-the power of the lane's own run. The sums per rail add each rail's own drops at the two levels.
+Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at commit cfedbb4, the same as at
+18bfbf7. The power and the IR drop are taken over the full-load window of each level's workload run, and the
+figures come from the `power` and `ir` checks of sign-off runs so-22 (1.1 GHz) and so-21 (1.25 GHz). The top's
+power counts each lane with the power of the lane's own run. The sums per rail add each rail's own drops at
+the two levels.
 
 The lane's worst VSS drop lies at a register of the column transform at the lane's east edge (69.4, 85.9 um at
 1.1 GHz and 69.4, 83.7 um at 1.25 GHz). Its worst VDD drop lies in the upper part of the lane, at a clock
 buffer of the feed input registers (36.2, 126.1 um) at 1.1 GHz and at a hold cell beside the east register
-file (59.6, 121.2 um) at 1.25 GHz. The top's worst drop lies in the band just above the lanes. At 1.1 GHz it
-is on both rails at the sample bus over the channel between lanes 1 and 2, at a stage 2 register on VDD
-(218.5, 142.3 um) and at a clock buffer on VSS (218.9, 142.0 um). At 1.25 GHz it is on VDD at a clock buffer
-of the sample bus over the channel between lanes 0 and 1 (139.2, 143.4 um), and on VSS at a clock buffer above
-lane 0 (83.8, 153.9 um). Release 1.2's grid, at full load, dropped 0.66% in the lane and 2.34% at the top at
-1.1 GHz (runs/power-1.rst).
+file (59.6, 121.2 um) at 1.25 GHz. At 1.1 GHz the top's worst VDD drop lies in the band just above lane 0, at
+a clock buffer of lane 0's blend column (95.3, 154.7 um), and its worst VSS drop at the point where sign-off
+draws lane 0's current, the middle of the lane's M6 grid (99.0, 68.0 um). At 1.25 GHz it is on VDD at a clock
+buffer of the sample bus over the channel between lanes 0 and 1 (139.2, 143.4 um), and on VSS at a clock
+buffer above lane 0 (83.8, 153.9 um). Release 1.2's grid, at full load, dropped 0.66% in the lane and 2.34% at
+the top at 1.1 GHz (runs/power-1.rst).
 
 The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 1.0% for
 the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed an estimate of 2.8 to 3.6% at the top.
-Release 1.4's final grids drop under 0.8% at the top and up to 0.55% in the lane. The sum is taken by
-`make check-ir-sum` (scripts/ir_sum.py) from the two sign-off reports, as the lane's worst drop on either rail
-plus the top's, which gives 1.11% (7.77 mV) for so-20 and 1.34% (9.37 mV) for so-21. The IR figures are
+The grids drop under 0.8% at the top and up to 0.55% in the lane. The sum is taken by `make check-ir-sum`
+(scripts/ir_sum.py) from the two sign-off reports, as the lane's worst drop on either rail plus the top's,
+which gives 1.07% (7.47 mV) for so-22 and 1.34% (9.37 mV) for so-21. The IR figures are
 estimates because the SRAMs' power is assumed rather than taken from their models. At the top, M7 straps run
 over the lanes and meet the lanes' M6 supply pins, and the field SRAMs' M4 supply pins meet the M5 straps.
 
@@ -963,9 +978,8 @@ straight from the top's pins to the lane.
 ============================== ================== ========== ============== ====================
 top pins                       chains             clock      flops          polarity
 ============================== ================== ========== ============== ====================
-`scan_in[18:0]`,               top 0 to 18        `clk`      501, and 502   inverting, and
-`scan_out[18:0]`                                             in 2, 4, 7, 9, straight at 502
-                                                             11, 14, 16, 18
+`scan_in[18:0]`,               top 0 to 18        `clk`      514, and 513   straight, and
+`scan_out[18:0]`                                             in 0, 6 and 12 inverting at 513
 `scan_in[19]`, `scan_out[19]`  top 19             `ring_clk` 41             inverting
 `scan_in[20+12k+c]`,           lane k chain c,    `clk`      492 (c = 0, 2, straight, and
 `scan_out[20+12k+c]`           k = 0 to 3,                   5, 8), 493     inverting at 493
@@ -974,12 +988,12 @@ top pins                       chains             clock      flops          pola
 `scan_out[31+12k]`
 ============================== ================== ========== ============== ====================
 
-The block holds 68 chains and 31,908 scan flip-flops, 9,568 in the top and 5,585 in each lane (releases 1.3
-and 1.4; 9,561 in the top of releases 1.0 to 1.2). The longest
-chain of 502 shifts in 5.02 us at 100 MHz. The five `ring_clk` chains follow the ring from west to east, bit
+The block holds 68 chains and 32,144 scan flip-flops, 9,804 in the top and 5,585 in each lane (the top held
+9,568 in releases 1.3 and 1.4 and 9,561 in releases 1.0 to 1.2). The longest chain of 514 shifts in 5.14 us
+at 100 MHz. The five `ring_clk` chains follow the ring from west to east, bit
 19 in the top's node and then bits 31, 43, 55 and 67 in lanes 0 to 3. Chain lengths are the "scan chain" lines
-of build/LEVEL/logs/place.log of so-20 and so-21, which agree, and each chain's polarity follows from its
-length.
+of build/LEVEL/logs/place.log of so-22 and so-21 (the top's at 1.1 GHz), and each chain's polarity follows
+from its length.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -987,10 +1001,10 @@ Spare cells and metal-only changes
 Both levels hold spare cells for changes in the metal layers alone (plan, Floorplan). Their instances,
 types and places are listed in doc/spares/LEVEL.csv for each level of each grade, with the state of each
 cell in the released layout. `make spare-tables` writes these files from the final DEFs with
-scripts/spare_cells.py, and `make check-spares` checks the distance bound. In the layouts of so-20 and so-21
+scripts/spare_cells.py, and `make check-spares` checks the distance bound. In the layouts of so-22 and so-21
 the lane holds 378 spare cells in 21 clusters and the top 1,256 in 75 clusters at both grades, and every one
 is free. Every free row point lies within 18.3 um (1.1 GHz) and 18.1 um (1.25 GHz) of a cluster in the lane,
-against a bound of 24 um, and within 25.0 um at both grades in the top, against 30 um.
+against a bound of 24 um, and within 25.2 um (1.1 GHz) and 25.0 um (1.25 GHz) in the top, against 30 um.
 
 ================= ======== ========================================================================
 cell              per grid per double cluster, at the units where late changes are most likely
@@ -1008,13 +1022,13 @@ Inputs are tied to the cluster's TIELOx1 and outputs are open. The logic cells a
 dont_touch, and the flip-flops have their clock pins tied low and are not scan cells.
 
 Release 1.2's change (STATUS[2]) was built this way on the top, and release 1.3 carries it in rtl/ as a
-full-layer revision. Release 1.4 is a full-layer revision as well, so the next metal-only change starts from
-release 1.4's routed top. While eco/ holds no patch, the top is laid out in build/orford_rdo alone. Once a
-patch is there, make lays the base out again from rtl/ in build/orford_rdo_base, which gives release 1.4's
-layout again since the flow repeats exactly at a fixed thread count, and builds the change from its final
-database into build/orford_rdo. Each metal-only change is built on that base, whose base layers are those of
-the masks, with every change since the base applied together, so the metal of earlier changes is laid out
-again with it.
+full-layer revision. Releases 1.4 and 1.5 are full-layer revisions as well, so the next metal-only change
+starts from release 1.5's routed top. While eco/ holds no patch, the top is laid out in build/orford_rdo
+alone. Once a patch is there, make lays the base out again from rtl/ in build/orford_rdo_base, which gives
+release 1.5's layout again since the flow repeats exactly at a fixed thread count, and builds the change from
+its final database into build/orford_rdo. Each metal-only change is built on that base, whose base layers are
+those of the masks, with every change since the base applied together, so the metal of earlier changes is laid
+out again with it.
 
 1. Write the RTL change as a patch against rtl/ in eco/ (`patch -p1` from the repository's root), and the
    bench's new checks as a patch against tb/. Every existing check stays. List new runs under "runs" in
@@ -1077,24 +1091,27 @@ Minimum input delay at FF. The top's minimum input delay of 0 ps counts from the
 top's own registers, as the top's timing views see it. Flat timing counts the lanes' registers in that mean
 too. In the layouts of runs/budget-v2.rst they sat earlier than the top's at FF, so the same path had about
 9 ps less hold slack when the block was timed flat. In the layouts of this chapter the lanes' registers at FF
-lie 26 to 37 ps behind the top's mean at 1.1 GHz and 7 to 10 ps behind it at 1.25 GHz (Clocks), so flat
-timing finds more hold slack at these inputs than the top's views, not less. The
+lie 14 to 31 ps behind the top's mean at 1.1 GHz and 7 to 10 ps behind it at 1.25 GHz (Clocks), so flat
+timing finds more hold slack at these inputs than the top's views, not less. At SS the lanes' lag moves the
+flat reference later, which costs setup from `out_ready` in flat timing at 1.1 GHz (Lane port budgets). The
 top's ECO stage repairs hold at the west and east inputs (`in_valid`, `in_data`, `out_ready`) against a
 minimum input delay 12 ps below the constraint's (`port_hold_margin` in flow/orford_rdo/settings.tcl). A chip
 that times the block from its Liberty views therefore finds about 12 ps more hold slack at these inputs than
-the constraint asks for, and flat timing finds them met (flat-25 and flat-26).
+the constraint asks for, and flat timing finds them met (flat-27 and flat-26).
 
 SRAM models. The SRAMs are the kit's abstract macros, with typical timing only, assumed power and no layout.
 Timing through them, the Liberty views and the IR drop are estimates, and the GDS needs the real macros
 before DRC and LVS.
 
-Coefficient setting. The block is delivered with `COEFFS_PER_CYCLE` = 2. Setting 1 has been simulated only at
-the lane (`make check-lane-c1`) and has no layout.
+Coefficient setting. The block is delivered with `COEFFS_PER_CYCLE` = 2. Setting 1 has been simulated at the
+lane (`make check-lane-c1`) and at the top (`make check-top-c1`), and has no layout.
 
 Open items
 ----------
 
-- `COEFFS_PER_CYCLE` = 1 has no layout, and runs only in the lane's own simulation.
+- At 1.1 GHz flat timing misses setup in `func` by 2.7 ps from `out_ready` to six data registers of
+  `u_out_port` (flat-27), which the top's own sign-off meets by 21.6 ps (Lane port budgets).
+- `COEFFS_PER_CYCLE` = 1 has no layout, and runs only in simulation.
 - The top's pins are placed by the pin placer in each build, so they differ between the grades (Pins) and may
   move with a change to the top. The lane's pins come from its table.
 - The 1.25 GHz budget set was not derived again for the 70.20 um lanes. Under it the top side of

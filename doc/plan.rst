@@ -437,18 +437,19 @@ their lane, so the four lanes see the same top-side paths. Input arrives on the 
 nearly the die's width away. The sample bus covers one lane pitch of 71 + 12 = 83 um per register stage, so
 one lane budget holds at every position.
 
-The top's outline follows the lane row. With release 1.4's lanes of 70.20 x 140.40 um at a pitch of
-81.216 um, 11.016 um apart, the top is 389.88 x 188.46 um, against 396.144 x 190.62 um with the 71.28 um
-lanes. The band above the lanes keeps its 40 um and the field SRAM block and channels keep their sizes, so
-the top's own placed cells (about 5,820 um2) fill 20.5% of the area that its macros leave at both grades,
-against 19.7% (1.1 GHz) and 19.9% (1.25 GHz) before (runs/signoff-8.rst).
+The top's outline follows the lane row. With lanes of 70.20 x 140.40 um at a pitch of 81.216 um, 11.016 um
+apart, the top is 389.88 x 188.46 um (396.144 x 190.62 um with the 71.28 um lanes of releases 1.0 to 1.3).
+The band above the lanes is 40 um tall. At 1.1 GHz the top's own placed cells (about 5,970 um2) fill 21.0% of
+the area that its macros leave (so-22). The column regions are sized for 40% density by their own cells. At
+global placement the placer reports the record regions filled to 37.9% of their free area, the blend regions
+to 39.2 to 39.7% and the feed regions to 67.3 to 67.4% (so-22, build/orford_rdo/logs/place.log).
 
-Top size. The top synthesizes to 24,425 cells (runs/synthesis-2.rst), against an early estimate of 16,000.
-Storage sets the size: the 12 block descriptors, the 128-word candidate FIFO, the 16-entry record FIFO, the
-field staging and SRAM port registers, the registered SRAM words and the record edge and holding registers
-come to about 7,000 bits, at the queue depths that the throughput derivation needs. Each stored bit is a
-flip-flop behind a clock gate, with no hold multiplexer. The first synthesis, with a multiplexer in front of
-every stored bit and no gates, gave 35,424 cells (runs/synthesis-1.rst).
+Top size. The top synthesizes to 24,689 cells at 1.1 GHz (so-22), against an early estimate of 16,000. Storage
+sets the size: the 12 block descriptors, the 128-word candidate FIFO, the 16-entry record FIFO, the field
+staging and SRAM port registers, the registered SRAM words and the record edge and two holding registers of
+each lane come to about 7,200 bits, at the queue depths that the throughput derivation needs. Each stored bit
+is a flip-flop behind a clock gate, with no hold multiplexer. The first synthesis, with a multiplexer in front
+of every stored bit and no gates, gave 35,424 cells (runs/synthesis-1.rst).
 
 Spare cells. Both levels carry spare cells, so that a late change can be built in the metal layers alone
 and the base layers' masks kept. The cells are grouped in clusters. A cluster holds the gates from which
@@ -465,16 +466,15 @@ the top.
 level        clusters  double  cells   share of cells area (um2)     share of    farthest point
                        ones                                           cell area   (bound), um
 ============ ========= ======= ======= ============== ============== =========== ==============
-`rdo_lane`   21        3       378     1.5%           43.83          1.1%        19.4 (24)
-`orford_rdo` 78        4       1,304   3.5%           150.29         2.4%        25.3 (30)
+`rdo_lane`   21        3       378     1.6%           43.83          1.1%        18.3 (24)
+`orford_rdo` 75        4       1,256   3.2%           144.78         2.2%        25.2 (30)
 ============ ========= ======= ======= ============== ============== =========== ==============
 
 The bound is the distance from any free row point of the core to the nearest cluster, and the tile size
 sets it: half a tile's diagonal is 17 um in the lane and 21 um in the top, and a cluster that the macros'
 halos or the blockages push off its tile's centre adds the rest. The shares are of the placed standard
-cells that sign-off counts (25,321 and 37,762) and of their area (4,047.1 and 6,202.0 um2). The figures of
-this table are those of the 1.1 GHz base (runs/spares-1.rst). The 1.25 GHz base has the same counts and
-areas, with its farthest points at 19.5 and 25.0 um.
+cells that sign-off counts (23,753 and 39,758) and of their area (3,923.4 and 6,457.8 um2). The figures of
+this table are those of so-22 at 1.1 GHz (`make check-spares` and sign-off's figures).
 
 The spares are added by `add_spares` in the placement stage of each level, after global placement and the
 scan stitching and before the placement's repair and detailed placement, so that they take free rows
@@ -785,21 +785,22 @@ strap. In release 1.3 the SRAM's clock buffer at the end of such a row was where
 at 1.1 GHz and 0.45% at 1.25 GHz (so-13 and so-14, runs/signoff-6.rst), while the top dropped 0.96% and
 1.02% and the sum was 1.51% and 1.47% on the worst rail.
 
-Release 1.4's final layouts drop as below at full load (so-20 at 1.1 GHz, so-21 at 1.25 GHz). Each level's
-entry is its worst rail, with the drop in mV at 0.7 V.
+The layouts drop as below at full load (release 1.5's so-22 at 1.1 GHz, release 1.4's so-21 at 1.25 GHz).
+Each level's entry is its worst rail, with the drop in mV at 0.7 V.
 
 =================== ======================= ======================= ===========
-level               1.1 GHz (so-20)         1.25 GHz (so-21)        budget
+level               1.1 GHz (so-22)         1.25 GHz (so-21)        budget
 =================== ======================= ======================= ===========
 lane                0.32% (VDD, 2.26 mV)    0.55% (VDD, 3.83 mV)    1.0%
-top                 0.79% (VSS, 5.52 mV)    0.79% (VSS, 5.54 mV)    2.0%
-sum                 1.11% (7.77 mV)         1.34% (9.37 mV)         3%
+top                 0.75% (VDD, 5.22 mV)    0.79% (VSS, 5.54 mV)    2.0%
+sum                 1.07% (7.47 mV)         1.34% (9.37 mV)         3%
 =================== ======================= ======================= ===========
 
 The sum adds the two levels' worst rails (`make check-ir-sum`), so it bounds the drop of either rail. The
-lane's worst point now lies in the upper part of the lane, at a clock buffer of `u_feed_in` in so-20 and at a
-hold cell in so-21, rather than beside a cost table SRAM. The top's worst points lie in the band just above
-the lanes.
+lane's worst point lies in the upper part of the lane, at a clock buffer of `u_feed_in` at 1.1 GHz and at a
+hold cell at 1.25 GHz, rather than beside a cost table SRAM. The top's worst VDD point at 1.1 GHz lies in the
+band just above lane 0, at a clock buffer of its blend column, and its worst VSS point where sign-off draws
+lane 0's current.
 
 At the top, sign-off draws each lane's current onto the middle of the lane's M6 grid, and two thirds of the
 top's drop at full load lay in the M8 and M9 mesh between the bumps and the lanes (runs/power-1.rst). M8
@@ -812,21 +813,21 @@ Power
 Power is taken at TT over each level's full-load window, with the lanes counted at their own runs' power
 (`make power-breakdown`, scripts/power_breakdown.py, from sign-off's power runs). SRAM power rests on the
 models' typical Liberty and the added figures of the limits, so it is an estimate. The table compares
-release 1.3 (so-13) with release 1.4 (so-20) at 1.1 GHz. The top's columns are its own cells and SRAMs, and
+release 1.3 (so-13) with release 1.5 (so-22) at 1.1 GHz. The top's columns are its own cells and SRAMs, and
 the whole design counts four lanes.
 
 ============================== ======== ======== ======== ======== ======== ======== =======
-release                             1.3                        1.4                          
+release                             1.3                        1.5                          
 class (mW)                         lane      top    whole     lane      top    whole  change
 ============================== ======== ======== ======== ======== ======== ======== =======
-clock tree and gates               3.09     2.96    15.31     2.19     2.86    11.64  -24.0%
+clock tree and gates               3.09     2.96    15.31     2.19     3.05    11.82  -22.8%
 register clock pins                6.44     3.30    29.08     4.28     3.30    20.42  -29.8%
-registers, the rest                1.34     1.46     6.83     1.44     1.49     7.25   +6.1%
-combinational                      2.29     3.42    12.58     2.11     3.37    11.82   -6.0%
-standard cells                    13.16    11.14    63.79    10.03    11.03    51.13  -19.8%
+registers, the rest                1.34     1.46     6.83     1.44     1.48     7.24   +6.0%
+combinational                      2.29     3.42    12.58     2.11     3.54    11.99   -4.7%
+standard cells                    13.16    11.14    63.79    10.03    11.37    51.47  -19.3%
 SRAMs, Liberty                    18.30    12.42    85.62     7.02     4.13    32.22  -62.4%
 SRAMs, added in the limits         9.00    16.00    52.00     9.00    16.00    52.00   +0.0%
-total                             40.47    39.55   201.41    26.05    31.16   135.35  -32.8%
+total                             40.47    39.55   201.41    26.05    31.50   135.69  -32.6%
 ============================== ======== ======== ======== ======== ======== ======== =======
 
 At 1.25 GHz (release 1.3 so-14, release 1.4 so-21, by the same breakdown):
@@ -848,29 +849,29 @@ total                             45.11    42.23   222.67    28.86    33.29   14
 The whole design is four lanes and the top's own cells and SRAMs; its release 1.3 rows at 1.25 GHz are sums
 of the rounded lane and top figures, so they may differ from sign-off's total in the last digit.
 
-The target for release 1.4 is standard-cell power at full load at least 10% below release 1.3's at each
-grade, and it is met at both. The whole design's standard cells draw 51.13 mW in so-20 against 63.79 mW in
-so-13 at 1.1 GHz (-19.8%), and 60.48 mW in so-21 against 73.72 mW in so-14 at 1.25 GHz (-18.0%).
+The target is standard-cell power at full load at least 10% below release 1.3's at each grade. The whole
+design's standard cells draw 51.47 mW in release 1.5's so-22 against 63.79 mW in so-13 at 1.1 GHz (-19.3%),
+and 60.48 mW in release 1.4's so-21 against 73.72 mW in so-14 at 1.25 GHz (-18.0%).
 
 Release 1.4's savings are its clock gates (Lane, Clock gates). The SRAMs' Liberty charges every clock edge
 whatever the enable, so clocking each SRAM port only on its enabled cycles takes 53.4 mW off the models'
-figure at 1.1 GHz (so-13 to so-20). A compiled SRAM draws little on a deselected edge, so on silicon that
+figure at 1.1 GHz (so-13 to so-22). A compiled SRAM draws little on a deselected edge, so on silicon that
 part would be far smaller, and the target is set on standard cells alone. Among standard cells, from so-13
-to so-20, the register cost table's gate saves 2.1 mW a lane and the transform's gates 1.0 mW, each with the
+to so-22, the register cost table's gate saves 2.1 mW a lane and the transform's gates 1.0 mW, each with the
 clock tree below it, and the lane's clock tree falls from 3.09 to 2.19 mW. runs/power-2.rst gives each
 saving beside its estimate, as measured there on so-15.
 
-In release 1.4 at 1.1 GHz (so-20) the lane's units draw, with their SRAMs, 9.2 mW in the cost tables, 7.7 mW
-in the residual buffer, 4.0 mW in the transform, 3.1 mW in the quantizer and 1.4 mW in the pricer. The clock
-tree is 478 cells in a lane (443 buffers, 35 gates) and 1,641 at the top (1,380 buffers, 261 gates). Hold
-cells are 638 in a lane and 936 at the top. In the lane 3,063 registers still sit behind the root gate alone,
-enabled through the whole window at full load. Of the top's 317 ungated registers, 301 change on fewer than
-one cycle in ten. Standard-cell leakage at TT stays near 0.02 mW a lane and 0.03 mW at the top, and each
-level's SRAMs leak a further 0.52 mW.
+In release 1.5 at 1.1 GHz (so-22) the lane's units draw, with their SRAMs, 9.2 mW in the cost tables, 7.7 mW
+in the residual buffer, 4.0 mW in the transform, 3.1 mW in the quantizer and 1.4 mW in the pricer, as in
+release 1.4's so-20. The clock tree is 478 cells in a lane (443 buffers, 35 gates) and 1,397 at the top
+(1,132 buffers, 265 gates). Hold cells are 638 in a lane and 1,452 at the top. In the lane 3,063 registers
+still sit behind the root gate alone, enabled through the whole window at full load. Of the top's 329
+ungated registers, 313 change on fewer than one cycle in ten. Standard-cell leakage at TT is about 0.02 mW a
+lane and 0.03 mW at the top, and each level's SRAMs leak a further 0.52 mW.
 
 Savings left for a later release are ranked below by their estimate for the whole design at full load at
 1.1 GHz. The estimates rest on so-15's breakdown, the earlier release 1.4 layout on the 71.28 um lane, and
-were not made again from so-20's. A gate's estimate is the idle clock pin power of its registers times 1.5,
+were not made again from so-22's. A gate's estimate is the idle clock pin power of its registers times 1.5,
 the ratio that the cost table's gate gave between its measured saving (2.07 mW a lane) and its registers'
 clock pins (1.36 mW), since the tree below a gate stops too.
 
