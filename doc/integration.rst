@@ -13,7 +13,7 @@ the reset rules are specified in the interface chapter, and the sizes and budget
 The lane is 70.20 x 140.40 um and the top 389.88 x 188.46 um (71.28 x 142.56 um and 396.144 x 190.62 um in
 releases 1.0 to 1.3). The lane's pins come from a committed table and are the same at both grades, while the
 top's pins are placed in each build. The 1.1 GHz tables of this chapter come from release 1.5's layouts,
-built from commit cfedbb4 by sign-off run so-22, and the 1.25 GHz ones from release 1.4's layouts, built
+built from commit 5a575e4 by sign-off run so-24, and the 1.25 GHz ones from release 1.4's layouts, built
 from commit 18bfbf7 by sign-off run so-21, unless a table names another source. The layouts are in
 build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the 1.25 GHz grade. A
 table that does not name a grade gives the 1.1 GHz layouts. The lane's layout inputs are those of release 1.4,
@@ -102,14 +102,14 @@ SRAMs                  four, below             four, below
 ====================== ======================= ======================= =============================================
 
 After synthesis, cells and macros fill 53.1% of the lane at 1.1 GHz and 53.8% at 1.25 GHz, and once placed
-58.5% and 59.2% (`make check-utilization` on so-22's build at 1.1 GHz, run ol-2 at 1.25 GHz). The plan
+58.5% and 59.2% (`make check-utilization` on so-24's build at 1.1 GHz, run ol-2 at 1.25 GHz). The plan
 (Floorplan) derives the outline from these figures. The top's outline follows from the lane row, the SRAM block and the channels.
 
 The four lanes stand in a row along the south edge, all in the same orientation (N, never mirrored), with
 origins on a pitch of 81.216 um, a multiple of the site and track pitches, so every lane meets the tracks
 alike. That leaves 11.016 um between lanes. The four field SRAMs form a 2 x 2 block at the west end, and a band
 48.06 um tall above the lanes carries the sample bus, the blend and feed registers of each lane column, the
-record path and the port slices. The origins below are those of the routed DEFs of so-22 and so-21, which
+record path and the port slices. The origins below are those of the routed DEFs of so-24 and so-21, which
 agree.
 
 ========================================== ========================= ==================== ===========
@@ -144,7 +144,7 @@ Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north edge. Positions are the pin centres in
-the routed DEFs of so-22 (1.1 GHz) and so-21 (1.25 GHz), in um from the level's origin. The pin placer puts
+the routed DEFs of so-24 (1.1 GHz) and so-21 (1.25 GHz), in um from the level's origin. The pin placer puts
 the top's pins in each build, so they differ between the grades, while the lane's come from its pin table.
 
 =========== ====== =================================================== ======================= =======================
@@ -232,28 +232,28 @@ of its own, and the tree meets that pin by the late insertion delay of the lane'
 After that buffer, the tree builder compares the late arrivals at SS at the four lane clock pins and gives a
 pin one more delay cell (BUFx2) when it stands more than 20 ps ahead of the latest lane
 (`block_clock_tolerance` in flow/orford_rdo/settings.tcl), for up to three rounds. Its "clock balance" lines
-in build/orford_rdo/logs/cts.log (build/g1250/orford_rdo/logs/cts.log at 1.25 GHz) show the outcome. In so-22
+in build/orford_rdo/logs/cts.log (build/g1250/orford_rdo/logs/cts.log at 1.25 GHz) show the outcome. In so-24
 no lane stood more than 9.7 ps ahead of lane 3 (lane 0), and no lane took one. In so-21 no lane stood more
 than 12.3 ps ahead (lane 2), and no lane took one either.
 
 The insertion delays below were measured by scripts/clock_arrivals.tcl (`make clock-tables`, with
-`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of so-22 (1.1 GHz) and so-21 (1.25 GHz), with
+`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of so-24 (1.1 GHz) and so-21 (1.25 GHz), with
 the parasitics that their last ECO stage extracted, one corner a session. An arrival is taken midway between
 its early and late values, which is how the port budgets count it. The registers are those whose mean the
 port budgets count from: every flip-flop clocked on the rising edge, and the SRAMs. At the top the lanes are
 their Liberty views, so the top's registers do not include the lanes' registers. The register counts are
-those of so-22. The lane's are the same in both grades, and the top of so-21 (release 1.4) has 9,537 `clk`
+those of so-24. The lane's are the same in both grades, and the top of so-21 (release 1.4) has 9,537 `clk`
 registers.
 
 ============================================================== ============== ============== ============== ==============
 from the top's clock pins (ps)                                 1.1 GHz, SS    1.1 GHz, FF    1.25 GHz, SS   1.25 GHz, FF
 ============================================================== ============== ============== ============== ==============
-`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          269.0 to 283.7 132.1 to 148.7 255.0 to 262.7 131.9 to 134.3
+`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          269.0 to 286.5 132.1 to 150.8 255.0 to 262.7 131.9 to 134.3
 `ring_clk` at the lane pins                                    289.4 to 301.5 151.1 to 162.5 219.4 to 227.0 115.6 to 125.2
-`clk` at the top's 9,773 registers                             456.6 to 582.9 230.2 to 303.8 481.4 to 627.0 249.6 to 322.9
-mean of the same                                               548.3          280.0          592.2          304.7
-`clk` at the 157 registers of the west and east ports          526.0 to 549.2 264.5 to 283.8 585.5 to 605.0 300.5 to 314.9
-same, from the mean of the top's registers                     -22.3 to +0.9  -15.5 to +3.8  -6.7 to +12.8  -4.2 to +10.2
+`clk` at the top's 9,773 registers                             456.6 to 584.6 230.2 to 303.0 481.4 to 627.0 249.6 to 322.9
+mean of the same                                               549.1          280.6          592.2          304.7
+`clk` at the 157 registers of the west and east ports          526.0 to 550.0 264.5 to 285.9 585.5 to 605.0 300.5 to 314.9
+same, from the mean of the top's registers                     -23.1 to +0.9  -16.1 to +5.3  -6.7 to +12.8  -4.2 to +10.2
 `clk` at the field SRAM pins                                   456.6 to 468.4 230.2 to 240.0 481.4 to 528.4 249.6 to 274.5
 `ring_clk` at the top's 43 registers                           529.7 to 530.8 278.7 to 279.9 422.7 to 424.7 223.3 to 224.6
 mean of the same                                               530.3          279.2          424.1          224.1
@@ -273,15 +273,15 @@ mean of the same                                               247.3          13
 `ring_clk` at the 50 ring port registers, from their mean      -1.3 to +3.8   -1.2 to +3.0   -1.3 to +1.7   -1.2 to +3.4
 ============================================================== ============== ============== ============== ==============
 
-On average a lane's registers are therefore reached 576 to 590 ps after the top's `clk` pin at SS and 294 to
-311 ps at FF, which is 27 to 42 ps after the mean of the top's own registers at SS and 14 to 31 ps after it at
+On average a lane's registers are therefore reached 576 to 593 ps after the top's `clk` pin at SS and 294 to
+313 ps at FF, which is 27 to 44 ps after the mean of the top's own registers at SS and 14 to 32 ps after it at
 FF. Lane 0 is the earliest and lane 3 the latest at both corners. At 1.25 GHz they are reached 599 to 607 ps
 and 312 to 314 ps after the pin, 7 to 14 ps after the top's mean at SS and 7 to 10 ps after it at FF. There
 lane 3 is the earliest at both corners, and lane 1 the latest at SS and lane 2 at FF. Sign-off's clock check
 holds port registers within 5% of the period of the mean arrival (45 ps at 1.1 GHz, 40 ps at 1.25 GHz). At
-1.1 GHz and SS the top's port registers lie from 22.3 ps before the mean (`u_reset_sync.u_sync.q`, the core
+1.1 GHz and SS the top's port registers lie from 23.1 ps before the mean (`u_reset_sync.u_sync.q`, the core
 reset synchronizer's output, which gates `in_ready` and `out_valid`) to 0.9 ps after it
-(`u_in_port.main_data[2]`, in the west input slice). At
+(`u_out_port.out_data[8]`, in the east output slice). At
 1.25 GHz they lie from 6.7 ps before it (`u_out_port.spare_valid`, the valid bit of the east output slice's
 spare entry) to 12.8 ps after it (`u_in_port.main_data[1]`). In the lane at SS the port registers lie from
 8.0 ps before the lane's mean (`u_record.rec_data[35]`) to 18.0 ps after it (`u_feed_in.data_q[38]`) at
@@ -289,7 +289,7 @@ spare entry) to 12.8 ps after it (`u_in_port.main_data[1]`). In the lane at SS t
 
 A tool that reads the Liberty views sees these insertion delays as clock tree paths. The values below are
 for an input transition of 0 ps, from the minimum to the maximum path, and are estimates because the views
-are. The same script reads them from the views of so-22 and so-21 (build/LEVEL/views and
+are. The same script reads them from the views of so-24 and so-21 (build/LEVEL/views and
 build/g1250/LEVEL/views).
 
 =============================== =============== =============== ===============
@@ -297,7 +297,7 @@ Liberty view                    SS (ps)         TT (ps)         FF (ps)
 =============================== =============== =============== ===============
 `rdo_lane` clk                  262.6 to 310.1  185.7 to 218.8  142.2 to 167.7
 `rdo_lane` ring_clk             221.0 to 236.2  158.2 to 169.8  122.1 to 131.3
-`orford_rdo` clk                417.3 to 579.8  287.9 to 408.3  214.1 to 310.9
+`orford_rdo` clk                417.3 to 582.6  287.9 to 410.8  214.1 to 313.0
 `orford_rdo` ring_clk           508.4 to 539.6  358.1 to 384.4  272.1 to 294.7
 `rdo_lane` clk, 1.25 GHz        301.9 to 358.5  210.9 to 251.5  159.3 to 192.1
 `rdo_lane` ring_clk, 1.25 GHz   186.2 to 202.1  132.5 to 144.1  102.2 to 111.9
@@ -327,7 +327,7 @@ given for the layouts of this chapter / release 1.4's layouts on the 71.28 um la
 from the same script on the layouts of so-17 and so-18, built again from commit 23b9e79 by the same make
 targets (their flat timing repeated so-17's and so-18's figures).
 
-.. list-table:: SRAM timing at 1.1 GHz, so-22 (hold cells: so-22 / so-17's layouts)
+.. list-table:: SRAM timing at 1.1 GHz, so-24 (hold cells: so-24 / so-17's layouts)
    :header-rows: 1
 
    * - SRAM
@@ -346,7 +346,7 @@ targets (their flat timing repeated so-17's and so-18's figures).
      - 0 / 0
    * - `u_field_p0`
      - 532.5 / 686.4
-     - 99.0 / 18.5
+     - 98.9 / 18.5
      - 633.9 / 636.0
      - 54.3 / 117.0
      - 485.9 / 245.0
@@ -688,17 +688,17 @@ flat timing in both modes with all 596 lane ports timed. At 1.1 GHz (so-20, flat
 flat-26) it was +11.3 ps and +4.2 ps in `func`, and +6,320.9 ps and +4.2 ps in `shift`. The 1.25 GHz tables
 below give these layouts.
 
-Release 1.5's layouts (commit cfedbb4) keep v2 at 1.1 GHz, and flat timing times every one of the 596 lane
-ports on its budget's clock in both modes. At 1.1 GHz (so-22, flat-27) it passes in `shift`, with +6,428.0 ps
-of setup and +2.9 ps of hold, and fails in `func` by 2.7 ps of setup, with +2.9 ps of hold. No lane port
-misses. The six failing endpoints are data registers of the east output slice, reached from `out_ready`
-through the slice's enable logic: `u_out_port.out_data[41]` misses by 2.7 ps, and bits 4, 15, 27, 29 and 8 by
-2.4 to 2.1 ps. The top's own sign-off meets the same path by 21.6 ps, its worst setup slack in so-22. Flat
-timing counts the input delay from the register nearest the mean clock arrival of every register in the
-design, and with the lanes' registers 27 to 42 ps after the top's mean at SS (Clocks) that mean lies about
-24 ps after the top's own, which the path loses. The worst hold path in both modes runs from
-`u_dispatch.current_base[4]` to `scan_out[2]` at FF. The least top-side margin of a lane port in `func` is
-+49.1 ps (`u_lane1/rec_valid`).
+Release 1.5's layouts (commit 5a575e4) keep v2 at 1.1 GHz and pass flat timing in both modes with every one of
+the 596 lane ports timed on its budget's clock. At 1.1 GHz (so-24, flat-29) the worst slack is +13.0 ps of
+setup and +1.6 ps of hold in `func`, and +6,428.4 ps and +1.6 ps in `shift`. The worst setup path in `func`
+lies inside the lanes, from `u_resid_buf.row_index[1]` to `u_fdct4x4.u_column.sum_q[13]` in each of the four,
+and in `shift` it runs from the ring reset synchronizer to `ring_out_valid`. The worst hold path in both modes
+runs from `u_dispatch.current_base[4]` to `scan_out[2]` at FF. Flat timing counts the input delay from the
+register nearest the mean clock arrival of every register in the design, and with the lanes' registers 27 to
+44 ps after the top's mean at SS (Clocks) that reference lies later than the top's own. The top's ECO stage
+therefore repairs the setup of `in_valid`, `in_data` and `out_ready` against an input delay 25 ps above the
+constraint's (`port_setup_margin` in flow/orford_rdo/settings.tcl). The least top-side margin of a lane port
+in `func` is +47.7 ps (`u_lane1/rec_valid`).
 
 The 1.25 GHz set was not derived again for the 70.20 um lanes. Under it one port's top side exceeds its share
 of the budget while the whole path meets: at `u_lane2/rec_valid` the top takes 6.3 ps more than its share,
@@ -706,7 +706,7 @@ and the path meets with 190.6 ps of setup slack because the lane side keeps 196.
 build/g1250/checks/flat/ports.txt). Lane 3's `rec_valid` exceeds the top's share by 0.4 ps, which the table
 rounds to -0.
 
-.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.5, sign-off run so-22 (flat-27)
+.. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.5, sign-off run so-24 (flat-29)
    :header-rows: 1
 
    * - ports
@@ -716,46 +716,46 @@ rounds to -0.
      - lane 3
    * - `feed_*`
      - 463.1 / 46.7 (218, 215)
-     - 456.5 / 42.9 (217, 207)
-     - 443.0 / 56.9 (195, 213)
+     - 456.2 / 43.2 (217, 207)
+     - 441.6 / 56.6 (194, 213)
      - 484.0 / 42.1 (232, 213)
    * - `rst_n`
      - 568.8 / 53.1 (320, 248)
-     - 541.1 / 55.1 (299, 242)
-     - 562.6 / 53.0 (314, 249)
+     - 540.6 / 55.4 (299, 242)
+     - 563.0 / 52.7 (314, 249)
      - 548.9 / 56.1 (301, 248)
    * - `rec_*`
      - 310.0 / 12.5 (78, 204)
-     - 275.6 / 23.4 (49, 201)
-     - 403.6 / 26.3 (176, 196)
+     - 274.2 / 23.9 (48, 201)
+     - 403.3 / 26.4 (176, 196)
      - 388.5 / 31.0 (157, 195)
    * - `ring_in_*`
      - 4169.0 / 141.6 (870, 3299)
      - 4402.4 / 71.2 (237, 3297)
-     - 4418.5 / 46.7 (260, 3290)
-     - 4417.0 / 63.4 (248, 3300)
+     - 4418.8 / 46.5 (261, 3290)
+     - 4416.7 / 63.6 (248, 3300)
    * - `ring_rst_n`
-     - 4584.4 / 88.5 (1022, 3563)
-     - 4456.4 / 145.0 (896, 3560)
-     - 4163.7 / 261.3 (606, 3558)
-     - 3986.0 / 341.6 (431, 3555)
+     - 4584.5 / 88.5 (1022, 3563)
+     - 4456.6 / 144.9 (896, 3560)
+     - 4164.3 / 260.9 (606, 3558)
+     - 3986.4 / 341.5 (431, 3555)
    * - `ring_out_*`
      - 4402.4 / 71.2 (237, 859)
-     - 4418.5 / 46.7 (260, 859)
-     - 4417.0 / 63.4 (248, 859)
-     - 1573.9 / 131.9 (707, 855)
+     - 4418.8 / 46.5 (261, 859)
+     - 4416.7 / 63.6 (248, 859)
+     - 1573.9 / 131.8 (707, 855)
    * - `scan_in*`
-     - 143.5 / 14.1
-     - 146.6 / 19.3
-     - 122.1 / 25.4
-     - 106.0 / 16.5
+     - 139.6 / 14.1
+     - 144.0 / 18.8
+     - 119.9 / 24.6
+     - 104.9 / 16.5
    * - `scan_out*`
-     - 107.6 / 63.1
-     - 159.7 / 84.1
-     - 114.9 / 72.7
-     - 112.2 / 77.9
+     - 106.5 / 61.9
+     - 173.4 / 95.0
+     - 112.0 / 72.3
+     - 108.0 / 78.6
 
-.. list-table:: Lane ports in shift mode under v2, on the layouts of so-22 (flat-27)
+.. list-table:: Lane ports in shift mode under v2, on the layouts of so-24 (flat-29)
    :header-rows: 1
 
    * - ports
@@ -765,44 +765,44 @@ rounds to -0.
      - lane 3
    * - `feed_*`
      - 9554.1 / 46.7 (4308, 5215)
-     - 9547.5 / 42.9 (4308, 5207)
-     - 9534.0 / 56.9 (4286, 5213)
+     - 9547.2 / 43.2 (4308, 5207)
+     - 9532.6 / 56.6 (4284, 5213)
      - 9575.0 / 42.1 (4323, 5213)
    * - `rst_n`
      - 9659.8 / 53.1 (4412, 5248)
-     - 9632.1 / 55.1 (4390, 5242)
-     - 9653.6 / 53.0 (4405, 5249)
+     - 9631.6 / 55.4 (4390, 5242)
+     - 9654.0 / 52.7 (4405, 5249)
      - 9639.9 / 56.1 (4392, 5248)
    * - `rec_*`
      - 9401.0 / 12.5 (5350, 4022)
-     - 9366.6 / 23.4 (5322, 4019)
-     - 9494.6 / 26.3 (5449, 4014)
+     - 9365.2 / 23.9 (5320, 4019)
+     - 9494.3 / 26.4 (5449, 4014)
      - 9479.5 / 31.0 (5430, 4013)
    * - `ring_in_*`
      - 9169.0 / 141.6 (2120, 7049)
      - 9402.4 / 71.2 (487, 7047)
-     - 9418.5 / 46.7 (510, 7040)
-     - 9417.0 / 63.4 (498, 7050)
+     - 9418.8 / 46.5 (511, 7040)
+     - 9416.7 / 63.6 (498, 7050)
    * - `ring_rst_n`
-     - 9584.4 / 88.5 (2272, 7313)
-     - 9456.4 / 145.0 (2146, 7310)
-     - 9163.7 / 261.3 (1856, 7308)
-     - 8986.0 / 341.6 (1681, 7305)
+     - 9584.5 / 88.5 (2272, 7313)
+     - 9456.6 / 144.9 (2146, 7310)
+     - 9164.3 / 260.9 (1856, 7308)
+     - 8986.4 / 341.5 (1681, 7305)
    * - `ring_out_*`
      - 9402.4 / 71.2 (487, 1859)
-     - 9418.5 / 46.7 (510, 1859)
-     - 9417.0 / 63.4 (498, 1859)
-     - 6573.9 / 131.9 (4707, 1855)
+     - 9418.8 / 46.5 (511, 1859)
+     - 9416.7 / 63.6 (498, 1859)
+     - 6573.9 / 131.8 (4707, 1855)
    * - `scan_in*`
-     - 7210.1 / 14.1 (-59, 5222)
-     - 7194.2 / 19.3 (-74, 5222)
-     - 7178.9 / 25.4 (-91, 5230)
+     - 7210.0 / 14.1 (-59, 5222)
+     - 7194.1 / 18.8 (-74, 5222)
+     - 7178.7 / 24.6 (-91, 5230)
      - 7208.7 / 16.5 (-59, 5232)
    * - `scan_out*`
-     - 7090.8 / 63.1 (5214, 1797)
-     - 7103.2 / 84.1 (5245, 1797)
-     - 7110.8 / 72.7 (5218, 1795)
-     - 7132.3 / 77.9 (5225, 1796)
+     - 7090.9 / 61.9 (5212, 1797)
+     - 7103.2 / 95.0 (5265, 1797)
+     - 7110.5 / 72.3 (5215, 1795)
+     - 7132.4 / 78.6 (5221, 1796)
 
 .. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.4, sign-off run so-21 (flat-26)
    :header-rows: 1
@@ -930,9 +930,9 @@ IR drop at full load, 1.25 GHz  VDD 0.55% (3.83 mV),      VDD 0.77% (5.36 mV),  
                                 VSS 0.50% (3.49 mV)       VSS 0.79% (5.54 mV)       VSS 1.29% (9.03 mV)
 =============================== ========================= ========================= =========================
 
-Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at commit cfedbb4, the same as at
+Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at commit 5a575e4, the same as at
 18bfbf7. The power and the IR drop are taken over the full-load window of each level's workload run, and the
-figures come from the `power` and `ir` checks of sign-off runs so-22 (1.1 GHz) and so-21 (1.25 GHz). The top's
+figures come from the `power` and `ir` checks of sign-off runs so-24 (1.1 GHz) and so-21 (1.25 GHz). The top's
 power counts each lane with the power of the lane's own run. The sums per rail add each rail's own drops at
 the two levels.
 
@@ -950,7 +950,7 @@ The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V
 the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed an estimate of 2.8 to 3.6% at the top.
 The grids drop under 0.8% at the top and up to 0.55% in the lane. The sum is taken by `make check-ir-sum`
 (scripts/ir_sum.py) from the two sign-off reports, as the lane's worst drop on either rail plus the top's,
-which gives 1.07% (7.47 mV) for so-22 and 1.34% (9.37 mV) for so-21. The IR figures are
+which gives 1.07% (7.47 mV) for so-24 and 1.34% (9.37 mV) for so-21. The IR figures are
 estimates because the SRAMs' power is assumed rather than taken from their models. At the top, M7 straps run
 over the lanes and meet the lanes' M6 supply pins, and the field SRAMs' M4 supply pins meet the M5 straps.
 
@@ -992,7 +992,7 @@ The block holds 68 chains and 32,144 scan flip-flops, 9,804 in the top and 5,585
 9,568 in releases 1.3 and 1.4 and 9,561 in releases 1.0 to 1.2). The longest chain of 514 shifts in 5.14 us
 at 100 MHz. The five `ring_clk` chains follow the ring from west to east, bit
 19 in the top's node and then bits 31, 43, 55 and 67 in lanes 0 to 3. Chain lengths are the "scan chain" lines
-of build/LEVEL/logs/place.log of so-22 and so-21 (the top's at 1.1 GHz), and each chain's polarity follows
+of build/LEVEL/logs/place.log of so-24 and so-21 (the top's at 1.1 GHz), and each chain's polarity follows
 from its length.
 
 Spare cells and metal-only changes
@@ -1001,7 +1001,7 @@ Spare cells and metal-only changes
 Both levels hold spare cells for changes in the metal layers alone (plan, Floorplan). Their instances,
 types and places are listed in doc/spares/LEVEL.csv for each level of each grade, with the state of each
 cell in the released layout. `make spare-tables` writes these files from the final DEFs with
-scripts/spare_cells.py, and `make check-spares` checks the distance bound. In the layouts of so-22 and so-21
+scripts/spare_cells.py, and `make check-spares` checks the distance bound. In the layouts of so-24 and so-21
 the lane holds 378 spare cells in 21 clusters and the top 1,256 in 75 clusters at both grades, and every one
 is free. Every free row point lies within 18.3 um (1.1 GHz) and 18.1 um (1.25 GHz) of a cluster in the lane,
 against a bound of 24 um, and within 25.2 um (1.1 GHz) and 25.0 um (1.25 GHz) in the top, against 30 um.
@@ -1091,13 +1091,14 @@ Minimum input delay at FF. The top's minimum input delay of 0 ps counts from the
 top's own registers, as the top's timing views see it. Flat timing counts the lanes' registers in that mean
 too. In the layouts of runs/budget-v2.rst they sat earlier than the top's at FF, so the same path had about
 9 ps less hold slack when the block was timed flat. In the layouts of this chapter the lanes' registers at FF
-lie 14 to 31 ps behind the top's mean at 1.1 GHz and 7 to 10 ps behind it at 1.25 GHz (Clocks), so flat
+lie 14 to 32 ps behind the top's mean at 1.1 GHz and 7 to 10 ps behind it at 1.25 GHz (Clocks), so flat
 timing finds more hold slack at these inputs than the top's views, not less. At SS the lanes' lag moves the
-flat reference later, which costs setup from `out_ready` in flat timing at 1.1 GHz (Lane port budgets). The
+flat reference later, which the top's ECO covers at 1.1 GHz by repairing the setup of these inputs with a
+margin (Lane port budgets). The
 top's ECO stage repairs hold at the west and east inputs (`in_valid`, `in_data`, `out_ready`) against a
 minimum input delay 12 ps below the constraint's (`port_hold_margin` in flow/orford_rdo/settings.tcl). A chip
 that times the block from its Liberty views therefore finds about 12 ps more hold slack at these inputs than
-the constraint asks for, and flat timing finds them met (flat-27 and flat-26).
+the constraint asks for, and flat timing finds them met (flat-29 and flat-26).
 
 SRAM models. The SRAMs are the kit's abstract macros, with typical timing only, assumed power and no layout.
 Timing through them, the Liberty views and the IR drop are estimates, and the GDS needs the real macros
@@ -1109,8 +1110,6 @@ lane (`make check-lane-c1`) and at the top (`make check-top-c1`), and has no lay
 Open items
 ----------
 
-- At 1.1 GHz flat timing misses setup in `func` by 2.7 ps from `out_ready` to six data registers of
-  `u_out_port` (flat-27), which the top's own sign-off meets by 21.6 ps (Lane port budgets).
 - `COEFFS_PER_CYCLE` = 1 has no layout, and runs only in simulation.
 - The top's pins are placed by the pin placer in each build, so they differ between the grades (Pins) and may
   move with a change to the top. The lane's pins come from its table.

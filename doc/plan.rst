@@ -440,11 +440,11 @@ one lane budget holds at every position.
 The top's outline follows the lane row. With lanes of 70.20 x 140.40 um at a pitch of 81.216 um, 11.016 um
 apart, the top is 389.88 x 188.46 um (396.144 x 190.62 um with the 71.28 um lanes of releases 1.0 to 1.3).
 The band above the lanes is 40 um tall. At 1.1 GHz the top's own placed cells (about 5,970 um2) fill 21.0% of
-the area that its macros leave (so-22). The column regions are sized for 40% density by their own cells. At
+the area that its macros leave (so-24). The column regions are sized for 40% density by their own cells. At
 global placement the placer reports the record regions filled to 37.9% of their free area, the blend regions
-to 39.2 to 39.7% and the feed regions to 67.3 to 67.4% (so-22, build/orford_rdo/logs/place.log).
+to 39.2 to 39.7% and the feed regions to 67.3 to 67.4% (so-24, build/orford_rdo/logs/place.log).
 
-Top size. The top synthesizes to 24,689 cells at 1.1 GHz (so-22), against an early estimate of 16,000. Storage
+Top size. The top synthesizes to 24,689 cells at 1.1 GHz (so-24), against an early estimate of 16,000. Storage
 sets the size: the 12 block descriptors, the 128-word candidate FIFO, the 16-entry record FIFO, the field
 staging and SRAM port registers, the registered SRAM words and the record edge and two holding registers of
 each lane come to about 7,200 bits, at the queue depths that the throughput derivation needs. Each stored bit
@@ -474,7 +474,7 @@ The bound is the distance from any free row point of the core to the nearest clu
 sets it: half a tile's diagonal is 17 um in the lane and 21 um in the top, and a cluster that the macros'
 halos or the blockages push off its tile's centre adds the rest. The shares are of the placed standard
 cells that sign-off counts (23,753 and 39,758) and of their area (3,923.4 and 6,457.8 um2). The figures of
-this table are those of so-22 at 1.1 GHz (`make check-spares` and sign-off's figures).
+this table are those of so-24 at 1.1 GHz (`make check-spares` and sign-off's figures).
 
 The spares are added by `add_spares` in the placement stage of each level, after global placement and the
 scan stitching and before the placement's repair and detailed placement, so that they take free rows
@@ -785,11 +785,11 @@ strap. In release 1.3 the SRAM's clock buffer at the end of such a row was where
 at 1.1 GHz and 0.45% at 1.25 GHz (so-13 and so-14, runs/signoff-6.rst), while the top dropped 0.96% and
 1.02% and the sum was 1.51% and 1.47% on the worst rail.
 
-The layouts drop as below at full load (release 1.5's so-22 at 1.1 GHz, release 1.4's so-21 at 1.25 GHz).
+The layouts drop as below at full load (release 1.5's so-24 at 1.1 GHz, release 1.4's so-21 at 1.25 GHz).
 Each level's entry is its worst rail, with the drop in mV at 0.7 V.
 
 =================== ======================= ======================= ===========
-level               1.1 GHz (so-22)         1.25 GHz (so-21)        budget
+level               1.1 GHz (so-24)         1.25 GHz (so-21)        budget
 =================== ======================= ======================= ===========
 lane                0.32% (VDD, 2.26 mV)    0.55% (VDD, 3.83 mV)    1.0%
 top                 0.75% (VDD, 5.22 mV)    0.79% (VSS, 5.54 mV)    2.0%
@@ -813,7 +813,7 @@ Power
 Power is taken at TT over each level's full-load window, with the lanes counted at their own runs' power
 (`make power-breakdown`, scripts/power_breakdown.py, from sign-off's power runs). SRAM power rests on the
 models' typical Liberty and the added figures of the limits, so it is an estimate. The table compares
-release 1.3 (so-13) with release 1.5 (so-22) at 1.1 GHz. The top's columns are its own cells and SRAMs, and
+release 1.3 (so-13) with release 1.5 (so-24) at 1.1 GHz. The top's columns are its own cells and SRAMs, and
 the whole design counts four lanes.
 
 ============================== ======== ======== ======== ======== ======== ======== =======
@@ -850,18 +850,18 @@ The whole design is four lanes and the top's own cells and SRAMs; its release 1.
 of the rounded lane and top figures, so they may differ from sign-off's total in the last digit.
 
 The target is standard-cell power at full load at least 10% below release 1.3's at each grade. The whole
-design's standard cells draw 51.47 mW in release 1.5's so-22 against 63.79 mW in so-13 at 1.1 GHz (-19.3%),
+design's standard cells draw 51.47 mW in release 1.5's so-24 against 63.79 mW in so-13 at 1.1 GHz (-19.3%),
 and 60.48 mW in release 1.4's so-21 against 73.72 mW in so-14 at 1.25 GHz (-18.0%).
 
 Release 1.4's savings are its clock gates (Lane, Clock gates). The SRAMs' Liberty charges every clock edge
 whatever the enable, so clocking each SRAM port only on its enabled cycles takes 53.4 mW off the models'
-figure at 1.1 GHz (so-13 to so-22). A compiled SRAM draws little on a deselected edge, so on silicon that
+figure at 1.1 GHz (so-13 to so-24). A compiled SRAM draws little on a deselected edge, so on silicon that
 part would be far smaller, and the target is set on standard cells alone. Among standard cells, from so-13
-to so-22, the register cost table's gate saves 2.1 mW a lane and the transform's gates 1.0 mW, each with the
+to so-24, the register cost table's gate saves 2.1 mW a lane and the transform's gates 1.0 mW, each with the
 clock tree below it, and the lane's clock tree falls from 3.09 to 2.19 mW. runs/power-2.rst gives each
 saving beside its estimate, as measured there on so-15.
 
-In release 1.5 at 1.1 GHz (so-22) the lane's units draw, with their SRAMs, 9.2 mW in the cost tables, 7.7 mW
+In release 1.5 at 1.1 GHz (so-24) the lane's units draw, with their SRAMs, 9.2 mW in the cost tables, 7.7 mW
 in the residual buffer, 4.0 mW in the transform, 3.1 mW in the quantizer and 1.4 mW in the pricer, as in
 release 1.4's so-20. The clock tree is 478 cells in a lane (443 buffers, 35 gates) and 1,397 at the top
 (1,132 buffers, 265 gates). Hold cells are 638 in a lane and 1,452 at the top. In the lane 3,063 registers
@@ -871,7 +871,7 @@ lane and 0.03 mW at the top, and each level's SRAMs leak a further 0.52 mW.
 
 Savings left for a later release are ranked below by their estimate for the whole design at full load at
 1.1 GHz. The estimates rest on so-15's breakdown, the earlier release 1.4 layout on the 71.28 um lane, and
-were not made again from so-22's. A gate's estimate is the idle clock pin power of its registers times 1.5,
+were not made again from so-24's. A gate's estimate is the idle clock pin power of its registers times 1.5,
 the ratio that the cost table's gate gave between its measured saving (2.07 mW a lane) and its registers'
 clock pins (1.36 mW), since the tree below a gate stops too.
 
