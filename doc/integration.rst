@@ -12,16 +12,15 @@ the reset rules are specified in the interface chapter, and the sizes and budget
 
 The lane is 70.20 x 140.40 um and the top 389.88 x 188.46 um (71.28 x 142.56 um and 396.144 x 190.62 um in
 releases 1.0 to 1.3). The lane's pins come from a committed table and are the same at both grades, while the
-top's pins are placed in each build. The 1.1 GHz tables of this chapter come from release 1.5's layouts,
-built from commit 5a575e4 by sign-off run so-24, and the 1.25 GHz ones from release 1.4's layouts, built
-from commit 18bfbf7 by sign-off run so-21, unless a table names another source. The layouts are in
-build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the 1.25 GHz grade. A
-table that does not name a grade gives the 1.1 GHz layouts. The lane's layout inputs are those of release 1.4,
-and its clock arrivals, timing views, SRAM timing, IR drop, power and spare cells at 1.1 GHz equal those of
-so-20.
-Figures that rest on the SRAMs' typical-only models are marked as estimates. The kit's SRAMs
-(`fakeram_256x128`, `fakeram_256x64`, `fakeregfile_128x64`) have one typical Liberty view that serves every
-corner, with twice the cells' derate (0.90 early, 1.10 late), and abstract LEF views without layout.
+top's pins are placed in each build. The tables of this chapter come from release 1.5's layouts, built from
+commit 5a575e4 by sign-off runs so-24 (1.1 GHz) and so-23 (1.25 GHz), unless a table names another source. The
+layouts are in build/LEVEL/final.odb and final.def for the 1.1 GHz grade and in build/g1250/LEVEL/ for the
+1.25 GHz grade. A table that does not name a grade gives the 1.1 GHz layouts. The lane's layout inputs are
+those of release 1.4, and its clock arrivals, timing views, SRAM timing, IR drop, power and spare cells equal
+those of so-20 (1.1 GHz) and so-21 (1.25 GHz). Figures that rest on the SRAMs' typical-only models are marked
+as estimates. The kit's SRAMs (`fakeram_256x128`, `fakeram_256x64`, `fakeregfile_128x64`) have one typical
+Liberty view that serves every corner, with twice the cells' derate (0.90 early, 1.10 late), and abstract LEF
+views without layout.
 
 Hand-off views
 --------------
@@ -102,14 +101,14 @@ SRAMs                  four, below             four, below
 ====================== ======================= ======================= =============================================
 
 After synthesis, cells and macros fill 53.1% of the lane at 1.1 GHz and 53.8% at 1.25 GHz, and once placed
-58.5% and 59.2% (`make check-utilization` on so-24's build at 1.1 GHz, run ol-2 at 1.25 GHz). The plan
-(Floorplan) derives the outline from these figures. The top's outline follows from the lane row, the SRAM block and the channels.
+58.5% and 59.2% (`make check-utilization` on the builds of so-24 and so-23). The plan (Floorplan) derives
+the outline from these figures. The top's outline follows from the lane row, the SRAM block and the channels.
 
 The four lanes stand in a row along the south edge, all in the same orientation (N, never mirrored), with
 origins on a pitch of 81.216 um, a multiple of the site and track pitches, so every lane meets the tracks
 alike. That leaves 11.016 um between lanes. The four field SRAMs form a 2 x 2 block at the west end, and a band
 48.06 um tall above the lanes carries the sample bus, the blend and feed registers of each lane column, the
-record path and the port slices. The origins below are those of the routed DEFs of so-24 and so-21, which
+record path and the port slices. The origins below are those of the routed DEFs of so-24 and so-23, which
 agree.
 
 ========================================== ========================= ==================== ===========
@@ -144,24 +143,24 @@ Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north edge. Positions are the pin centres in
-the routed DEFs of so-24 (1.1 GHz) and so-21 (1.25 GHz), in um from the level's origin. The pin placer puts
+the routed DEFs of so-24 (1.1 GHz) and so-23 (1.25 GHz), in um from the level's origin. The pin placer puts
 the top's pins in each build, so they differ between the grades, while the lane's come from its pin table.
 
 =========== ====== =================================================== ======================= =======================
 edge        layer  top pins                                            1.1 GHz                 1.25 GHz
 =========== ====== =================================================== ======================= =======================
-west        M4     `in_valid`, `in_ready`, `in_data[63:0]`             y 160.0 to 169.8,       y 159.0 to 168.4,
+west        M4     `in_valid`, `in_ready`, `in_data[63:0]`             y 160.0 to 169.8,       y 161.9 to 171.1,
                                                                        except `in_data[60:41]` except `in_data[60:41]`
-east        M4     `out_valid`, `out_ready`, `out_data[63:0]`          y 157.5 to 172.4        y 157.5 to 175.5
-north       M5     `ring_in_valid`, `ring_in_data[7:0]`                x 75.7 to 78.2          x 88.8 to 90.1
-north       M5     `scan_en`                                           x 100.2                 x 98.7
-north       M5     `ring_clk`                                          x 90.3                  x 101.3
-north       M5     `clk`                                               x 155.7                 x 152.5
-north       M5     `rst_n`                                             x 89.7                  x 94.7
-north       M5     `ring_rst_n`                                        x 89.5                  x 101.5
-north       M5     `ring_out_valid`                                    x 225.4                 x 222.6
+east        M4     `out_valid`, `out_ready`, `out_data[63:0]`          y 157.5 to 172.4        y 156.4 to 173.4
+north       M5     `ring_in_valid`, `ring_in_data[7:0]`                x 75.7 to 78.2          x 79.0 to 80.9
+north       M5     `scan_en`                                           x 100.2                 x 99.9
+north       M5     `ring_clk`                                          x 90.3                  x 92.8
+north       M5     `clk`                                               x 155.7                 x 154.6
+north       M5     `rst_n`                                             x 89.7                  x 214.4
+north       M5     `ring_rst_n`                                        x 89.5                  x 95.9
+north       M5     `ring_out_valid`                                    x 225.4                 x 246.1
 north       M5     `ring_out_data[7:0]`                                x 377.4 to 378.1        x 377.4 to 378.1
-north       M5     `scan_in[67:0]`, `scan_out[67:0]`                   x 5.3 to 369.6          x 2.4 to 373.8
+north       M5     `scan_in[67:0]`, `scan_out[67:0]`                   x 5.3 to 369.6          x 2.9 to 362.6
 =========== ====== =================================================== ======================= =======================
 
 The block has 291 signal pins (66 west, 66 east, 159 north). `in_data[60:41]` carry no field in any beat
@@ -233,31 +232,31 @@ After that buffer, the tree builder compares the late arrivals at SS at the four
 pin one more delay cell (BUFx2) when it stands more than 20 ps ahead of the latest lane
 (`block_clock_tolerance` in flow/orford_rdo/settings.tcl), for up to three rounds. Its "clock balance" lines
 in build/orford_rdo/logs/cts.log (build/g1250/orford_rdo/logs/cts.log at 1.25 GHz) show the outcome. In so-24
-no lane stood more than 9.7 ps ahead of lane 3 (lane 0), and no lane took one. In so-21 no lane stood more
-than 12.3 ps ahead (lane 2), and no lane took one either.
+no lane stood more than 9.7 ps ahead of lane 3 (lane 0), and no lane took one. In so-23 the first round
+found lanes 2 and 3 34.8 ps and 28.6 ps ahead of lane 1, and each took one more cell, after which they stood
+10.3 ps and 4.2 ps ahead and lane 0 4.4 ps ahead.
 
 The insertion delays below were measured by scripts/clock_arrivals.tcl (`make clock-tables`, with
-`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of so-24 (1.1 GHz) and so-21 (1.25 GHz), with
+`GRADE=g1250` for the 1.25 GHz grade) on the routed databases of so-24 (1.1 GHz) and so-23 (1.25 GHz), with
 the parasitics that their last ECO stage extracted, one corner a session. An arrival is taken midway between
-its early and late values, which is how the port budgets count it. The registers are those whose mean the
-port budgets count from: every flip-flop clocked on the rising edge, and the SRAMs. At the top the lanes are
-their Liberty views, so the top's registers do not include the lanes' registers. The register counts are
-those of so-24. The lane's are the same in both grades, and the top of so-21 (release 1.4) has 9,537 `clk`
-registers.
+its early and late values, which is how the port budgets count it. The registers are those whose mean the port
+budgets count from: every flip-flop clocked on the rising edge, and the SRAMs. At the top the lanes are their
+Liberty views, so the top's registers do not include the lanes' registers. The register counts are the same in
+both grades.
 
 ============================================================== ============== ============== ============== ==============
 from the top's clock pins (ps)                                 1.1 GHz, SS    1.1 GHz, FF    1.25 GHz, SS   1.25 GHz, FF
 ============================================================== ============== ============== ============== ==============
-`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          269.0 to 286.5 132.1 to 150.8 255.0 to 262.7 131.9 to 134.3
-`ring_clk` at the lane pins                                    289.4 to 301.5 151.1 to 162.5 219.4 to 227.0 115.6 to 125.2
-`clk` at the top's 9,773 registers                             456.6 to 584.6 230.2 to 303.0 481.4 to 627.0 249.6 to 322.9
-mean of the same                                               549.1          280.6          592.2          304.7
-`clk` at the 157 registers of the west and east ports          526.0 to 550.0 264.5 to 285.9 585.5 to 605.0 300.5 to 314.9
-same, from the mean of the top's registers                     -23.1 to +0.9  -16.1 to +5.3  -6.7 to +12.8  -4.2 to +10.2
-`clk` at the field SRAM pins                                   456.6 to 468.4 230.2 to 240.0 481.4 to 528.4 249.6 to 274.5
-`ring_clk` at the top's 43 registers                           529.7 to 530.8 278.7 to 279.9 422.7 to 424.7 223.3 to 224.6
-mean of the same                                               530.3          279.2          424.1          224.1
-`ring_clk` at the 34 ring port registers, from their mean      -0.5 to +0.5   -0.5 to +0.7   -1.4 to +0.6   -0.8 to +0.5
+`clk` at the lane pins `u_lane0/clk` to `u_lane3/clk`          269.0 to 286.5 132.1 to 150.8 295.0 to 308.5 151.6 to 166.0
+`ring_clk` at the lane pins                                    289.4 to 301.5 151.1 to 162.5 262.7 to 268.3 140.3 to 143.5
+`clk` at the top's 9,773 registers                             456.6 to 584.6 230.2 to 303.0 524.3 to 651.9 273.4 to 342.6
+mean of the same                                               549.1          280.6          622.7          324.3
+`clk` at the 157 registers of the west and east ports          526.0 to 550.0 264.5 to 285.9 597.4 to 642.9 308.0 to 334.9
+same, from the mean of the top's registers                     -23.1 to +0.9  -16.1 to +5.3  -25.3 to +20.3 -16.3 to +10.7
+`clk` at the field SRAM pins                                   456.6 to 468.4 230.2 to 240.0 524.3 to 542.1 273.4 to 289.0
+`ring_clk` at the top's 43 registers                           529.7 to 530.8 278.7 to 279.9 469.1 to 471.6 244.1 to 245.4
+mean of the same                                               530.3          279.2          470.6          244.8
+`ring_clk` at the 34 ring port registers, from their mean      -0.5 to +0.5   -0.5 to +0.7   -1.5 to +1.0   -0.7 to +0.7
 ============================================================== ============== ============== ============== ==============
 
 ============================================================== ============== ============== ============== ==============
@@ -275,21 +274,20 @@ mean of the same                                               247.3          13
 
 On average a lane's registers are therefore reached 576 to 593 ps after the top's `clk` pin at SS and 294 to
 313 ps at FF, which is 27 to 44 ps after the mean of the top's own registers at SS and 14 to 32 ps after it at
-FF. Lane 0 is the earliest and lane 3 the latest at both corners. At 1.25 GHz they are reached 599 to 607 ps
-and 312 to 314 ps after the pin, 7 to 14 ps after the top's mean at SS and 7 to 10 ps after it at FF. There
-lane 3 is the earliest at both corners, and lane 1 the latest at SS and lane 2 at FF. Sign-off's clock check
-holds port registers within 5% of the period of the mean arrival (45 ps at 1.1 GHz, 40 ps at 1.25 GHz). At
-1.1 GHz and SS the top's port registers lie from 23.1 ps before the mean (`u_reset_sync.u_sync.q`, the core
-reset synchronizer's output, which gates `in_ready` and `out_valid`) to 0.9 ps after it
-(`u_out_port.out_data[8]`, in the east output slice). At
-1.25 GHz they lie from 6.7 ps before it (`u_out_port.spare_valid`, the valid bit of the east output slice's
-spare entry) to 12.8 ps after it (`u_in_port.main_data[1]`). In the lane at SS the port registers lie from
-8.0 ps before the lane's mean (`u_record.rec_data[35]`) to 18.0 ps after it (`u_feed_in.data_q[38]`) at
-1.1 GHz, and from 1.3 ps before to 13.5 ps after it at 1.25 GHz.
+FF. Lane 0 is the earliest and lane 3 the latest at both corners. At 1.25 GHz they are reached 639 to 652 ps
+and 332 to 346 ps after the pin, 16 to 30 ps after the top's mean at SS and 7 to 22 ps after it at FF. There
+lane 2 is the earliest and lane 1 the latest at both corners. Sign-off's clock check holds port registers
+within 5% of the period of the mean arrival (45 ps at 1.1 GHz, 40 ps at 1.25 GHz). At 1.1 GHz and SS the top's
+port registers lie from 23.1 ps before the mean (`u_reset_sync.u_sync.q`, the core reset synchronizer's
+output, which gates `in_ready` and `out_valid`) to 0.9 ps after it (`u_out_port.out_data[8]`, in the east
+output slice). At 1.25 GHz they lie from 25.3 ps before it (`u_reset_sync.u_sync.q`) to 20.3 ps after it
+(`u_in_port.main_data[30]`). In the lane at SS the port registers lie from 8.0 ps before the lane's mean
+(`u_record.rec_data[35]`) to 18.0 ps after it (`u_feed_in.data_q[38]`) at 1.1 GHz, and from 1.3 ps before to
+13.5 ps after it at 1.25 GHz.
 
 A tool that reads the Liberty views sees these insertion delays as clock tree paths. The values below are
 for an input transition of 0 ps, from the minimum to the maximum path, and are estimates because the views
-are. The same script reads them from the views of so-24 and so-21 (build/LEVEL/views and
+are. The same script reads them from the views of so-24 and so-23 (build/LEVEL/views and
 build/g1250/LEVEL/views).
 
 =============================== =============== =============== ===============
@@ -301,8 +299,8 @@ Liberty view                    SS (ps)         TT (ps)         FF (ps)
 `orford_rdo` ring_clk           508.4 to 539.6  358.1 to 384.4  272.1 to 294.7
 `rdo_lane` clk, 1.25 GHz        301.9 to 358.5  210.9 to 251.5  159.3 to 192.1
 `rdo_lane` ring_clk, 1.25 GHz   186.2 to 202.1  132.5 to 144.1  102.2 to 111.9
-`orford_rdo` clk, 1.25 GHz      442.2 to 607.0  309.2 to 422.7  233.4 to 321.3
-`orford_rdo` ring_clk, 1.25 GHz 400.3 to 426.8  284.0 to 305.8  216.5 to 236.5
+`orford_rdo` clk, 1.25 GHz      502.8 to 672.1  351.0 to 472.4  263.5 to 359.8
+`orford_rdo` ring_clk, 1.25 GHz 447.2 to 475.9  316.5 to 336.0  238.6 to 256.5
 =============================== =============== =============== ===============
 
 Clock gating is described in the plan (Clocks and gating). In short, each lane gates its pipeline at the root
@@ -394,7 +392,7 @@ targets (their flat timing repeated so-17's and so-18's figures).
      - 334.4 / 176.6
      - 17 / 60
 
-.. list-table:: SRAM timing at 1.25 GHz, so-21 (hold cells: so-21 / so-18's layouts)
+.. list-table:: SRAM timing at 1.25 GHz, so-23 (hold cells: so-23 / so-18's layouts)
    :header-rows: 1
 
    * - SRAM
@@ -405,32 +403,32 @@ targets (their flat timing repeated so-17's and so-18's figures).
      - clock
      - hold cells
    * - `u_field_src`
-     - 289.9 / 512.4
-     - 144.1 / 40.9
-     - 544.9 / 536.9
-     - 45.3 / 110.9
-     - 519.4 / 267.8
+     - 279.6 / 509.3
+     - 145.0 / 44.5
+     - 540.6 / 539.0
+     - 26.5 / 99.2
+     - 559.3 / 291.6
      - 0 / 0
    * - `u_field_p0`
-     - 315.9 / 528.3
-     - 150.1 / 47.2
-     - 548.0 / 535.7
-     - 36.4 / 108.0
-     - 512.3 / 265.9
+     - 336.1 / 535.4
+     - 145.0 / 42.6
+     - 535.7 / 533.4
+     - 25.5 / 99.9
+     - 558.7 / 291.0
      - 0 / 0
    * - `u_field_p1`
-     - 183.3 / 462.8
-     - 127.6 / 33.1
-     - 509.2 / 514.4
-     - 95.8 / 137.9
-     - 561.7 / 291.6
+     - 155.2 / 457.8
+     - 129.1 / 30.9
+     - 465.0 / 494.5
+     - 64.8 / 124.6
+     - 579.6 / 308.9
      - 0 / 0
    * - `u_field_intra`
-     - 216.2 / 480.1
-     - 147.1 / 45.4
-     - 402.7 / 467.0
-     - 43.9 / 111.1
-     - 515.2 / 265.7
+     - 215.2 / 480.5
+     - 138.8 / 37.1
+     - 429.5 / 476.0
+     - 58.3 / 119.4
+     - 575.3 / 304.2
      - 0 / 0
    * - `u_resid_buf0`
      - 344.8 / 538.0
@@ -462,7 +460,7 @@ targets (their flat timing repeated so-17's and so-18's figures).
      - 65 / 88
 
 Every slack is positive. The least setup slack is into `u_cost_copy0` at SS at 1.1 GHz (252.8 ps) and into
-`u_field_p1` at SS at 1.25 GHz (183.3 ps). The least hold slack is into the lane's SRAMs at FF, 8.9 ps at
+`u_field_p1` at SS at 1.25 GHz (155.2 ps). The least hold slack is into the lane's SRAMs at FF, 8.9 ps at
 `u_resid_buf0` at 1.1 GHz and 9.1 ps at `u_cost_copy0` at 1.25 GHz. The field SRAMs need no hold cells,
 because each is clocked ahead of the registers that write it (Clocks). In front of the lane's four SRAMs
 these layouts hold 162 hold cells at 1.1 GHz and 430 at 1.25 GHz, against 245 and 370 on the 71.28 um
@@ -685,26 +683,28 @@ flat-24) it was +2.4 ps and +3.9 ps in `func`, and +6,357.2 ps and +3.9 ps in `s
 Release 1.4's final layouts, with the 70.20 um lanes (commit 18bfbf7), kept the same budget sets and passed
 flat timing in both modes with all 596 lane ports timed. At 1.1 GHz (so-20, flat-25) the worst slack was
 +13.0 ps of setup and +4.6 ps of hold in `func`, and +6,709.7 ps and +4.6 ps in `shift`. At 1.25 GHz (so-21,
-flat-26) it was +11.3 ps and +4.2 ps in `func`, and +6,320.9 ps and +4.2 ps in `shift`. The 1.25 GHz tables
-below give these layouts.
+flat-26) it was +11.3 ps and +4.2 ps in `func`, and +6,320.9 ps and +4.2 ps in `shift`.
 
-Release 1.5's layouts (commit 5a575e4) keep v2 at 1.1 GHz and pass flat timing in both modes with every one of
-the 596 lane ports timed on its budget's clock. At 1.1 GHz (so-24, flat-29) the worst slack is +13.0 ps of
-setup and +1.6 ps of hold in `func`, and +6,428.4 ps and +1.6 ps in `shift`. The worst setup path in `func`
-lies inside the lanes, from `u_resid_buf.row_index[1]` to `u_fdct4x4.u_column.sum_q[13]` in each of the four,
-and in `shift` it runs from the ring reset synchronizer to `ring_out_valid`. The worst hold path in both modes
-runs from `u_dispatch.current_base[4]` to `scan_out[2]` at FF. Flat timing counts the input delay from the
-register nearest the mean clock arrival of every register in the design, and with the lanes' registers 27 to
-44 ps after the top's mean at SS (Clocks) that reference lies later than the top's own. The top's ECO stage
-therefore repairs the setup of `in_valid`, `in_data` and `out_ready` against an input delay 25 ps above the
-constraint's (`port_setup_margin` in flow/orford_rdo/settings.tcl). The least top-side margin of a lane port
-in `func` is +47.7 ps (`u_lane1/rec_valid`).
+Release 1.5's layouts (commit 5a575e4) keep v2 at 1.1 GHz and the 1.25 GHz set at 1.25 GHz, and pass flat
+timing in both modes with every one of the 596 lane ports timed on its budget's clock. At 1.1 GHz (so-24,
+flat-29) the worst slack is +13.0 ps of setup and +1.6 ps of hold in `func`, and +6,428.4 ps and +1.6 ps in
+`shift`. At 1.25 GHz (so-23, flat-28) it is +8.5 ps and +4.0 ps in `func`, and +6,622.2 ps and +4.0 ps in
+`shift`. The worst setup path in `func` lies inside the lanes at 1.1 GHz, from `u_resid_buf.row_index[1]` to
+`u_fdct4x4.u_column.sum_q[13]` in each of the four, and at 1.25 GHz it runs from `in_data[11]` to
+`u_in_port.skid_data[11]`. In `shift` it runs from the ring reset synchronizer to `ring_out_valid` at both
+grades. The worst hold path in both modes runs from `u_dispatch.current_base[4]` to `scan_out[2]` at FF at
+1.1 GHz, and from `u_sample_bus.stage_data[3][1]` to `u_lane_feed3.delay_source[0][1]` at FF at 1.25 GHz.
 
-The 1.25 GHz set was not derived again for the 70.20 um lanes. Under it one port's top side exceeds its share
-of the budget while the whole path meets: at `u_lane2/rec_valid` the top takes 6.3 ps more than its share,
-and the path meets with 190.6 ps of setup slack because the lane side keeps 196.9 ps of its own (flat-26,
-build/g1250/checks/flat/ports.txt). Lane 3's `rec_valid` exceeds the top's share by 0.4 ps, which the table
-rounds to -0.
+Flat timing counts the input delay from the register nearest the mean clock arrival of every register in the
+design. With the lanes' registers 27 to 44 ps (1.1 GHz) and 16 to 30 ps (1.25 GHz) after the top's mean at SS
+(Clocks), that reference lies later than the top's own. The top's ECO stage therefore repairs the setup of
+`in_valid`, `in_data` and `out_ready` against an input delay 25 ps above the constraint's
+(`port_setup_margin` in flow/orford_rdo/settings.tcl).
+
+The 1.25 GHz set was not derived again for the 70.20 um lanes. Under it, as under v2, every lane port's top
+side keeps within its share of the budget in `func`. The least top-side margin is +47.7 ps at 1.1 GHz and
++24.8 ps at 1.25 GHz, both at `u_lane1/rec_valid` (flat-29 and flat-28, build/checks/flat/ports.txt and
+build/g1250/checks/flat/ports.txt).
 
 .. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.5, sign-off run so-24 (flat-29)
    :header-rows: 1
@@ -804,7 +804,7 @@ rounds to -0.
      - 7110.5 / 72.3 (5215, 1795)
      - 7132.4 / 78.6 (5221, 1796)
 
-.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.4, sign-off run so-21 (flat-26)
+.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.5, sign-off run so-23 (flat-28)
    :header-rows: 1
 
    * - ports
@@ -813,47 +813,47 @@ rounds to -0.
      - lane 2
      - lane 3
    * - `feed_*`
-     - 313.3 / 61.8 (145, 118)
-     - 338.3 / 51.4 (162, 123)
-     - 319.1 / 56.7 (136, 129)
-     - 324.7 / 51.5 (134, 125)
+     - 335.6 / 45.5 (162, 128)
+     - 334.9 / 42.6 (166, 130)
+     - 334.0 / 48.8 (147, 126)
+     - 341.3 / 48.2 (153, 123)
    * - `rst_n`
-     - 376.9 / 75.1 (187, 190)
-     - 451.0 / 46.8 (258, 193)
-     - 448.4 / 51.8 (254, 195)
-     - 300.5 / 112.0 (106, 195)
+     - 373.7 / 83.3 (177, 197)
+     - 466.6 / 39.5 (268, 198)
+     - 362.7 / 94.6 (165, 198)
+     - 351.9 / 92.4 (159, 193)
    * - `rec_*`
-     - 256.9 / 25.5 (64, 142)
-     - 203.9 / 28.3 (7, 142)
-     - 190.6 / 28.3 (-6, 140)
-     - 196.7 / 20.0 (-0, 141)
+     - 300.0 / 29.4 (110, 140)
+     - 220.0 / 27.0 (25, 146)
+     - 311.4 / 30.8 (118, 145)
+     - 335.8 / 26.0 (145, 140)
    * - `ring_in_*`
-     - 4071.1 / 142.6 (763, 3234)
-     - 4323.8 / 68.4 (250, 3236)
-     - 4322.1 / 65.2 (255, 3229)
-     - 4326.0 / 58.8 (253, 3235)
+     - 4211.1 / 126.3 (922, 3230)
+     - 4332.5 / 64.2 (260, 3235)
+     - 4308.0 / 66.7 (241, 3229)
+     - 4327.1 / 64.6 (253, 3236)
    * - `ring_rst_n`
-     - 4569.8 / 101.4 (1051, 3519)
-     - 4327.6 / 210.1 (810, 3517)
-     - 4108.1 / 303.1 (595, 3514)
-     - 3856.1 / 401.8 (338, 3518)
+     - 4536.9 / 113.7 (1023, 3514)
+     - 4439.5 / 163.0 (926, 3514)
+     - 4202.5 / 261.4 (684, 3519)
+     - 4013.2 / 344.4 (495, 3518)
    * - `ring_out_*`
-     - 4323.8 / 68.4 (250, 838)
-     - 4322.1 / 65.2 (255, 838)
-     - 4326.0 / 58.8 (253, 838)
-     - 1668.6 / 129.2 (839, 830)
+     - 4332.5 / 64.2 (260, 838)
+     - 4308.0 / 66.7 (241, 838)
+     - 4327.1 / 64.6 (253, 838)
+     - 1821.7 / 142.3 (991, 830)
    * - `scan_in*`
-     - 50.0 / 18.4
-     - 53.3 / 14.5
-     - 47.5 / 13.5
-     - 47.0 / 14.7
+     - 42.2 / 13.9
+     - 38.3 / 13.6
+     - 42.4 / 14.2
+     - 42.8 / 12.7
    * - `scan_out*`
-     - 39.4 / 66.1
-     - 44.2 / 61.3
-     - 45.9 / 62.7
-     - 35.7 / 59.4
+     - 38.3 / 57.7
+     - 39.8 / 61.6
+     - 52.1 / 52.5
+     - 83.0 / 80.6
 
-.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-21 (flat-26)
+.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-23 (flat-28)
    :header-rows: 1
 
    * - ports
@@ -862,45 +862,45 @@ rounds to -0.
      - lane 2
      - lane 3
    * - `feed_*`
-     - 9513.3 / 61.8 (4285, 5178)
-     - 9538.3 / 51.4 (4302, 5183)
-     - 9519.1 / 56.7 (4276, 5189)
-     - 9524.7 / 51.5 (4274, 5185)
+     - 9535.6 / 45.5 (4302, 5188)
+     - 9534.9 / 42.6 (4306, 5190)
+     - 9534.0 / 48.8 (4287, 5186)
+     - 9541.3 / 48.2 (4293, 5183)
    * - `rst_n`
-     - 9576.9 / 75.1 (4327, 5250)
-     - 9651.0 / 46.8 (4398, 5253)
-     - 9648.4 / 51.8 (4394, 5255)
-     - 9500.5 / 112.0 (4246, 5255)
+     - 9573.7 / 83.3 (4317, 5257)
+     - 9666.6 / 39.5 (4408, 5258)
+     - 9562.7 / 94.6 (4305, 5258)
+     - 9551.9 / 92.4 (4299, 5253)
    * - `rec_*`
-     - 9456.9 / 25.5 (5400, 4006)
-     - 9403.9 / 28.3 (5343, 4006)
-     - 9390.6 / 28.3 (5330, 4004)
-     - 9396.7 / 20.0 (5336, 4005)
+     - 9500.0 / 29.4 (5446, 4004)
+     - 9420.0 / 27.0 (5361, 4010)
+     - 9511.4 / 30.8 (5454, 4009)
+     - 9535.8 / 26.0 (5481, 4004)
    * - `ring_in_*`
-     - 9071.1 / 142.6 (2013, 6984)
-     - 9323.8 / 68.4 (500, 6986)
-     - 9322.1 / 65.2 (505, 6979)
-     - 9326.0 / 58.8 (503, 6985)
+     - 9211.1 / 126.3 (2172, 6980)
+     - 9332.5 / 64.2 (510, 6985)
+     - 9308.0 / 66.7 (491, 6979)
+     - 9327.1 / 64.6 (503, 6986)
    * - `ring_rst_n`
-     - 9569.7 / 101.4 (2301, 7269)
-     - 9327.6 / 210.1 (2060, 7267)
-     - 9108.1 / 303.1 (1845, 7264)
-     - 8856.1 / 401.8 (1588, 7268)
+     - 9536.9 / 113.7 (2273, 7264)
+     - 9439.5 / 163.0 (2176, 7264)
+     - 9202.5 / 261.4 (1934, 7269)
+     - 9013.2 / 344.4 (1745, 7268)
    * - `ring_out_*`
-     - 9323.8 / 68.4 (500, 1838)
-     - 9322.1 / 65.2 (505, 1838)
-     - 9326.0 / 58.8 (503, 1838)
-     - 6668.6 / 129.2 (4839, 1830)
+     - 9332.5 / 64.2 (510, 1838)
+     - 9308.0 / 66.7 (491, 1838)
+     - 9327.1 / 64.6 (503, 1838)
+     - 6821.7 / 142.3 (4991, 1830)
    * - `scan_in*`
-     - 7165.7 / 18.4 (-93, 5191)
-     - 7197.5 / 14.5 (-63, 5191)
-     - 7205.0 / 13.5 (-59, 5191)
-     - 7205.9 / 14.7 (-55, 5192)
+     - 7184.2 / 13.9 (-70, 5184)
+     - 7197.1 / 13.6 (-56, 5183)
+     - 7186.4 / 14.2 (-68, 5186)
+     - 7193.6 / 12.7 (-62, 5186)
    * - `scan_out*`
-     - 7134.2 / 66.1 (5237, 1768)
-     - 7122.6 / 61.3 (5232, 1771)
-     - 7110.0 / 62.7 (5234, 1771)
-     - 7106.5 / 59.4 (5238, 1770)
+     - 7111.7 / 57.7 (5222, 1770)
+     - 7103.3 / 61.6 (5214, 1770)
+     - 7115.4 / 52.5 (5241, 1768)
+     - 7134.0 / 80.6 (5268, 1770)
 
 Power grid and IR drop
 ----------------------
@@ -925,14 +925,14 @@ static IR drop limit per rail   1.0% (7.0 mV)             2.0% (14.0 mV)        
 full-load power, 1.1 GHz        26.05 mW                  135.69 mW with the lanes
 IR drop at full load, 1.1 GHz   VDD 0.32% (2.26 mV),      VDD 0.75% (5.22 mV),      VDD 1.07% (7.47 mV),
                                 VSS 0.29% (2.04 mV)       VSS 0.69% (4.86 mV)       VSS 0.99% (6.90 mV)
-full-load power, 1.25 GHz       28.86 mW                  148.74 mW with the lanes
-IR drop at full load, 1.25 GHz  VDD 0.55% (3.83 mV),      VDD 0.77% (5.36 mV),      VDD 1.31% (9.20 mV),
-                                VSS 0.50% (3.49 mV)       VSS 0.79% (5.54 mV)       VSS 1.29% (9.03 mV)
+full-load power, 1.25 GHz       28.86 mW                  148.97 mW with the lanes
+IR drop at full load, 1.25 GHz  VDD 0.55% (3.83 mV),      VDD 0.88% (6.17 mV),      VDD 1.43% (10.01 mV),
+                                VSS 0.50% (3.49 mV)       VSS 0.85% (5.96 mV)       VSS 1.35% (9.45 mV)
 =============================== ========================= ========================= =========================
 
 Rails, straps and supply pins are those that flow/LEVEL/pdn.tcl draws at commit 5a575e4, the same as at
 18bfbf7. The power and the IR drop are taken over the full-load window of each level's workload run, and the
-figures come from the `power` and `ir` checks of sign-off runs so-24 (1.1 GHz) and so-21 (1.25 GHz). The top's
+figures come from the `power` and `ir` checks of sign-off runs so-24 (1.1 GHz) and so-23 (1.25 GHz). The top's
 power counts each lane with the power of the lane's own run. The sums per rail add each rail's own drops at
 the two levels.
 
@@ -941,18 +941,18 @@ The lane's worst VSS drop lies at a register of the column transform at the lane
 buffer of the feed input registers (36.2, 126.1 um) at 1.1 GHz and at a hold cell beside the east register
 file (59.6, 121.2 um) at 1.25 GHz. At 1.1 GHz the top's worst VDD drop lies in the band just above lane 0, at
 a clock buffer of lane 0's blend column (95.3, 154.7 um), and its worst VSS drop at the point where sign-off
-draws lane 0's current, the middle of the lane's M6 grid (99.0, 68.0 um). At 1.25 GHz it is on VDD at a clock
-buffer of the sample bus over the channel between lanes 0 and 1 (139.2, 143.4 um), and on VSS at a clock
-buffer above lane 0 (83.8, 153.9 um). Release 1.2's grid, at full load, dropped 0.66% in the lane and 2.34% at
-the top at 1.1 GHz (runs/power-1.rst).
+draws lane 0's current, the middle of the lane's M6 grid (99.0, 68.0 um). At 1.25 GHz the top's worst VDD drop
+lies at a clock buffer of the sample bus over the channel between lanes 1 and 2 (218.5, 140.1 um), and its
+worst VSS drop at a clock buffer of lane 0's blend column (106.0, 155.0 um). Release 1.2's grid, at full load,
+dropped 0.66% in the lane and 2.34% at the top at 1.1 GHz (runs/power-1.rst).
 
 The drops of the two levels add, so the 3% limit per rail, of the typical 0.70 V supply, is shared as 1.0% for
 the lane and 2.0% for the top. The first split, 0.5% and 2.5%, followed an estimate of 2.8 to 3.6% at the top.
-The grids drop under 0.8% at the top and up to 0.55% in the lane. The sum is taken by `make check-ir-sum`
+The grids drop under 0.9% at the top and up to 0.55% in the lane. The sum is taken by `make check-ir-sum`
 (scripts/ir_sum.py) from the two sign-off reports, as the lane's worst drop on either rail plus the top's,
-which gives 1.07% (7.47 mV) for so-24 and 1.34% (9.37 mV) for so-21. The IR figures are
-estimates because the SRAMs' power is assumed rather than taken from their models. At the top, M7 straps run
-over the lanes and meet the lanes' M6 supply pins, and the field SRAMs' M4 supply pins meet the M5 straps.
+which gives 1.07% (7.47 mV) for so-24 and 1.43% (10.01 mV) for so-23. The IR figures are estimates because the
+SRAMs' power is assumed rather than taken from their models. At the top, M7 straps run over the lanes and meet
+the lanes' M6 supply pins, and the field SRAMs' M4 supply pins meet the M5 straps.
 
 The top's drop assumes bumps for each rail 50 um apart, VDD at (12.5 + 50i, 12.5 + 50j) um and VSS at (37.5 +
 50i, 37.5 + 50j) um, 32 of each, with 16 um pads. Each bump is modelled as the points on the M9 straps under
@@ -992,8 +992,8 @@ The block holds 68 chains and 32,144 scan flip-flops, 9,804 in the top and 5,585
 9,568 in releases 1.3 and 1.4 and 9,561 in releases 1.0 to 1.2). The longest chain of 514 shifts in 5.14 us
 at 100 MHz. The five `ring_clk` chains follow the ring from west to east, bit
 19 in the top's node and then bits 31, 43, 55 and 67 in lanes 0 to 3. Chain lengths are the "scan chain" lines
-of build/LEVEL/logs/place.log of so-24 and so-21 (the top's at 1.1 GHz), and each chain's polarity follows
-from its length.
+of build/LEVEL/logs/place.log of so-24 and so-23, which agree, and each chain's polarity follows from its
+length.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -1001,7 +1001,7 @@ Spare cells and metal-only changes
 Both levels hold spare cells for changes in the metal layers alone (plan, Floorplan). Their instances,
 types and places are listed in doc/spares/LEVEL.csv for each level of each grade, with the state of each
 cell in the released layout. `make spare-tables` writes these files from the final DEFs with
-scripts/spare_cells.py, and `make check-spares` checks the distance bound. In the layouts of so-24 and so-21
+scripts/spare_cells.py, and `make check-spares` checks the distance bound. In the layouts of so-24 and so-23
 the lane holds 378 spare cells in 21 clusters and the top 1,256 in 75 clusters at both grades, and every one
 is free. Every free row point lies within 18.3 um (1.1 GHz) and 18.1 um (1.25 GHz) of a cluster in the lane,
 against a bound of 24 um, and within 25.2 um (1.1 GHz) and 25.0 um (1.25 GHz) in the top, against 30 um.
@@ -1091,14 +1091,14 @@ Minimum input delay at FF. The top's minimum input delay of 0 ps counts from the
 top's own registers, as the top's timing views see it. Flat timing counts the lanes' registers in that mean
 too. In the layouts of runs/budget-v2.rst they sat earlier than the top's at FF, so the same path had about
 9 ps less hold slack when the block was timed flat. In the layouts of this chapter the lanes' registers at FF
-lie 14 to 32 ps behind the top's mean at 1.1 GHz and 7 to 10 ps behind it at 1.25 GHz (Clocks), so flat
-timing finds more hold slack at these inputs than the top's views, not less. At SS the lanes' lag moves the
-flat reference later, which the top's ECO covers at 1.1 GHz by repairing the setup of these inputs with a
-margin (Lane port budgets). The
-top's ECO stage repairs hold at the west and east inputs (`in_valid`, `in_data`, `out_ready`) against a
-minimum input delay 12 ps below the constraint's (`port_hold_margin` in flow/orford_rdo/settings.tcl). A chip
-that times the block from its Liberty views therefore finds about 12 ps more hold slack at these inputs than
-the constraint asks for, and flat timing finds them met (flat-29 and flat-26).
+lie 14 to 32 ps behind the top's mean at 1.1 GHz and 7 to 22 ps behind it at 1.25 GHz (Clocks), so flat timing
+finds more hold slack at these inputs than the top's views, not less. At SS the lanes' lag moves the flat
+reference later, which the top's ECO covers at both grades by repairing the setup of these inputs with a
+margin (Lane port budgets). The top's ECO stage repairs hold at the west and east inputs (`in_valid`,
+`in_data`, `out_ready`) against a minimum input delay 12 ps below the constraint's (`port_hold_margin` in
+flow/orford_rdo/settings.tcl). A chip that times the block from its Liberty views therefore finds about 12 ps
+more hold slack at these inputs than the constraint asks for, and flat timing finds them met (flat-29 and
+flat-28).
 
 SRAM models. The SRAMs are the kit's abstract macros, with typical timing only, assumed power and no layout.
 Timing through them, the Liberty views and the IR drop are estimates, and the GDS needs the real macros
@@ -1113,5 +1113,5 @@ Open items
 - `COEFFS_PER_CYCLE` = 1 has no layout, and runs only in simulation.
 - The top's pins are placed by the pin placer in each build, so they differ between the grades (Pins) and may
   move with a change to the top. The lane's pins come from its table.
-- The 1.25 GHz budget set was not derived again for the 70.20 um lanes. Under it the top side of
-  `u_lane2/rec_valid` exceeds its share by 6.3 ps while the path meets (flat-26, Lane port budgets).
+- The 1.25 GHz budget set was not derived again for the 70.20 um lanes. Every lane port meets it, the top
+  side of `u_lane1/rec_valid` with the least margin, 24.8 ps (flat-28, Lane port budgets).

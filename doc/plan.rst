@@ -439,17 +439,20 @@ one lane budget holds at every position.
 
 The top's outline follows the lane row. With lanes of 70.20 x 140.40 um at a pitch of 81.216 um, 11.016 um
 apart, the top is 389.88 x 188.46 um (396.144 x 190.62 um with the 71.28 um lanes of releases 1.0 to 1.3).
-The band above the lanes is 40 um tall. At 1.1 GHz the top's own placed cells (about 5,970 um2) fill 21.0% of
-the area that its macros leave (so-24). The column regions are sized for 40% density by their own cells. At
-global placement the placer reports the record regions filled to 37.9% of their free area, the blend regions
-to 39.2 to 39.7% and the feed regions to 67.3 to 67.4% (so-24, build/orford_rdo/logs/place.log).
+The band above the lanes is 40 um tall. The top's own placed cells (about 5,970 um2 at 1.1 GHz and 5,990 um2
+at 1.25 GHz) fill 21.0% and 21.1% of the area that its macros leave (so-24 and so-23). The column regions are
+sized for 40% density by their own cells. At global placement the placer reports the record regions filled
+to 37.9% of their free area at both grades, the blend regions to 39.2 to 39.7% at 1.1 GHz and 38.4 to 38.8%
+at 1.25 GHz, and the feed regions to 67.3 to 67.4% (build/orford_rdo/logs/place.log and
+build/g1250/orford_rdo/logs/place.log).
 
-Top size. The top synthesizes to 24,689 cells at 1.1 GHz (so-24), against an early estimate of 16,000. Storage
-sets the size: the 12 block descriptors, the 128-word candidate FIFO, the 16-entry record FIFO, the field
-staging and SRAM port registers, the registered SRAM words and the record edge and two holding registers of
-each lane come to about 7,200 bits, at the queue depths that the throughput derivation needs. Each stored bit
-is a flip-flop behind a clock gate, with no hold multiplexer. The first synthesis, with a multiplexer in front
-of every stored bit and no gates, gave 35,424 cells (runs/synthesis-1.rst).
+Top size. The top synthesizes to 24,689 cells at 1.1 GHz and 24,873 at 1.25 GHz (so-24 and so-23), against an
+early estimate of 16,000. Storage sets the size: the 12 block descriptors, the 128-word candidate FIFO, the
+16-entry record FIFO, the field staging and SRAM port registers, the registered SRAM words and the record edge
+and two holding registers of each lane come to about 7,200 bits, at the queue depths that the throughput
+derivation needs. Each stored bit is a flip-flop behind a clock gate, with no hold multiplexer. The first
+synthesis, with a multiplexer in front of every stored bit and no gates, gave 35,424 cells
+(runs/synthesis-1.rst).
 
 Spare cells. Both levels carry spare cells, so that a late change can be built in the metal layers alone
 and the base layers' masks kept. The cells are grouped in clusters. A cluster holds the gates from which
@@ -474,7 +477,9 @@ The bound is the distance from any free row point of the core to the nearest clu
 sets it: half a tile's diagonal is 17 um in the lane and 21 um in the top, and a cluster that the macros'
 halos or the blockages push off its tile's centre adds the rest. The shares are of the placed standard
 cells that sign-off counts (23,753 and 39,758) and of their area (3,923.4 and 6,457.8 um2). The figures of
-this table are those of so-24 at 1.1 GHz (`make check-spares` and sign-off's figures).
+this table are those of so-24 at 1.1 GHz (`make check-spares` and sign-off's figures). At 1.25 GHz (so-23)
+the spares are the same in number and area, the farthest points lie at 18.1 and 25.0 um, and the lane's
+share of cells is 1.5% of its 24,433 placed cells.
 
 The spares are added by `add_spares` in the placement stage of each level, after global placement and the
 scan stitching and before the placement's repair and detailed placement, so that they take free rows
@@ -785,22 +790,22 @@ strap. In release 1.3 the SRAM's clock buffer at the end of such a row was where
 at 1.1 GHz and 0.45% at 1.25 GHz (so-13 and so-14, runs/signoff-6.rst), while the top dropped 0.96% and
 1.02% and the sum was 1.51% and 1.47% on the worst rail.
 
-The layouts drop as below at full load (release 1.5's so-24 at 1.1 GHz, release 1.4's so-21 at 1.25 GHz).
-Each level's entry is its worst rail, with the drop in mV at 0.7 V.
+Release 1.5's layouts drop as below at full load (so-24 at 1.1 GHz, so-23 at 1.25 GHz). Each level's entry
+is its worst rail, with the drop in mV at 0.7 V.
 
 =================== ======================= ======================= ===========
-level               1.1 GHz (so-24)         1.25 GHz (so-21)        budget
+level               1.1 GHz (so-24)         1.25 GHz (so-23)        budget
 =================== ======================= ======================= ===========
 lane                0.32% (VDD, 2.26 mV)    0.55% (VDD, 3.83 mV)    1.0%
-top                 0.75% (VDD, 5.22 mV)    0.79% (VSS, 5.54 mV)    2.0%
-sum                 1.07% (7.47 mV)         1.34% (9.37 mV)         3%
+top                 0.75% (VDD, 5.22 mV)    0.88% (VDD, 6.17 mV)    2.0%
+sum                 1.07% (7.47 mV)         1.43% (10.01 mV)        3%
 =================== ======================= ======================= ===========
 
 The sum adds the two levels' worst rails (`make check-ir-sum`), so it bounds the drop of either rail. The
 lane's worst point lies in the upper part of the lane, at a clock buffer of `u_feed_in` at 1.1 GHz and at a
-hold cell at 1.25 GHz, rather than beside a cost table SRAM. The top's worst VDD point at 1.1 GHz lies in the
-band just above lane 0, at a clock buffer of its blend column, and its worst VSS point where sign-off draws
-lane 0's current.
+hold cell at 1.25 GHz, rather than beside a cost table SRAM. The top's worst VDD point lies in the band just
+above the lanes, at a clock buffer of lane 0's blend column at 1.1 GHz and of the sample bus between lanes 1
+and 2 at 1.25 GHz.
 
 At the top, sign-off draws each lane's current onto the middle of the lane's M6 grid, and two thirds of the
 top's drop at full load lay in the M8 and M9 mesh between the bumps and the lanes (runs/power-1.rst). M8
@@ -830,28 +835,28 @@ SRAMs, added in the limits         9.00    16.00    52.00     9.00    16.00    5
 total                             40.47    39.55   201.41    26.05    31.50   135.69  -32.6%
 ============================== ======== ======== ======== ======== ======== ======== =======
 
-At 1.25 GHz (release 1.3 so-14, release 1.4 so-21, by the same breakdown):
+At 1.25 GHz (release 1.3 so-14, release 1.5 so-23, by the same breakdown):
 
 ============================== ======== ======== ======== ======== ======== ======== =======
-release                             1.3                        1.4                          
+release                             1.3                        1.5                          
 class (mW)                         lane      top    whole     lane      top    whole  change
 ============================== ======== ======== ======== ======== ======== ======== =======
-clock tree and gates               3.79     3.28    18.44     2.87     3.37    14.85  -19.5%
-register clock pins                7.27     3.75    32.83     4.84     3.75    23.09  -29.7%
-registers, the rest                1.61     1.73     8.17     1.68     1.68     8.40   +2.8%
-combinational                      2.72     3.44    14.32     2.57     3.86    14.13   -1.3%
-standard cells                    15.38    12.19    73.72    11.96    12.65    60.48  -18.0%
-SRAMs, Liberty                    20.73    14.04    96.96     7.91     4.63    36.26  -62.6%
+clock tree and gates               3.79     3.28    18.44     2.87     3.36    14.85  -19.5%
+register clock pins                7.27     3.75    32.83     4.84     3.74    23.08  -29.7%
+registers, the rest                1.61     1.73     8.17     1.68     1.72     8.44   +3.3%
+combinational                      2.72     3.44    14.32     2.57     4.06    14.33   +0.1%
+standard cells                    15.38    12.19    73.72    11.96    12.88    60.70  -17.7%
+SRAMs, Liberty                    20.73    14.04    96.96     7.91     4.64    36.26  -62.6%
 SRAMs, added in the limits         9.00    16.00    52.00     9.00    16.00    52.00   +0.0%
-total                             45.11    42.23   222.67    28.86    33.29   148.74  -33.2%
+total                             45.11    42.23   222.67    28.86    33.51   148.97  -33.1%
 ============================== ======== ======== ======== ======== ======== ======== =======
 
 The whole design is four lanes and the top's own cells and SRAMs; its release 1.3 rows at 1.25 GHz are sums
 of the rounded lane and top figures, so they may differ from sign-off's total in the last digit.
 
 The target is standard-cell power at full load at least 10% below release 1.3's at each grade. The whole
-design's standard cells draw 51.47 mW in release 1.5's so-24 against 63.79 mW in so-13 at 1.1 GHz (-19.3%),
-and 60.48 mW in release 1.4's so-21 against 73.72 mW in so-14 at 1.25 GHz (-18.0%).
+design's standard cells draw 51.47 mW in so-24 against 63.79 mW in so-13 at 1.1 GHz (-19.3%), and 60.70 mW in
+so-23 against 73.72 mW in so-14 at 1.25 GHz (-17.7%), so release 1.5 meets it at both grades.
 
 Release 1.4's savings are its clock gates (Lane, Clock gates). The SRAMs' Liberty charges every clock edge
 whatever the enable, so clocking each SRAM port only on its enabled cycles takes 53.4 mW off the models'
