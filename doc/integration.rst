@@ -667,28 +667,10 @@ left the top no share, which shows as the negative top margins of `ring_in_*` an
 
 
 
-Release 1.3's layouts (commit a23547a) keep v2 at 1.1 GHz and the 1.25 GHz set at 1.25 GHz, and pass flat
-timing in both modes with all 596 lane ports timed on their budget's clock. At 1.1 GHz (so-13, flat-21) the
-worst slack is +13.5 ps of setup and +4.0 ps of hold in `func`, and +6,509.7 ps and +4.0 ps in `shift`. At
-1.25 GHz (so-14, flat-22) it is +16.8 ps and +4.2 ps in `func`, and +6,676.9 ps and +4.2 ps in `shift`. In
-`shift` the scan ends get margins as well. The top's margin at the `ring_clk` chain's `scan_in` is negative,
-because the top's own constraint gives that scan pin the whole 2.5 ns of the ring budget and the lane's set
-25% of the 10 ns period. The path itself meets by over 7 ns.
-
-Release 1.4's first layouts, with the 71.28 um lanes, kept the same budget sets and passed flat timing in both
-modes with all 596 lane ports timed. At 1.1 GHz (so-15 and so-17, flat-23) the worst slack was +20.1 ps of
-setup and +4.0 ps of hold in `func`, and +6,871.4 ps and +4.0 ps in `shift`. At 1.25 GHz (so-16 and so-18,
-flat-24) it was +2.4 ps and +3.9 ps in `func`, and +6,357.2 ps and +3.9 ps in `shift`.
-
-Release 1.4's final layouts, with the 70.20 um lanes (commit 18bfbf7), kept the same budget sets and passed
-flat timing in both modes with all 596 lane ports timed. At 1.1 GHz (so-20, flat-25) the worst slack was
-+13.0 ps of setup and +4.6 ps of hold in `func`, and +6,709.7 ps and +4.6 ps in `shift`. At 1.25 GHz (so-21,
-flat-26) it was +11.3 ps and +4.2 ps in `func`, and +6,320.9 ps and +4.2 ps in `shift`.
-
 Release 1.5's layouts (commit 5a575e4) keep v2 at 1.1 GHz and the 1.25 GHz set at 1.25 GHz, and pass flat
 timing in both modes with every one of the 596 lane ports timed on its budget's clock. At 1.1 GHz (so-24,
 flat-29) the worst slack is +13.0 ps of setup and +1.6 ps of hold in `func`, and +6,428.4 ps and +1.6 ps in
-`shift`. At 1.25 GHz (so-23, flat-28) it is +8.5 ps and +4.0 ps in `func`, and +6,622.2 ps and +4.0 ps in
+`shift`. At 1.25 GHz (so-23, flat-30) it is +8.5 ps and +4.0 ps in `func`, and +6,622.2 ps and +4.0 ps in
 `shift`. The worst setup path in `func` lies inside the lanes at 1.1 GHz, from `u_resid_buf.row_index[1]` to
 `u_fdct4x4.u_column.sum_q[13]` in each of the four, and at 1.25 GHz it runs from `in_data[11]` to
 `u_in_port.skid_data[11]`. In `shift` it runs from the ring reset synchronizer to `ring_out_valid` at both
@@ -701,9 +683,13 @@ design. With the lanes' registers 27 to 44 ps (1.1 GHz) and 16 to 30 ps (1.25 GH
 `in_valid`, `in_data` and `out_ready` against an input delay 25 ps above the constraint's
 (`port_setup_margin` in flow/orford_rdo/settings.tcl).
 
+In `shift` the scan ends get margins as well. The top's margin at the `ring_clk` chain's `scan_in` is
+negative, because the top's own constraint gives that scan pin the whole 2.5 ns of the ring budget and the
+lane's set 25% of the 10 ns period, while the path itself meets by over 6 ns.
+
 The 1.25 GHz set was not derived again for the 70.20 um lanes. Under it, as under v2, every lane port's top
 side keeps within its share of the budget in `func`. The least top-side margin is +47.7 ps at 1.1 GHz and
-+24.8 ps at 1.25 GHz, both at `u_lane1/rec_valid` (flat-29 and flat-28, build/checks/flat/ports.txt and
++24.8 ps at 1.25 GHz, both at `u_lane1/rec_valid` (flat-29 and flat-30, build/checks/flat/ports.txt and
 build/g1250/checks/flat/ports.txt).
 
 .. list-table:: Lane ports under v2, on the 1.1 GHz layouts of release 1.5, sign-off run so-24 (flat-29)
@@ -804,7 +790,7 @@ build/g1250/checks/flat/ports.txt).
      - 7110.5 / 72.3 (5215, 1795)
      - 7132.4 / 78.6 (5221, 1796)
 
-.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.5, sign-off run so-23 (flat-28)
+.. list-table:: Lane ports under the 1.25 GHz set, on the layouts of release 1.5, sign-off run so-23 (flat-30)
    :header-rows: 1
 
    * - ports
@@ -853,7 +839,7 @@ build/g1250/checks/flat/ports.txt).
      - 52.1 / 52.5
      - 83.0 / 80.6
 
-.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-23 (flat-28)
+.. list-table:: Lane ports in shift mode under the 1.25 GHz set, on the layouts of so-23 (flat-30)
    :header-rows: 1
 
    * - ports
@@ -1098,7 +1084,7 @@ margin (Lane port budgets). The top's ECO stage repairs hold at the west and eas
 `in_data`, `out_ready`) against a minimum input delay 12 ps below the constraint's (`port_hold_margin` in
 flow/orford_rdo/settings.tcl). A chip that times the block from its Liberty views therefore finds about 12 ps
 more hold slack at these inputs than the constraint asks for, and flat timing finds them met (flat-29 and
-flat-28).
+flat-30).
 
 SRAM models. The SRAMs are the kit's abstract macros, with typical timing only, assumed power and no layout.
 Timing through them, the Liberty views and the IR drop are estimates, and the GDS needs the real macros
@@ -1114,4 +1100,4 @@ Open items
 - The top's pins are placed by the pin placer in each build, so they differ between the grades (Pins) and may
   move with a change to the top. The lane's pins come from its table.
 - The 1.25 GHz budget set was not derived again for the 70.20 um lanes. Every lane port meets it, the top
-  side of `u_lane1/rec_valid` with the least margin, 24.8 ps (flat-28, Lane port budgets).
+  side of `u_lane1/rec_valid` with the least margin, 24.8 ps (flat-30, Lane port budgets).
