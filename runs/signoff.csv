@@ -5,38 +5,38 @@ orford_rdo,bench_cycles,20608
 orford_rdo,bench_idle_end_ns,42982
 orford_rdo,bench_idle_start_ns,39346
 orford_rdo,bench_samples_per_kcycle,7845
-orford_rdo,cell_area_um2,6255.37
+orford_rdo,cell_area_um2,6457.79
 orford_rdo,core_area_um2,73476.8
 orford_rdo,die_area_um2,73476.8
 orford_rdo,excepted_endpoints,32
 orford_rdo,exceptions,9
-orford_rdo,hold_slack_ns,0.001825
+orford_rdo,hold_slack_ns,0.0029
 orford_rdo,max_delays_ns,15.909
 orford_rdo,period_ns,0.909
-orford_rdo,power_mw,135.348
-orford_rdo,setup_slack_ns,0.03022
-orford_rdo,synth_cells,24373
-orford_rdo,timed_endpoints,40360
-orford_rdo,wire_length_um,301828
+orford_rdo,power_mw,135.692
+orford_rdo,setup_slack_ns,0.028218
+orford_rdo,synth_cells,24689
+orford_rdo,timed_endpoints,41312
+orford_rdo,wire_length_um,320265
 orford_rdo_g1250,bench_busy_end_ns,36918
 orford_rdo_g1250,bench_busy_start_ns,20432
 orford_rdo_g1250,bench_cycles,20608
 orford_rdo_g1250,bench_idle_end_ns,40278
 orford_rdo_g1250,bench_idle_start_ns,37078
 orford_rdo_g1250,bench_samples_per_kcycle,7845
-orford_rdo_g1250,cell_area_um2,6255.45
+orford_rdo_g1250,cell_area_um2,6481.42
 orford_rdo_g1250,core_area_um2,73476.8
 orford_rdo_g1250,die_area_um2,73476.8
 orford_rdo_g1250,excepted_endpoints,32
 orford_rdo_g1250,exceptions,9
-orford_rdo_g1250,hold_slack_ns,0.002135
+orford_rdo_g1250,hold_slack_ns,0.004508
 orford_rdo_g1250,max_delays_ns,15.8
 orford_rdo_g1250,period_ns,0.8
-orford_rdo_g1250,power_mw,148.74
-orford_rdo_g1250,setup_slack_ns,0.016813
-orford_rdo_g1250,synth_cells,24473
-orford_rdo_g1250,timed_endpoints,40360
-orford_rdo_g1250,wire_length_um,313512
+orford_rdo_g1250,power_mw,148.967
+orford_rdo_g1250,setup_slack_ns,0.021316
+orford_rdo_g1250,synth_cells,24873
+orford_rdo_g1250,timed_endpoints,41312
+orford_rdo_g1250,wire_length_um,340969
 rdo_lane,bench_busy_end_ns,23290
 rdo_lane,bench_busy_start_ns,19599
 rdo_lane,bench_idle_end_ns,23627

@@ -108,6 +108,21 @@ flat-25  both             flat       +13.0     0        +4.6      n/a      n/a  
 so-21-l  rdo_lane_g1250   sign-off   +19.1     0        +6.4      0        0       4,014 (61.1%)
 so-21-t  orford_rdo_g1250 sign-off   +16.8     0        +2.1      0        0       6,255 (70.1%)
 flat-26  both             flat       +11.3     0        +4.2      n/a      n/a     n/a
+so-22-l  rdo_lane         sign-off   +16.9     0        +8.1      0        0       3,923 (60.2%)
+so-22-t  orford_rdo       sign-off   +21.6     0        +3.3      0        0       6,458 (70.4%)
+flat-27  both             flat       -2.7      -14.1    +2.9      n/a      n/a     n/a
+t-2      orford_rdo_g1250 GDS        +3.2      0        +3.7      0        0       not read
+flat-28  both             flat       -9.2      not read +3.7      n/a      n/a     n/a
+t-3      orford_rdo       GDS        +28.2     0        +2.9      0        0       not read
+t-4      orford_rdo_g1250 GDS        +21.3     0        +4.5      0        0       not read
+t-5      orford_rdo       GDS        +18.7     0        +4.6      0        0       not read
+t-6      orford_rdo_g1250 GDS        -4.1      0        +4.0      0        0       not read
+so-24-l  rdo_lane         sign-off   +16.9     0        +8.1      0        0       3,923 (60.2%)
+so-24-t  orford_rdo       sign-off   +28.2     0        +2.9      0        0       6,458 (70.4%)
+flat-29  both             flat       +13.0     0        +1.6      n/a      n/a     n/a
+so-23-l  rdo_lane_g1250   sign-off   +19.1     0        +6.4      0        0       4,014 (61.1%)
+so-23-t  orford_rdo_g1250 sign-off   +21.3     0        +4.5      0        0       6,481 (70.4%)
+flat-30  both             flat       +8.5      0        +4.0      n/a      n/a     n/a
 ======== ================ ========== ========= ======== ========= ======== ======= ================
 
 Records: lane-p1.rst (lane-p1, lane-p2), top-p1.rst (top-p1 to top-p4), lane-p3.rst (lane-p3, top-p5),
@@ -133,4 +148,9 @@ builds, and the working builds pin-1 and pin-2 of commit 2a82de3. signoff-7.rst 
 signoff-8.rst holds the outline runs ol-1 to ol-4 (the lane alone, placed utilization in the area column),
 the top trials top-b1 to top-b5 at 1.25 GHz (flow figures after the ECO stage), so-19, whose top failed
 sign-off's DRC on six markers of one rule that the router does not count, and so-20 and so-21, release 1.4
-on the 70.20 um lane from commit 18bfbf7, with flat-25 and flat-26 on their builds.
+on the 70.20 um lane from commit 18bfbf7, with flat-25 and flat-26 on their builds. signoff-9.rst holds release 1.5 (and t-1, a
+working build whose top stopped in sign-off's RTL check, which has no row): so-22 from commit cfedbb4, signed off at both levels
+but failing flat timing (flat-27), with t-2, the 1.25 GHz top of the same commit, and flat-28 on it; the top
+trials t-3 to t-6 with the ECO's port setup margin (flow figures after the ECO stage, t-3 and t-4 with the
+top's sign-off slack; t-5 and t-6 setup in the ECO's own view, which adds 25 ps to the input delays); and
+so-24 and so-23, release 1.5 at 1.1 and 1.25 GHz from commit 5a575e4, with flat-29 and flat-30.
